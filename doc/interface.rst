@@ -295,7 +295,7 @@ Drain writes use AXI IDs 0 to 7, with at most one write outstanding on each ID. 
 Spill to pSLC
 -------------
 
-When a zone needs a buffer and none is free, the block chooses the partial group that was written least recently among those whose writes all have their responses, and sends a pSLC program request for it. That request carries a new 16-bit spill reference, counted up from 0 after a core reset. The block records the reference and the number of units that the pSLC copy holds for the zone, and it reuses the buffer only after the flash scheduler has released it. If no partial group can be spilled, the zone waits until a buffer is released.
+When a zone needs a buffer and none is free, the block chooses the partial group that was written least recently among those whose writes all have their responses, and sends a pSLC program request for it. That request carries a new 16-bit spill reference, counted up from SPILL_REFERENCE after a core reset. The block records the reference and the number of units that the pSLC copy holds for the zone, and it reuses the buffer only after the flash scheduler has released it. If no partial group can be spilled, the zone waits until a buffer is released.
 
 When the spilled zone writes its next unit of that group, it takes a new buffer, and the units before it are not written again. The QLC request for the group then carries the spill reference with merge set, and the flash scheduler must merge the pSLC units (0 to ``first unit - 1``) with the buffer's units. If the same group is spilled a second time, the pSLC request carries the earlier reference with merge set as well, and the scheduler must merge both parts into the new reference, which then covers units 0 to ``first unit + unit count - 1``.
 
@@ -443,6 +443,11 @@ Registers are 32 bits wide at byte addresses. A read of an unmapped address retu
      - RW
      - 128
      - Bits 7:0, group buffers used. 0 and values over 128 mean 128.
+   * - 0x024
+     - SPILL_REFERENCE
+     - RW
+     - 0
+     - Bits 15:0, first spill reference after a core reset
    * - 0x030
      - ECC_CORRECTED
      - RO
@@ -464,11 +469,11 @@ Registers are 32 bits wide at byte addresses. A read of an unmapped address retu
      - 0
      - pSLC requests sent, wrapping
 
-ID and the four address and buffer registers live in the register domain and keep their values through a core reset. CONTROL, STATUS, FREE_BUFFERS and the counters are in the core domain, so an access to them crosses to ``clk_core`` and back. The counters, STATUS and FREE_BUFFERS return to their reset values on a core reset. FREE_BUFFERS is 0 while the core is halted after a reset.
+ID, the four address registers, GROUP_BUFFERS and SPILL_REFERENCE live in the register domain and keep their values through a core reset. CONTROL, STATUS, FREE_BUFFERS and the counters are in the core domain, so an access to them crosses to ``clk_core`` and back. The counters, STATUS and FREE_BUFFERS return to their reset values on a core reset. FREE_BUFFERS is 0 while the core is halted after a reset.
 
 The core copies DESC_BASE, GROUP_BASE and GROUP_BUFFERS when it executes RESUME, and uses those copies until the next RESUME. Writes to them at other times take effect at the next RESUME.
 
-RESUME clears HALTED and FLUSH_DONE, and the core starts taking commands. After a core reset it also frees all group buffers up to GROUP_BUFFERS. FLUSH sets FLUSH_BUSY and HALTED, stops taking commands, waits until every accepted append has completed, writes every context back to the cache and every dirty descriptor to DRAM (a descriptor's pending spill reference goes into it), and sends a pSLC request for every partial group. FLUSH_BUSY then clears and FLUSH_DONE is set. The flash scheduler may release the spilled buffers at any time after the requests. RESUME during a flush is ignored.
+RESUME clears HALTED and FLUSH_DONE, and the core starts taking commands. The first RESUME after a core reset also frees group buffers 0 to GROUP_BUFFERS - 1 and loads the next spill reference from SPILL_REFERENCE. Spill references must stay unique while a pSLC part waits to be merged, so before a planned core reset firmware sets SPILL_REFERENCE to its old value plus SPILLS. FLUSH sets FLUSH_BUSY and HALTED, stops taking commands, waits until every accepted append has completed, writes every context back to the cache and every dirty descriptor to DRAM (a descriptor's pending spill reference goes into it), and sends a pSLC request for every partial group. The flush ends when the flash scheduler has released every group buffer, because a reset must not free a buffer that the scheduler still reads. FLUSH_BUSY then clears and FLUSH_DONE is set. RESUME during a flush is ignored. A zone that needs a buffer during a flush is still served.
 
 Register handshake
 ------------------

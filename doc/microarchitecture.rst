@@ -271,6 +271,9 @@ Descriptor cache to group buffer manager (spill map)
    * - ``slot_has_group``
      - 256
      - Slots that hold a partial group buffer
+   * - ``spill_mark``, ``spill_mark_slot``
+     - pulse, 8
+     - A spill changed the slot's spill map entry, so the slot becomes dirty
 
 Drain and cache to AXI master
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -325,7 +328,10 @@ Core control (``zws_regs``)
      - Core copies made at RESUME; ``cfg_group_buffers`` is already limited to 1 to 128
    * - ``resume``
      - pulse
-     - RESUME executed; the manager frees buffers 0 to ``cfg_group_buffers - 1`` when this follows a core reset
+     - RESUME executed; after the first one that follows a core reset the manager frees buffers 0 to ``cfg_group_buffers - 1`` and loads its spill reference counter from ``cfg_spill_reference``
+   * - ``cfg_spill_reference``
+     - 16
+     - Core copy of SPILL_REFERENCE
    * - ``idle``
      - 1
      - From the assigner: no tag in flight, pipeline and queues empty
@@ -342,7 +348,9 @@ Core control (``zws_regs``)
      - pulse, pulse, 8
      - For the counters and FREE_BUFFERS
 
-A flush runs: ``halted`` set, wait for ``idle``, contexts, spills, cache, then FLUSH_DONE.
+A flush runs: ``halted`` set, wait for ``idle``, contexts, spills, cache, then FLUSH_DONE. ``flush_spill_done`` comes only once every buffer has been released. Several write-backs may be outstanding on ID 8, and a fill waits while any of them is for its zone. The spill map entry of a slot is cleared when the QLC request of its group is sent.
+
+The cache can always find a victim while its 256 slots are at least the contexts plus the group buffers (40 + 128 at most), because only those can pin a slot for long. An open never evicts a context that C1 or C2 holds.
 
 Clock gates
 -----------
