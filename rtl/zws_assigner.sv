@@ -252,50 +252,94 @@ module zws_assigner #(
         end
     end
 
+    // Load C2 in every cycle to keep c1_go off the data enables
+    // because c2_valid qualifies every use of the C2 fields
     always_ff @(posedge clk) begin
-        if (c1_go) begin
-            c2       <= c1;
-            c2_zero  <= c1_zero;
-            c2_error <= c1_error;
-            c2_match <= c1_match;
-        end
+        c2       <= c1;
+        c2_zero  <= c1_zero;
+        c2_error <= c1_error;
+        c2_match <= c1_match;
     end
 
-    // Select the matching context by AND-OR
-    logic [23:0] selected_pointer;
-    logic [23:0] selected_remaining;
-    logic [1:0]  selected_state;
-    logic [7:0]  selected_slot;
+    // Select the matching context in C1 by AND-OR
+    logic [23:0] c1_pointer;
+    logic [23:0] c1_remaining;
+    logic        c1_full;
+    logic [7:0]  c1_slot;
 
     always_comb begin
-        selected_pointer   = '0;
-        selected_remaining = '0;
-        selected_state     = '0;
-        selected_slot      = '0;
+        c1_pointer   = '0;
+        c1_remaining = '0;
+        c1_full      = 1'b0;
+        c1_slot      = '0;
         for (int i = 0; i < NUM_OPEN_ZONES; i++) begin
-            selected_pointer   |= ctx_pointer[i]   & {24{c2_match[i]}};
-            selected_remaining |= ctx_remaining[i] & {24{c2_match[i]}};
-            selected_state     |= ctx_state[i]     & {2{c2_match[i]}};
-            selected_slot      |= ctx_slot[i]      & {8{c2_match[i]}};
+            c1_pointer   |= ctx_pointer[i]   & {24{c1_match[i]}};
+            c1_remaining |= ctx_remaining[i] & {24{c1_match[i]}};
+            c1_full      |= ctx_state[i][1]  & c1_match[i];
+            c1_slot      |= ctx_slot[i]      & {8{c1_match[i]}};
         end
     end
+
+    // Carry the selected context into C2
+    logic [23:0] selected_pointer;
+    logic [23:0] selected_remaining;
+    logic        selected_full;
+    logic [7:0]  selected_slot;
+    logic        c2_same_zone;
+    logic        c2_forward;
+    logic [23:0] c2_new_pointer;
+    logic [23:0] c2_new_remaining;
+    logic [1:0]  c2_new_state;
+    logic        c2_accept;
+
+    // Forward the C2 write-back when C1 holds the same zone, because the
+    // context registers take that write only at the edge that loads C2
+    assign c2_same_zone = c1.zone == c2.zone;
+    assign c2_forward   = c2_accept && c2_same_zone;
+
+    always_ff @(posedge clk) begin
+        if (c2_forward) begin
+            selected_pointer   <= c2_new_pointer;
+            selected_remaining <= c2_new_remaining;
+            selected_full      <= c2_new_state[1];
+        end else begin
+            selected_pointer   <= c1_pointer;
+            selected_remaining <= c1_remaining;
+            selected_full      <= c1_full;
+        end
+        selected_slot <= c1_slot;
+    end
+
+    // Add in 8-bit blocks, each summed for both carries and picked by the
+    // carry from below, to keep the C2 loop short
+    function automatic logic [24:0] add_select(input logic [23:0] a, input logic [23:0] b, input logic carry_in);
+        logic [8:0]  sum_zero;
+        logic [8:0]  sum_one;
+        logic [23:0] sum;
+        logic        carry;
+        carry = carry_in;
+        for (int block = 0; block < 3; block++) begin
+            sum_zero = {1'b0, a[8 * block +: 8]} + {1'b0, b[8 * block +: 8]};
+            sum_one  = {1'b0, a[8 * block +: 8]} + {1'b0, b[8 * block +: 8]} + 9'd1;
+            sum[8 * block +: 8] = carry ? sum_one[7:0] : sum_zero[7:0];
+            carry = carry ? sum_one[8] : sum_zero[8];
+        end
+        return {carry, sum};
+    endfunction
 
     // Check the length against the remaining space
     logic        c2_full;
     logic        c2_fits;
-    logic        c2_accept;
     logic        c2_reaches_end;
-    logic [23:0] c2_new_pointer;
-    logic [23:0] c2_new_remaining;
-    logic [1:0]  c2_new_state;
     logic [2:0]  c2_reject_code;
 
-    assign c2_full          = selected_state[1];
-    assign c2_fits          = {8'd0, c2.length} <= selected_remaining;
+    // Take the fit check from the carry of the subtract
+    assign {c2_fits, c2_new_remaining} = add_select(selected_remaining, ~{8'd0, c2.length}, 1'b1);
+    assign c2_new_pointer              = add_select(selected_pointer, {8'd0, c2.length}, 1'b0)[23:0];
+
+    assign c2_full          = selected_full;
     assign c2_accept        = c2_valid && !c2_zero && !c2_error && !c2_full && c2_fits;
     assign c2_reaches_end   = c2.finish || selected_remaining == {8'd0, c2.length};
-    assign c2_new_pointer   = selected_pointer + {8'd0, c2.length};
-    assign c2_new_remaining = selected_remaining - {8'd0, c2.length};
     assign c2_new_state     = c2_reaches_end ? 2'd2 : 2'd1;
 
     always_comb begin

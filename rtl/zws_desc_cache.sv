@@ -80,6 +80,7 @@ module zws_desc_cache (
     typedef enum logic [4:0] {
         IDLE,
         LOOKUP,
+        LOOKUP_USE,
         VICTIM,
         VICTIM_PICK,
         VICTIM_CHECK,
@@ -136,16 +137,39 @@ module zws_desc_cache (
 
     // Zone search
 
-    logic       search_hit;
-    logic [7:0] search_slot;
+    logic [15:0]      group_hit;
+    logic [3:0]       group_slot [16];
+    logic [15:0]      group_hit_held;
+    logic [3:0]       group_slot_held [16];
+    logic             found_hit;
+    logic [7:0]       found_slot;
+
+    // Compare and encode in groups of 16 slots
+    always_comb begin
+        for (int group = 0; group < 16; group++) begin
+            group_hit[group]  = 1'b0;
+            group_slot[group] = '0;
+            for (int i = 0; i < 16; i++) begin
+                if (slot_valid[16 * group + i] && slot_zone[16 * group + i] == zone) begin
+                    group_hit[group]  = 1'b1;
+                    group_slot[group] = group_slot[group] | 4'(i);
+                end
+            end
+        end
+    end
+
+    // Register the groups and merge them in the next cycle
+    always_ff @(posedge clk) begin
+        group_hit_held  <= group_hit;
+        group_slot_held <= group_slot;
+    end
 
     always_comb begin
-        search_hit  = 1'b0;
-        search_slot = '0;
-        for (int i = 0; i < SLOTS; i++) begin
-            if (slot_valid[i] && slot_zone[i] == zone) begin
-                search_hit  = 1'b1;
-                search_slot = search_slot | 8'(i);
+        found_hit  = |group_hit_held;
+        found_slot = '0;
+        for (int group = 0; group < 16; group++) begin
+            if (group_hit_held[group]) begin
+                found_slot = found_slot | {4'(group), group_slot_held[group]};
             end
         end
     end
@@ -424,14 +448,41 @@ module zws_desc_cache (
     // AXI requests
 
     logic [34:0] address;
+    logic [34:0] wb_address;
+    logic [34:0] fill_address;
+
+    // Add in 12-bit blocks, each summed for both carries and picked by the
+    // carry from below, because a single ripple of 35 bits misses the period
+    function automatic logic [34:0] add_address(input logic [34:0] base, input logic [23:0] index);
+        logic [12:0] sum_zero;
+        logic [12:0] sum_one;
+        logic [23:0] sum;
+        logic [10:0] high_one;
+        logic        carry;
+        carry = 1'b0;
+        for (int block = 0; block < 2; block++) begin
+            sum_zero = {1'b0, base[12 * block +: 12]} + {1'b0, index[12 * block +: 12]};
+            sum_one  = {1'b0, base[12 * block +: 12]} + {1'b0, index[12 * block +: 12]} + 13'd1;
+            sum[12 * block +: 12] = carry ? sum_one[11:0] : sum_zero[11:0];
+            carry = carry ? sum_one[12] : sum_zero[12];
+        end
+        high_one = base[34:24] + 11'd1;
+        return {carry ? high_one : base[34:24], sum};
+    endfunction
+
+    // Add the base a cycle before the address is loaded
+    always_ff @(posedge clk) begin
+        wb_address   <= add_address(cfg_desc_base, wb_zone);
+        fill_address <= add_address(cfg_desc_base, zone);
+    end
 
     // Form the descriptor address of a write-back or a fill
     always_ff @(posedge clk) begin
-        if (step == WB_ROOM) begin
-            address <= cfg_desc_base + {11'd0, wb_zone};
+        if (step == WB_MAP) begin
+            address <= wb_address;
         end
         if (step == FILL_HOLD) begin
-            address <= cfg_desc_base + {11'd0, zone};
+            address <= fill_address;
         end
     end
 
@@ -479,7 +530,10 @@ module zws_desc_cache (
                     end
                 end
                 LOOKUP: begin
-                    if (search_hit) begin
+                    step <= LOOKUP_USE;
+                end
+                LOOKUP_USE: begin
+                    if (found_hit) begin
                         step <= READ;
                     end else begin
                         step <= VICTIM;
@@ -622,8 +676,8 @@ module zws_desc_cache (
                     zone <= open_zone;
                 end
             end
-            LOOKUP: begin
-                slot <= search_slot;
+            LOOKUP_USE: begin
+                slot <= found_slot;
             end
             VICTIM_USE: begin
                 op   <= OP_EVICT;
@@ -793,7 +847,7 @@ module zws_desc_cache (
             assert (!(slot_inc && slot_count[slot_inc_slot] == '1));
             assert (!(slot_dec && slot_count[slot_dec_slot] == '0));
             assert (!(open_valid && ctx_wb_valid));
-            assert (!(step == LOOKUP && search_hit && slot_context[search_slot]));
+            assert (!(step == LOOKUP_USE && found_hit && slot_context[found_slot]));
             assert (!(cw_b_valid && pending_valid == '0));
         end
     end

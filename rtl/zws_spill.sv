@@ -250,11 +250,18 @@ module zws_spill (
     logic        scan_old;
     logic [15:0] scan_time;
     logic [6:0]  scan_index;
+    logic [15:0] scan_now;
+    logic [8:0]  age_low;
+    logic [7:0]  age_high;
+    logic [7:0]  age_high_borrow;
+    logic        key_valid;
+    logic [16:0] key;
+    logic [6:0]  key_index;
     logic        best_valid;
     logic [16:0] best_key;
     logic [6:0]  best_index;
     logic        scan_flight;
-    logic [16:0] scan_key;
+    logic        best_take;
 
     always_comb begin
         scan_flight = 1'b0;
@@ -265,17 +272,27 @@ module zws_spill (
         end
     end
 
-    assign scan_key = {scan_old, now - scan_time};
+    // Subtract in two halves and pick the upper one by the lower borrow.
+    // The write counter stays still during a scan, so its copy in scan_now
+    // equals now in every cycle of the scan.
+    assign age_low         = {1'b0, scan_now[7:0]} - {1'b0, scan_time[7:0]};
+    assign age_high        = scan_now[15:8] - scan_time[15:8];
+    assign age_high_borrow = scan_now[15:8] - scan_time[15:8] - 8'd1;
+
+    // Register the age key a cycle before the compare to keep the subtract and the compare in separate cycles
+    assign best_take = key_valid & (~best_valid | (key > best_key));
 
     always_ff @(posedge clk) begin
         if (step != STEP_SCAN) begin
             scan_count <= '0;
             scan_valid <= 1'b0;
+            key_valid <= 1'b0;
             best_valid <= 1'b0;
         end else begin
             scan_count <= scan_count + 8'd1;
             scan_valid <= ~scan_count[7];
-            if (scan_valid && scan_candidate && (!best_valid || scan_key > best_key)) begin
+            key_valid <= scan_valid & scan_candidate;
+            if (best_take) begin
                 best_valid <= 1'b1;
             end
         end
@@ -283,9 +300,12 @@ module zws_spill (
         scan_old <= buffer_old[scan_count[6:0]];
         scan_time <= buffer_time[scan_count[6:0]];
         scan_index <= scan_count[6:0];
-        if (scan_valid && scan_candidate && (!best_valid || scan_key > best_key)) begin
-            best_key <= scan_key;
-            best_index <= scan_index;
+        scan_now <= now;
+        key <= {scan_old, age_low[8] ? age_high_borrow : age_high, age_low[7:0]};
+        key_index <= scan_index;
+        if (best_take) begin
+            best_key <= key;
+            best_index <= key_index;
         end
     end
 
@@ -491,7 +511,7 @@ module zws_spill (
                     step <= STEP_SETTLE;
                 end
                 STEP_SCAN: begin
-                    if (scan_count == 8'd128) begin
+                    if (scan_count == 8'd129) begin
                         step <= STEP_SCAN_DONE;
                     end
                 end

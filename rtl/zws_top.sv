@@ -261,7 +261,31 @@ module zws_top #(
     // Command port
     // ------------------------------------------------------------------
 
-    assign cmd_ready = asg_cmd_ready && ing_cmd_ready;
+    // Force handshakes low from the first instant of a reset, because the units clear them only at the next edge
+    assign cmd_ready = asg_cmd_ready && ing_cmd_ready && core_rst_n;
+    logic s_axis_tready_unit;
+    logic cpl_valid_unit;
+    logic prog_valid_unit;
+    logic prog_rel_ready_unit;
+    logic m_axi_awvalid_unit;
+    logic m_axi_wvalid_unit;
+    logic m_axi_bready_unit;
+    logic m_axi_arvalid_unit;
+    logic m_axi_rready_unit;
+    logic reg_ack_unit;
+    logic [39:0] rrb_side_unit;
+
+    assign s_axis_tready = s_axis_tready_unit && core_rst_n;
+    assign cpl_valid = cpl_valid_unit && core_rst_n;
+    assign prog_valid = prog_valid_unit && core_rst_n;
+    assign prog_rel_ready = prog_rel_ready_unit && core_rst_n;
+    assign m_axi_awvalid = m_axi_awvalid_unit && core_rst_n;
+    assign m_axi_wvalid = m_axi_wvalid_unit && core_rst_n;
+    assign m_axi_bready = m_axi_bready_unit && core_rst_n;
+    assign m_axi_arvalid = m_axi_arvalid_unit && core_rst_n;
+    assign m_axi_rready = m_axi_rready_unit && core_rst_n;
+    assign reg_ack = reg_ack_unit && reg_rst_n;
+    assign rrb_out_side = {rrb_side_unit[39:1], rrb_side_unit[0] && rrb_rst_n};
 
     // ------------------------------------------------------------------
     // Units
@@ -276,7 +300,7 @@ module zws_top #(
         .cmd_data          (cmd_data),
         .ing_cmd_ready     (ing_cmd_ready),
         .s_axis_tvalid     (s_axis_tvalid),
-        .s_axis_tready     (s_axis_tready),
+        .s_axis_tready     (s_axis_tready_unit),
         .s_axis_tdata      (s_axis_tdata),
         .s_axis_tlast      (s_axis_tlast),
         .stg_wr_valid      (stg_wr_valid),
@@ -321,7 +345,7 @@ module zws_top #(
         .cmd_ready         (cmd_ready),
         .cmd_data          (cmd_data),
         .asg_cmd_ready     (asg_cmd_ready),
-        .cpl_valid         (cpl_valid),
+        .cpl_valid         (cpl_valid_unit),
         .cpl_ready         (cpl_ready),
         .cpl_data          (cpl_data),
         .cpl_sent          (cpl_sent),
@@ -502,11 +526,11 @@ module zws_top #(
         .slot_has_group    (slot_has_group),
         .spill_mark        (spill_mark),
         .spill_mark_slot   (spill_mark_slot),
-        .prog_valid        (prog_valid),
+        .prog_valid        (prog_valid_unit),
         .prog_ready        (prog_ready),
         .prog_data         (prog_data),
         .prog_rel_valid    (prog_rel_valid),
-        .prog_rel_ready    (prog_rel_ready),
+        .prog_rel_ready    (prog_rel_ready_unit),
         .prog_rel_buffer   (prog_rel_buffer),
         .flush_spill_req   (flush_spill_req),
         .flush_spill_done  (flush_spill_done),
@@ -541,24 +565,24 @@ module zws_top #(
         .cr_r_valid    (cr_r_valid),
         .cr_r_data     (cr_r_data),
         .cr_r_error    (cr_r_error),
-        .m_axi_awvalid (m_axi_awvalid),
+        .m_axi_awvalid (m_axi_awvalid_unit),
         .m_axi_awready (m_axi_awready),
         .m_axi_awid    (m_axi_awid),
         .m_axi_awaddr  (m_axi_awaddr),
         .m_axi_awlen   (m_axi_awlen),
-        .m_axi_wvalid  (m_axi_wvalid),
+        .m_axi_wvalid  (m_axi_wvalid_unit),
         .m_axi_wready  (m_axi_wready),
         .m_axi_wdata   (m_axi_wdata),
         .m_axi_wlast   (m_axi_wlast),
         .m_axi_bvalid  (m_axi_bvalid),
-        .m_axi_bready  (m_axi_bready),
+        .m_axi_bready  (m_axi_bready_unit),
         .m_axi_bid     (m_axi_bid),
         .m_axi_bresp   (m_axi_bresp),
-        .m_axi_arvalid (m_axi_arvalid),
+        .m_axi_arvalid (m_axi_arvalid_unit),
         .m_axi_arready (m_axi_arready),
         .m_axi_araddr  (m_axi_araddr),
         .m_axi_rvalid  (m_axi_rvalid),
-        .m_axi_rready  (m_axi_rready),
+        .m_axi_rready  (m_axi_rready_unit),
         .m_axi_rdata   (m_axi_rdata),
         .m_axi_rresp   (m_axi_rresp)
     );
@@ -570,7 +594,7 @@ module zws_top #(
         .reg_we            (reg_we),
         .reg_addr          (reg_addr),
         .reg_wdata         (reg_wdata),
-        .reg_ack           (reg_ack),
+        .reg_ack           (reg_ack_unit),
         .reg_rdata         (reg_rdata),
         .clk_core          (clk_core),
         .rst_core_n        (core_rst_n),
@@ -605,7 +629,7 @@ module zws_top #(
         .in_data  (rrb_in_data),
         .in_side  (rrb_in_side),
         .out_data (rrb_out_data),
-        .out_side (rrb_out_side)
+        .out_side (rrb_side_unit)
     );
 
     // ------------------------------------------------------------------
