@@ -1,26 +1,25 @@
 // Reset synchronizer
-module zws_reset_sync (
+module zws_reset_sync #(
+    parameter int STAGES = 2
+) (
     input  logic clk,
     input  logic rst_in_n,
     input  logic test_mode,
     output logic rst_out_n
 );
 
-    logic meta;
-    logic sync;
+    logic [STAGES-1:0] sync;
 
-    // Assert asynchronously, release after two edges
+    // Assert asynchronously, release after STAGES edges
     always_ff @(posedge clk or negedge rst_in_n) begin
         if (!rst_in_n) begin
-            meta <= 1'b0;
-            sync <= 1'b0;
+            sync <= '0;
         end else begin
-            meta <= 1'b1;
-            sync <= meta;
+            sync <= {sync[STAGES-2:0], 1'b1};
         end
     end
 
     // Bypass in test so that scan controls the reset directly
-    assign rst_out_n = test_mode ? rst_in_n : sync;
+    assign rst_out_n = test_mode ? rst_in_n : sync[STAGES-1];
 
 endmodule

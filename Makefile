@@ -1,0 +1,106 @@
+# Zoned write staging unit
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+DESIGN := zws_top
+THREADS ?= 8
+OUT ?= build/$(DESIGN)
+TECH ?= build/tech
+RTL_LIST ?= rtl/files.f
+PYTHON_EXE ?= python3
+
+# Set the flow's targets
+CORE_PERIOD_PS ?= 1176
+CORE_UTILIZATION ?= 0.52
+PLACE_DENSITY ?= 0.70
+
+SDC_FUNC := constraints/$(DESIGN).func.sdc
+SDC_SHIFT := constraints/$(DESIGN).shift.sdc
+RTL_FILES = $(shell cat $(RTL_LIST))
+OPENROAD := openroad -no_init -no_splash -exit
+
+export OUT_DIR := $(OUT)
+export TECH_DIR := $(TECH)
+export THREADS RTL_LIST CORE_PERIOD_PS CORE_UTILIZATION PLACE_DENSITY SDC_FUNC
+
+.PHONY: all tech synth floorplan pdn place check flow-ci early clean function model ci FORCE
+all: flow-ci
+
+# Rewrite a stamp only when the content of its inputs or its settings changes
+define stamp
+@mkdir -p $(@D) $(OUT)/logs
+@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# Generate the technology set-up
+tech: $(TECH)/cells.tcl
+$(TECH)/.stamp: flow/tech.py FORCE
+	$(call stamp,$(FLOW_HOME))
+$(TECH)/cells.tcl: $(TECH)/.stamp
+	$(PYTHON_EXE) flow/tech.py $(TECH)
+
+# Synthesize
+synth: $(OUT)/1_synth.v
+$(OUT)/.synth.stamp: flow/synth.tcl $(RTL_LIST) $(RTL_FILES) $(TECH)/cells.tcl FORCE
+	$(call stamp,$(CORE_PERIOD_PS))
+$(OUT)/1_synth.v: $(OUT)/.synth.stamp
+	yosys -q -c flow/synth.tcl -l $(OUT)/logs/1_synth.log
+	cat $(OUT)/1_synth.rpt
+
+# Plan the floor and swap in scan flops
+floorplan: $(OUT)/2_2_scan.odb
+$(OUT)/.floorplan.stamp: flow/floorplan.tcl flow/load.tcl $(SDC_FUNC) $(OUT)/1_synth.v $(TECH)/cells.tcl $(TECH)/rc.tcl FORCE
+	$(call stamp,$(CORE_UTILIZATION))
+$(OUT)/2_1_floorplan.odb: $(OUT)/.floorplan.stamp
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(OUT)/logs/2_1_floorplan.log
+	cat $(OUT)/2_1_floorplan.rpt
+$(OUT)/.scan.stamp: flow/scan_swap.tcl flow/load.tcl $(OUT)/2_1_floorplan.odb $(OUT)/1_synth.v FORCE
+	$(call stamp,)
+$(OUT)/2_2_scan.odb: $(OUT)/.scan.stamp
+	$(OPENROAD) flow/scan_swap.tcl 2>&1 | tee $(OUT)/logs/2_2_scan.log
+
+# Build the power grid
+pdn: $(OUT)/3_pdn.odb
+$(OUT)/.pdn.stamp: flow/pdn.tcl flow/load.tcl $(OUT)/2_2_scan.odb $(TECH)/rc.tcl FORCE
+	$(call stamp,)
+$(OUT)/3_pdn.odb: $(OUT)/.pdn.stamp
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(OUT)/logs/3_pdn.log
+
+# Place and stitch the scan chains
+place: $(OUT)/4_place.odb
+$(OUT)/.place.stamp: flow/place.tcl flow/scan_chains.tcl flow/load.tcl $(SDC_FUNC) $(OUT)/3_pdn.odb $(TECH)/rc.tcl FORCE
+	$(call stamp,$(PLACE_DENSITY))
+$(OUT)/4_place.odb: $(OUT)/.place.stamp
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(OUT)/logs/4_place.log
+	cat $(OUT)/4_place.rpt
+
+# Check the floorplan and scan targets on the placed database
+check: $(OUT)/4_place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(OUT)/logs/check_floorplan.log
+
+flow-ci: place check
+
+# Check constraints and taps against the locked limits
+early: $(OUT)/4_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(OUT)/4_place.odb
+
+clean:
+	rm -rf $(OUT)
+
+# Function checks of sign-off: lock, design and testbench
+SIGNOFF_FUNCTION ?= lock,design,bench
+function:
+	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_FUNCTION) --out build/signoff/function
+
+# Protocol models, outside continuous integration
+model:
+	$(MAKE) -C model
+
+# Continuous integration: function checks beside the flow through placement, then the early constraint check
+ci:
+	$(MAKE) -j2 function flow-ci
+	signoff run signoff/$(DESIGN).toml --early $(OUT)/4_place.odb --out build/signoff/early
