@@ -104,3 +104,6 @@ model:
 ci:
 	$(MAKE) -j2 function flow-ci
 	signoff run signoff/$(DESIGN).toml --early $(OUT)/4_place.odb --out build/signoff/early
+
+# Clock tree, routing, finishing, views, ECO and the project's own checks
+include flow/backend.mk

@@ -3,7 +3,7 @@ Specification
 
 The zoned write staging unit (``zws_top``) sits between the NVMe front end and the DRAM of a QLC SSD controller. It takes zone-append commands and their data, gives each append its zone's write pointer, and holds the data in a 32 KiB buffer until every 4 KiB unit has been written to its zone's page-group buffer in DRAM. It then asks the flash scheduler to program each full QLC group, and it spills a partial group to pSLC when open zones outnumber the DRAM group buffers. A 552-bit read-return bus from the flash channels to the LDPC decoder passes through the block on its own clock.
 
-The block is implemented flat on ASAP7 at 850 MHz, with about 48,000 standard cells and 13 SRAM macros. It moves one 256-bit beat per cycle, which is 128 cycles per 4 KiB unit or 27.2 GB/s, and the assigner takes one append per cycle. The sustained workload run of the testbench prints both figures, and they must not exceed 128.5 for ``cycles_per_4k`` and 1.0 for ``cycles_per_append``.
+The block is implemented flat on ASAP7 at 850 MHz, with about 102,000 standard cells and 13 SRAM macros (the plan's 48,000 is corrected below). It moves one 256-bit beat per cycle, which is 128 cycles per 4 KiB unit or 27.2 GB/s, and the assigner takes one append per cycle. The sustained workload run of the testbench prints both figures, and they must not exceed 128.5 for ``cycles_per_4k`` and 1.0 for ``cycles_per_append``.
 
 What is seen at the ports and registers is specified in :doc:`interface`, and the units and their internal interfaces in :doc:`microarchitecture`. All timing figures below are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV.
 
@@ -192,23 +192,25 @@ Floorplan
 Size estimate
 ~~~~~~~~~~~~~
 
-The outline is estimated from the planned cell count. It is recomputed at the first synthesis and fixed at RTL freeze.
+The plan estimated 48,000 cells, about 13,500 of them flops. The first synthesis of the complete RTL (run r01 in ``runs/``) gave 116,599 cells at ``NUM_OPEN_ZONES`` 32, because the descriptor cache, the group buffer manager and ingress keep far more state in flops than the estimate allowed for (see the run record). ``NUM_OPEN_ZONES`` is therefore 24, the accepted value nearest the plan, and the planned size is corrected to the measured one. The outline follows from it and is fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Value
-   * - Standard cells
-     - 48,000, about 13,500 of them flops
-   * - Cell area
-     - 48,000 x 0.155 um\ :sup:`2` (average with scan flops) = 7,440 um\ :sup:`2`
+   * - Standard cells (r03)
+     - 101,722, of them 25,025 flops
+   * - Cell area with scan flops (r05 floorplan)
+     - 16,630 um\ :sup:`2`
    * - Cells and macros
-     - 7,440 + 13,730 = 21,170 um\ :sup:`2`
+     - 16,630 + 13,728 = 30,358 um\ :sup:`2`
    * - Core at 52% utilization
-     - 21,170 / 0.52 = 40,710 um\ :sup:`2`
+     - 30,358 / 0.52 = 58,380 um\ :sup:`2`
    * - Core outline at 2:1
-     - height (40,710 / 2)\ :sup:`1/2` = 142.7 um, so about 285 x 143 um
+     - height (58,380 / 2)\ :sup:`1/2` = 170.9 um, rounded to rows and tracks as 338.3 x 172.8 um, with a die of 342.6 x 177.1 um
+
+The regions below were planned at 285 x 143 um and are scaled with the outline by the floorplan script, which derives every coordinate from the core size.
 
 Regions
 ~~~~~~~

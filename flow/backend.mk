@@ -1,0 +1,95 @@
+# Back-end stages, hand-off views and the project's own checks
+# Included after the top Makefile, whose OUT, TECH, SDC files, OPENROAD and stamp it uses.
+
+ifeq ($(shell test $(THREADS) -gt 8 && echo over),over)
+$(error THREADS is $(THREADS); the back end runs on 8 threads at most)
+endif
+
+SCRATCH ?= build/backend
+FLOW_HOME ?= /opt/orfs/flow
+VIEW_CORNERS := SS TT FF
+
+# Setup repair effort after the tree and after global routing; skip leaves it out
+SETUP_REPAIR ?= -repair_tns 100
+export SCRATCH_DIR := $(SCRATCH)
+export SDC_SHIFT FLOW_HOME SETUP_REPAIR
+
+BACKEND_COMMON := flow/load.tcl flow/stages.tcl $(TECH)/cells.tcl $(TECH)/rc.tcl $(SDC_FUNC) $(SDC_SHIFT)
+
+# Run one OpenROAD script with its log, run time and peak memory
+# $(1): script, $(2): log name, $(3): environment settings
+define run_openroad
+@mkdir -p $(OUT)/logs $(SCRATCH)
+$(3) /usr/bin/time -f "$(2): elapsed %e s, peak memory %M kB" -o $(OUT)/logs/$(2).time \
+    $(OPENROAD) -threads $(THREADS) $(1) 2>&1 | tee $(OUT)/logs/$(2).log
+@cat $(OUT)/logs/$(2).time
+endef
+
+# Clock tree
+cts: $(OUT)/5_cts.odb
+$(OUT)/.cts.stamp: flow/cts.tcl $(BACKEND_COMMON) $(OUT)/4_place.odb FORCE
+	$(call stamp,$(SETUP_REPAIR))
+$(OUT)/5_cts.odb: $(OUT)/.cts.stamp
+	$(call run_openroad,flow/cts.tcl,5_cts)
+
+# Global route
+groute: $(OUT)/6_1_grt.odb
+$(OUT)/.grt.stamp: flow/global_route.tcl $(BACKEND_COMMON) $(OUT)/5_cts.odb FORCE
+	$(call stamp,$(SETUP_REPAIR))
+$(OUT)/6_1_grt.odb: $(OUT)/.grt.stamp
+	$(call run_openroad,flow/global_route.tcl,6_1_grt)
+
+# Detailed route
+droute: $(OUT)/6_2_drt.odb
+$(OUT)/.drt.stamp: flow/detail_route.tcl flow/load.tcl $(OUT)/6_1_grt.odb FORCE
+	$(call stamp,)
+$(OUT)/6_2_drt.odb: $(OUT)/.drt.stamp
+	$(call run_openroad,flow/detail_route.tcl,6_2_drt)
+
+# Fill, final database, DEF, netlist, abstract and constraint copies
+$(OUT)/.final.stamp: flow/finish.tcl flow/load.tcl $(OUT)/6_2_drt.odb FORCE
+	$(call stamp,)
+$(OUT)/6_final.odb: $(OUT)/.final.stamp
+	$(call run_openroad,flow/finish.tcl,6_final,FINISH_INPUT=6_2_drt FINISH_OUTPUT=6_final)
+
+# Scripted ECO on the routed database, then the same finish
+$(OUT)/.eco.stamp: flow/eco.tcl $(BACKEND_COMMON) $(OUT)/6_final.odb $(OUT)/6_final.SS.spef $(OUT)/6_final.FF.spef FORCE
+	$(call stamp,$(SETUP_REPAIR))
+$(OUT)/7_1_eco.odb: $(OUT)/.eco.stamp
+	$(call run_openroad,flow/eco.tcl,7_1_eco)
+$(OUT)/.eco_final.stamp: flow/finish.tcl flow/load.tcl $(OUT)/7_1_eco.odb FORCE
+	$(call stamp,)
+$(OUT)/7_eco.odb: $(OUT)/.eco_final.stamp
+	$(call run_openroad,flow/finish.tcl,7_eco,FINISH_INPUT=7_1_eco FINISH_OUTPUT=7_eco)
+
+# GDS from the DEF with the platform's layer map, cells kept as instances
+$(OUT)/%.gds: $(OUT)/%.odb flow/stream.py
+	klayout -b -r flow/stream.py -rd def_file=$(OUT)/$*.def \
+	    -rd layout_files=$(OUT)/$*.layout_files -rd gds_file=$@.part 2>&1 | tee $(OUT)/logs/$*.stream.log
+	mv $@.part $@
+
+# SPEF and timing report of one corner, then its Liberty model, each corner in sessions of its own
+define corner_view
+$(OUT)/%.$(1).spef: $(OUT)/%.odb flow/views.tcl flow/load.tcl $(SDC_FUNC)
+	$$(call run_openroad,flow/views.tcl,$$*.$(1).report,VIEW_STEM=$$* VIEW_CORNER=$(1) VIEW_PART=report)
+$(OUT)/%.$(1).lib: $(OUT)/%.$(1).spef
+	$$(call run_openroad,flow/views.tcl,$$*.$(1).model,VIEW_STEM=$$* VIEW_CORNER=$(1) VIEW_PART=model)
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_view,$(corner))))
+
+# The project's own sign-off scripts
+scan-shift: $(OUT)/6_final.odb
+	scripts/scan_shift_sim.sh $(OUT)/6_final.v $(OUT)/4_place.chains $(SCRATCH)/scan_shift 2>&1 | tee $(OUT)/logs/scan_shift.log
+rc-correlation: $(OUT)/6_final.odb
+	$(OPENROAD) -threads $(THREADS) scripts/rc_correlation.tcl 2>&1 | tee $(OUT)/logs/rc_correlation.log
+margin-check: $(OUT)/4_place.odb $(OUT)/5_cts.odb $(OUT)/6_1_grt.odb
+	scripts/margin_check.tcl $(OUT) flow/margins.tcl 2>&1 | tee $(OUT)/logs/margin_check.log
+slvt-share: $(OUT)/6_final.odb
+	scripts/slvt_share.tcl $(OUT)/6_final.v 2>&1 | tee $(OUT)/logs/slvt_share.log
+
+.PHONY: cts groute droute finish views eco backend backend-checks scan-shift rc-correlation margin-check slvt-share
+finish: $(OUT)/6_final.odb $(OUT)/6_final.gds
+views: finish $(foreach corner,$(VIEW_CORNERS),$(OUT)/6_final.$(corner).lib)
+eco: $(OUT)/7_eco.odb $(OUT)/7_eco.gds $(foreach corner,$(VIEW_CORNERS),$(OUT)/7_eco.$(corner).lib)
+backend: views
+backend-checks: scan-shift rc-correlation margin-check slvt-share

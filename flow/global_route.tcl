@@ -1,0 +1,77 @@
+# Global route
+
+source [file join [file dirname [info script]] stages.tcl]
+read_db $out/5_cts.odb
+set ::clock_tree_built 1
+read_timing_views
+read_flow_constraints
+set_estimates
+
+# Route signals on M2 to M7 and clocks on M4 to M7, leaving M8 and M9 to the grid
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach layer {M2 M3 M4 M5 M6 M7} {
+    set_global_routing_layer_adjustment $layer 0.25
+}
+
+# Route, keeping a congested result so that its overflow can be reported
+set congestion $out/6_1_grt.congestion
+file delete -force $congestion
+set start [clock seconds]
+global_route -congestion_iterations 100 -congestion_report_file $congestion -allow_congestion -verbose
+puts "grt: routed in [expr {[clock seconds] - $start}] s"
+
+# Repair slew and timing on the routed estimate, then route the changed nets again
+estimate_parasitics -global_routing
+report_stage 6_1_grt_routed
+global_route -start_incremental
+repair_design
+if {$::env(SETUP_REPAIR) eq "skip"} {
+    puts "WARNING: setup repair skipped, as SETUP_REPAIR asks"
+} else {
+    repair_timing -setup -setup_margin 10 {*}$::env(SETUP_REPAIR)
+}
+repair_hold 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+
+# Repair antennas where the technology gives rules
+set antenna_rules 0
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer hasDefaultAntennaRule]} {
+        incr antenna_rules
+    }
+}
+if {$antenna_rules > 0} {
+    repair_antennas -iterations 5 -ratio_margin 20
+    check_placement -verbose
+} else {
+    puts "grt: the technology LEF has no antenna rules on any layer, so no diodes are inserted"
+}
+check_antennas -report_file $out/6_1_grt.antenna
+
+# Count overflowed edges from the congestion report, which global_route writes only when some remain
+set overflow 0
+if {[file exists $congestion]} {
+    set handle [open $congestion]
+    foreach line [split [read $handle] "\n"] {
+        if {[string match "*violation type*" $line]} {
+            incr overflow
+        }
+    }
+    close $handle
+}
+puts "grt: $overflow congested edges remain"
+
+estimate_parasitics -global_routing
+report_stage 6_1_grt
+set handle [open $out/6_1_grt.rpt a]
+puts $handle "overflow $overflow"
+puts $handle "antenna_rules $antenna_rules"
+close $handle
+
+write_guides $out/6_1_grt.guide
+if {$overflow > 0} {
+    write_db $out/6_1_grt.failed.odb
+    error "grt: $overflow congested edges remain, see $congestion"
+}
+write_db $out/6_1_grt.odb

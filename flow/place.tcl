@@ -1,0 +1,89 @@
+# Placement
+
+source [file join [file dirname [info script]] load.tcl]
+read_db $out/3_pdn.odb
+read_timing_views
+read_constraints $::env(SDC_FUNC)
+set_estimates
+
+# Place globally, timing-driven at the core period
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# Stitch the scan chains on the global positions
+source [file join [file dirname [info script]] scan_chains.tcl]
+
+# Drive the shift enable through one buffer per bin of at most 32 scan flops
+set block [ord::get_db_block]
+set bin [expr {10 * [$block getDbUnitsPerMicron]}]
+set bins {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    dict lappend bins "[expr {$x / $bin}] [expr {$y / $bin}]" [list $x $y [$inst findITerm SE]]
+}
+set enable [[$block findBTerm scan_en] getNet]
+if {$enable eq "NULL"} {
+    set enable [odb::dbNet_create $block scan_en]
+    [$block findBTerm scan_en] connect $enable
+}
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set buffers 0
+dict for {key members} $bins {
+    set members [lsort -integer -index 0 $members]
+    for {set first 0} {$first < [llength $members]} {incr first 32} {
+        set group [lrange $members $first [expr {$first + 31}]]
+        set buffer [odb::dbInst_create $block $buffer_master "scan_enable_buffer_$buffers"]
+        set net [odb::dbNet_create $block "scan_enable_$buffers"]
+        [$buffer findITerm A] connect $enable
+        [$buffer findITerm Y] connect $net
+        set x_sum 0
+        set y_sum 0
+        foreach member $group {
+            lassign $member x y iterm
+            $iterm connect $net
+            incr x_sum $x
+            incr y_sum $y
+        }
+        $buffer setLocation [expr {$x_sum / [llength $group]}] [expr {$y_sum / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        incr buffers
+    }
+}
+puts "scan: shift enable drives $buffers buffers"
+check_constrained
+
+# Repair slew, capacitance and fanout, then legalize
+estimate_parasitics -placement
+repair_design
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+check_supplies
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Report timing at the slow corner, per clock
+estimate_parasitics -placement
+check_constrained
+set report [open $out/4_place.rpt w]
+puts $report "unconstrained_endpoints 0"
+foreach clock [lmap clock [all_clocks] {get_full_name $clock}] {
+    set worst ""
+    set total 0.0
+    foreach path [find_timing_paths -path_group $clock -path_delay max -scenes slow -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+        set slack [$path slack]
+        if {$worst eq ""} {
+            set worst $slack
+        }
+        if {$slack < 0} {
+            set total [expr {$total + $slack}]
+        }
+    }
+    puts $report [format "wns_%s %.1f ps" $clock [expr {[sta::time_sta_ui $worst]}]]
+    puts $report [format "tns_%s %.1f ps" $clock [expr {[sta::time_sta_ui $total]}]]
+}
+puts $report [format "utilization %.1f%%" [utilization]]
+close $report
+report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded > $out/4_place.paths
+write_db $out/4_place.odb

@@ -1,0 +1,64 @@
+Runs
+====
+
+Each run below was made from the commit that its record names, with the project's own flow at the slow corner (SS, 0.63 V, 100 C) and 5% OCV. Slack is in ps on ``clk_core`` unless a clock is named. A dash means that the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Cells
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2, cells)
+   * - r01-synth-z32
+     - synthesis
+     - 116,599
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r02-synth-z24
+     - synthesis, timed without wires
+     - 101,181
+     - -471
+     - -13,510
+     - -
+     - -
+     - -
+     - -
+   * - r03-synth-z24-split
+     - synthesis, timed without wires
+     - 101,722
+     - +164
+     - 0
+     - -
+     - -
+     - -
+     - -
+   * - r04-place-timing-driven
+     - global placement, stopped in the report step
+     - 101,181
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r05-place
+     - detailed placement with repair_design
+     - 101,722
+     - -688
+     - -603,333
+     - -
+     - -
+     - -
+     - 16,630 (54.4% with macros)
+
+Records: :doc:`r01-r03-synthesis`, :doc:`r04-r05-placement`.

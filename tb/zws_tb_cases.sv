@@ -1,0 +1,280 @@
+// Test sequences: descriptor cache, ECC and spill
+`timescale 1ns/1ps
+
+module zws_tb_cases;
+
+    import zws_tb_pkg::*;
+    import zws_tb_model::*;
+
+    task automatic phase(string text);
+        zws_tb.tests.phase(text);
+    endtask
+
+    function automatic Group group_of(int unsigned zone, int unsigned group);
+        return get_group(zone, group);
+    endfunction
+
+    // Check the request list of a group against kind, first unit, count and merge
+    function automatic void expect_request(int unsigned zone, int unsigned group, int index,
+                                           int kind, int first, int count, bit merge, string label);
+        Group entry = get_group(zone, group);
+        bit [127:0] request;
+        if (entry.requests.size() <= index) begin
+            fail($sformatf("%s: zone %0d group %0d has %0d requests, expected more than %0d",
+                           label, zone, group, entry.requests.size(), index));
+            return;
+        end
+        request = entry.requests[index];
+        if (request[1:0] != kind || request[56:53] != first || request[61:57] != count || request[62] != merge)
+            fail($sformatf("%s: request %0d is kind %0d first %0d count %0d merge %0d, expected %0d %0d %0d %0d",
+                           label, index, request[1:0], request[56:53], request[61:57], request[62],
+                           kind, first, count, merge));
+    endfunction
+
+    // Key of the first beat of the newest queued unit
+    function automatic longint newest_key(int unit_index);
+        return longint'(unit_beat(zws_tb.host.commands[zws_tb.host.commands.size() - 1].seeds[unit_index], 0));
+    endfunction
+
+    // One beat to a full zone, one unit to an open one
+    task automatic warm_append(int unsigned zone);
+        if (get_zone(zone).full) zws_tb.host.append(zone, 1, 0, 1);
+        else zws_tb.host.append(zone, 1);
+    endtask
+
+    // Residency, eviction order, offset range and slot reuse
+    task automatic descriptor();
+        int unsigned warm [$];
+        int fills;
+        int held_fills;
+        int tag = 7;
+        zws_tb.dram.b_delay_min = 8;
+        zws_tb.dram.b_delay_max = 40;
+        zws_tb.flash.read_delay_min = 200;
+        zws_tb.flash.read_delay_max = 1000;
+        zws_tb.tests.start();
+
+        // Fifteen of sixteen zones are full and get a single data beat. Each of them carries a
+        // single-bit error, which makes its slot dirty, so every eviction below is a write-back.
+        phase("warm-up over 256 random zones (R3)");
+        while (warm.size() < 256) begin
+            int unsigned zone = $urandom_range(24'hEF_FFFF, 24'h1000);
+            if (zones.exists(zone)) continue;
+            if (warm.size() % 16 == 0) begin
+                init_zone(zone, 0, 1 << 20);
+            end else begin
+                init_zone(zone, 40, 1 << 20, ZS_FULL);
+                corrupt_zone(zone, $urandom_range(127), -1, 1);
+            end
+            warm.push_back(zone);
+        end
+        foreach (warm[index]) warm_append(warm[index]);
+        zws_tb.host.wait_idle();
+        fills = zws_tb.dram.fills;
+        if (fills != 256) fail($sformatf("%0d descriptor fills for 256 new zones", fills));
+        zws_tb.tests.check_counters();
+
+        phase("residency pass over 32 of them");
+        warm.shuffle();
+        for (int index = 0; index < 32; index++) warm_append(warm[index]);
+        zws_tb.host.wait_idle();
+        $display("zws_tb: %0d descriptor fills after warm-up", zws_tb.dram.fills - fills);
+        if (zws_tb.dram.fills != fills) fail("descriptor fills for resident zones");
+
+        phase("pointer 8190 with capacity 70000 (R4)");
+        init_zone(32'hF0_0001, 8190, 70000);
+        repeat (3) zws_tb.host.append(32'hF0_0001, 1);
+
+        phase("top of the 24-bit offset range (R4)");
+        init_zone(32'hF0_0002, 24'hFF_FFFC, 24'hFF_FFFF);
+        repeat (4) zws_tb.host.append(32'hF0_0002, 1);
+        zws_tb.host.wait_idle();
+
+        // Reopen each evicted zone at once, so that its fill must wait for the write-back's
+        // response. That response is delayed 400 cycles more than the others, so the fill is
+        // held by it and not by the write-back that frees a slot for the reopened zone. A bit
+        // flipped in the fill makes the zone dirty again.
+        phase("rotation with write responses delayed 200 cycles and more (R2)");
+        zws_tb.dram.b_delay_min = 200;
+        zws_tb.dram.b_delay_max = 300;
+        zws_tb.dram.slow_delay = 400;
+        held_fills = zws_tb.dram.fills_after_writeback;
+        for (int index = 0; index < 8; index++) begin
+            int writebacks = zws_tb.dram.writebacks;
+            int count = 0;
+            zws_tb.dram.slow_writebacks = 1;
+            init_zone(32'hF1_0000 + index, 16 * index, 4096);
+            zws_tb.host.append(32'hF1_0000 + index, 1);
+            while (zws_tb.dram.writebacks == writebacks && count < 5000) begin
+                @(posedge zws_tb.clk_core);
+                count++;
+            end
+            if (count >= 5000) begin
+                fail("no descriptor write-back for a new zone with the cache full");
+            end else begin
+                int unsigned victim = int'(zws_tb.dram.last_writeback_zone);
+                zws_tb.dram.flip_on_fill[victim] = 64 + index * 7;
+                warm_append(victim);
+                warm_append(victim);
+            end
+            zws_tb.host.wait_idle();
+        end
+        zws_tb.host.wait_idle();
+        zws_tb.tests.check_counters();
+        held_fills = zws_tb.dram.fills_after_writeback - held_fills;
+        $display("zws_tb: %0d of 8 reopened zones filled within 16 cycles of their write-back response", held_fills);
+        if (held_fills < 4) fail("reopened zones were not held by their write-back responses");
+        zws_tb.dram.b_delay_min = 8;
+        zws_tb.dram.b_delay_max = 40;
+
+        // Case 1: tag reuse while the new zone is being opened
+        phase("tag 7 reused for a zone that is not resident (case 1)");
+        init_zone(32'hF2_0000, 100, 1000);
+        zws_tb.host.append(32'hF2_0000, 1, 0, -1, tag);
+        zws_tb.host.wait_idle();
+        zws_tb.dram.r_delay_min = 200;
+        zws_tb.dram.r_delay_max = 200;
+        init_zone(32'hF2_0001, 37, 1000);
+        zws_tb.host.append(32'hF2_0001, 1, 0, -1, tag);
+        zws_tb.host.wait_idle();
+        zws_tb.dram.r_delay_min = 8;
+        zws_tb.dram.r_delay_max = 40;
+
+        // Case 2: a zone fills while a new zone needs a slot
+        phase("slot reuse while appends are in flight (case 2)");
+        init_zone(32'hF2_0002, 996, 1000);
+        init_zone(32'hF2_0003, 0, 1000);
+        zws_tb.host.append(32'hF2_0002, 4);
+        zws_tb.host.append(32'hF2_0003, 1);
+        zws_tb.host.wait_idle();
+        zws_tb.tests.wait_quiet();
+        expect_request(32'hF2_0002, 62, 0, 0, 4, 4, 0, "case 2");
+
+        zws_tb.tests.flush();
+        expect_request(32'hF0_0002, 24'hF_FFFF, 0, 0, 12, 3, 0, "offset range top");
+        expect_request(32'hF2_0001, 2, 0, 1, 5, 1, 0, "case 1");
+    endtask
+
+    // Descriptor errors through DRAM and a write error
+    task automatic ecc();
+        int bits_a [6] = '{0, 1, 3, 64 + 37, 63, 10};
+        zws_tb.tests.start();
+
+        phase("single errors in stored descriptors");
+        for (int index = 0; index < 6; index++) begin
+            init_zone(32'h300 + index, 0, 100);
+            corrupt_zone(32'h300 + index, bits_a[index], index == 5 ? 64 + 6 : -1, 1);
+            zws_tb.host.append(32'h300 + index, 2);
+        end
+        zws_tb.host.wait_idle();
+        zws_tb.tests.check_counters();
+
+        phase("double errors");
+        init_zone(32'h310, 0, 100);
+        corrupt_zone(32'h310, 5, 9, 2);
+        init_zone(32'h311, 0, 100);
+        corrupt_zone(32'h311, 64 + 3, 64 + 40, 2);
+        zws_tb.host.append(32'h310, 1);
+        zws_tb.host.append(32'h310, 2);
+        zws_tb.host.append(32'h311, 1);
+        zws_tb.host.wait_idle();
+        zws_tb.tests.check_counters();
+
+        phase("repaired descriptor is read again");
+        init_zone(32'h310, 0, 100);
+        zws_tb.host.append(32'h310, 1);
+        zws_tb.host.wait_idle();
+
+        phase("write response SLVERR");
+        init_zone(32'h320, 0, 100);
+        zws_tb.host.append(32'h320, 1);
+        zws_tb.host.wait_idle();
+        zws_tb.dram.slverr_next = 1;
+        zws_tb.host.append(32'h320, 2);
+        zws_tb.host.wait_idle();
+        if (zws_tb.dram.slverr_next) fail("SLVERR was not injected");
+        zws_tb.host.append(32'h320, 13);
+        zws_tb.host.wait_idle();
+        zws_tb.tests.flush();
+    endtask
+
+    // Spill to pSLC with four group buffers
+    task automatic spill();
+        int unsigned rotation [5];
+        zws_tb.flash.read_delay_min = 200;
+        zws_tb.flash.read_delay_max = 400;
+        zws_tb.host.data_percent = 90;
+        zws_tb.host.cpl_percent = 80;
+        zws_tb.tests.setting_spill_reference = 16'hFFFD;
+        zws_tb.tests.start(4);
+
+        // Case 3: spill then complete the group
+        phase("spill then complete (case 3)");
+        init_zone(32'h400, 0, 4096);
+        zws_tb.host.append(32'h400, 5);
+        zws_tb.host.wait_idle();
+        for (int index = 1; index <= 4; index++) begin
+            init_zone(32'h400 + index, 0, 4096);
+            zws_tb.host.append(32'h400 + index, 1);
+            zws_tb.host.wait_idle();
+        end
+        zws_tb.host.append(32'h400, 11);
+        zws_tb.host.wait_idle();
+        zws_tb.tests.wait_quiet();
+        expect_request(32'h400, 0, 0, 1, 0, 5, 0, "case 3 spill");
+        expect_request(32'h400, 0, 1, 0, 5, 11, 1, "case 3 merge");
+
+        // A RESUME after a flush keeps counting, only the first one after a core reset reloads
+        phase("second spill of the same group");
+        zws_tb.tests.setting_spill_reference = 16'h1234;
+        zws_tb.tests.write_settings();
+        init_zone(32'h410, 0, 4096);
+        zws_tb.host.append(32'h410, 5);
+        zws_tb.tests.flush();
+        zws_tb.host.append(32'h410, 3);
+        zws_tb.tests.flush();
+        zws_tb.host.append(32'h410, 8);
+        zws_tb.host.wait_idle();
+        zws_tb.tests.wait_quiet();
+        expect_request(32'h410, 0, 0, 1, 0, 5, 0, "first spill");
+        expect_request(32'h410, 0, 1, 1, 5, 3, 1, "second spill");
+        expect_request(32'h410, 0, 2, 0, 8, 8, 1, "merged program");
+
+        phase("one zone over three groups");
+        init_zone(32'h420, 0, 4096);
+        for (int units = 0; units < 34;) begin
+            int length = 1 + $urandom_range(5);
+            if (units + length > 34) length = 34 - units;
+            zws_tb.host.append(32'h420, length);
+            units += length;
+        end
+
+        phase("five zones in rotation over four buffers (R1)");
+        for (int index = 0; index < 5; index++) begin
+            rotation[index] = 32'h430 + index;
+            init_zone(rotation[index], 0, 4096);
+        end
+        for (int round = 0; round < 3; round++)
+            foreach (rotation[index]) zws_tb.host.append(rotation[index], 1 + $urandom_range(2));
+        zws_tb.host.wait_idle();
+
+        // Case 5: unit 15's response returns before unit 14's
+        phase("out-of-order write responses (case 5)");
+        init_zone(32'h440, 0, 4096);
+        zws_tb.host.append(32'h440, 14);
+        zws_tb.host.wait_idle();
+        zws_tb.host.append(32'h440, 2);
+        zws_tb.dram.slow_key = newest_key(0);
+        zws_tb.dram.slow_delay = 400;
+        zws_tb.host.wait_idle();
+        zws_tb.tests.wait_quiet();
+        zws_tb.dram.slow_key = -1;
+        begin
+            Unit first = units[unit_key(32'h440, 14)];
+            Unit second = units[unit_key(32'h440, 15)];
+            if (!first.written || !second.written) fail("case 5 units not written");
+        end
+        zws_tb.tests.flush();
+    endtask
+
+endmodule

@@ -1,0 +1,341 @@
+// Test sequences: shared steps, workload, registers, capacity
+`timescale 1ns/1ps
+
+module zws_tb_tests;
+
+    import zws_tb_pkg::*;
+    import zws_tb_model::*;
+
+    zws_tb_cases cases ();
+    zws_tb_resets resets ();
+
+    // Register settings that the next RESUME copies
+    bit [39:0] setting_desc_base = 40'h3A_8000_0040;
+    bit [39:0] setting_group_base = 40'h5C_0000_0000;
+    int setting_buffers = 128;
+    bit [15:0] setting_spill_reference = 16'h0;
+
+    function automatic int effective_buffers(int value);
+        return (value == 0 || value > 128) ? 128 : value;
+    endfunction
+
+    task automatic phase(string text);
+        $display("[%0d] phase: %s", cycle, text);
+    endtask
+
+    task automatic write_settings();
+        zws_tb.regs.write(REG_DESC_BASE_LO, setting_desc_base[31:0]);
+        zws_tb.regs.write(REG_DESC_BASE_HI, 32'(setting_desc_base[39:32]));
+        zws_tb.regs.write(REG_GROUP_BASE_LO, setting_group_base[31:0]);
+        zws_tb.regs.write(REG_GROUP_BASE_HI, 32'(setting_group_base[39:32]));
+        zws_tb.regs.write(REG_GROUP_BUFFERS, 32'(setting_buffers));
+        zws_tb.regs.write(REG_SPILL_REFERENCE, 32'(setting_spill_reference));
+        spill_reference = setting_spill_reference;
+    endtask
+
+    // Start the core; after a core reset every buffer becomes free
+    task automatic resume(bit after_reset = 1);
+        desc_base = setting_desc_base;
+        group_base = setting_group_base;
+        group_buffers = effective_buffers(setting_buffers);
+        resume_core();
+        zws_tb.regs.write(REG_CONTROL, CONTROL_RESUME);
+        zws_tb.regs.wait_status(0, 32'h5);
+        if (after_reset) check_free_buffers();
+    endtask
+
+    // Every buffer is free after the first RESUME, less those that queued appends may take
+    task automatic check_free_buffers();
+        int queued = zws_tb.host.queued_groups();
+        bit [31:0] data;
+        zws_tb.regs.read(REG_FREE_BUFFERS, data);
+        if (data[7:0] > group_buffers || data[7:0] + queued < group_buffers)
+            fail($sformatf("FREE_BUFFERS reads %0d after RESUME, expected %0d less at most %0d",
+                           data[7:0], group_buffers, queued));
+    endtask
+
+    task automatic start(int buffers = 128);
+        setting_buffers = buffers;
+        write_settings();
+        resume();
+    endtask
+
+    // Wait until the host, the DRAM model and the flash model have been idle for 64 cycles.
+    // A program request may follow the completions of its units by a few cycles.
+    task automatic wait_quiet(int limit = 400000);
+        int count = 0;
+        int quiet = 0;
+        zws_tb.host.wait_idle(limit);
+        while (quiet < 64 && count < limit) begin
+            @(posedge zws_tb.clk_core);
+            count++;
+            if (zws_tb.flash.busy() != 0 || zws_tb.prog_valid || zws_tb.dram.pending.size() != 0 ||
+                zws_tb.dram.b_current != null || zws_tb.dram.aw_queue.size() != 0)
+                quiet = 0;
+            else
+                quiet++;
+        end
+        if (count >= limit) fail("flash or DRAM model still busy");
+    endtask
+
+    task automatic check_counters();
+        zws_tb.regs.check(REG_ECC_CORRECTED, 32'(expect_corrected), 32'hFFFF);
+        zws_tb.regs.check(REG_ECC_UNCORRECTABLE, 32'(expect_uncorrectable), 32'hFFFF);
+        zws_tb.regs.check(REG_COMPLETIONS, 32'(expect_completions));
+        zws_tb.regs.check(REG_SPILLS, 32'(expect_spills));
+    endtask
+
+    // Flush, check DRAM and flash state, and optionally resume
+    task automatic flush(bit resume_after = 1);
+        phase("flush");
+        zws_tb.host.wait_idle();
+        zws_tb.regs.write(REG_CONTROL, CONTROL_FLUSH);
+        zws_tb.regs.wait_status(32'h5, 32'h7, 4000);
+        foreach (zws_tb.dram.pending[index])
+            if (desc_zone_of(zws_tb.dram.pending[index].address) >= 0)
+                fail("FLUSH_DONE before a descriptor write response");
+        foreach (buffer_held[buffer])
+            if (buffer_held[buffer]) fail($sformatf("FLUSH_DONE before buffer %0d was released", buffer));
+        wait_quiet();
+        check_flushed();
+        check_groups_programmed();
+        zws_tb.regs.check(REG_FREE_BUFFERS, 32'(group_buffers), 32'hFF);
+        check_counters();
+        if (resume_after) resume(0);
+    endtask
+
+    task automatic expect_status(int tag, int status);
+        if (zws_tb.host.last_status[tag] != status)
+            fail($sformatf("tag %0d completed with status %0d, expected %0d", tag, zws_tb.host.last_status[tag], status));
+    endtask
+
+    // Sustained appends over zones that share their low eight bits
+    task automatic workload();
+        int unsigned zone_list [$];
+        int first_unit;
+        int units_sent = 0;
+        longint window [$];
+        real per_unit;
+        real per_append;
+        zws_tb.dram.aw_ready_percent = 90;
+        zws_tb.dram.w_ready_percent = 100;
+        zws_tb.dram.b_delay_min = 40;
+        zws_tb.dram.b_delay_max = 60;
+        zws_tb.flash.ready_percent = 80;
+        zws_tb.flash.read_delay_min = 200;
+        zws_tb.flash.read_delay_max = 2000;
+        zws_tb.host.cpl_percent = 90;
+        zws_tb.rrb.enable = 1;
+        start();
+
+        phase("open 40 zones");
+        for (int index = 0; index < 40; index++) begin
+            zone_list.push_back((index << 8) | 32'h5A);
+            init_zone(zone_list[index], 0, 4096);
+        end
+        foreach (zone_list[index]) zws_tb.host.append(zone_list[index], 1);
+        units_sent = 40;
+        first_unit = 56;
+
+        phase("sustained append stream");
+        while (units_sent < 200) begin
+            int length = 1 + $urandom_range(3);
+            zws_tb.host.append(zone_list[$urandom_range(39)], length);
+            units_sent += length;
+        end
+        zws_tb.host.wait_idle();
+        window = zws_tb.dram.unit_response_cycle;
+        per_unit = real'(window[window.size() - 9] - window[first_unit]) / real'(window.size() - 9 - first_unit);
+        $display("FIGURE cycles_per_4k %0.2f", per_unit);
+        if (per_unit > 128.5) $display("zws_tb: cycles_per_4k %0.2f is above the 128.5 goal", per_unit);
+
+        phase("burst of 32 appends to one open zone");
+        zws_tb.host.append(zone_list[7], 1);
+        zws_tb.host.wait_idle();
+        for (int index = 0; index < 32; index++) zws_tb.host.append(zone_list[7], 1);
+        zws_tb.host.wait_idle();
+        begin
+            longint cycles [$] = zws_tb.host.transfer_cycles;
+            per_append = real'(cycles[cycles.size() - 1] - cycles[cycles.size() - 32]) / 31.0;
+        end
+        $display("FIGURE cycles_per_append %0.2f", per_append);
+
+        flush();
+    endtask
+
+    // Register map, reset values and the register reset alone
+    task automatic registers();
+        bit [31:0] data;
+        bit done;
+        bit [11:0] unmapped [5] = '{12'h028, 12'h02C, 12'h040, 12'h800, 12'hFFC};
+        bit [11:0] writable [9] = '{REG_DESC_BASE_LO, REG_DESC_BASE_HI, REG_GROUP_BASE_LO, REG_GROUP_BASE_HI,
+                                    REG_GROUP_BUFFERS, REG_SPILL_REFERENCE, REG_ID, REG_STATUS, REG_FREE_BUFFERS};
+        int buffer_values [2] = '{200, 6};
+        phase("reset values");
+        zws_tb.regs.check(REG_ID, ID_VALUE);
+        zws_tb.regs.check(REG_STATUS, 32'h1);
+        zws_tb.regs.check(REG_FREE_BUFFERS, 0);
+        zws_tb.regs.check(REG_DESC_BASE_LO, 0);
+        zws_tb.regs.check(REG_DESC_BASE_HI, 0);
+        zws_tb.regs.check(REG_GROUP_BASE_LO, 0);
+        zws_tb.regs.check(REG_GROUP_BASE_HI, 0);
+        zws_tb.regs.check(REG_GROUP_BUFFERS, 128);
+        zws_tb.regs.check(REG_SPILL_REFERENCE, 0, 32'hFFFF);
+        zws_tb.regs.check(REG_CONTROL, 0);
+        check_counters();
+        foreach (unmapped[index]) begin
+            zws_tb.regs.write(unmapped[index], 32'hFFFF_FFFF);
+            zws_tb.regs.check(unmapped[index], 0);
+        end
+
+        phase("field widths");
+        foreach (writable[index]) zws_tb.regs.write(writable[index], 32'hFFFF_FFFF);
+        zws_tb.regs.check(REG_DESC_BASE_LO, 32'hFFFF_FFE0);
+        zws_tb.regs.check(REG_DESC_BASE_HI, 32'hFF);
+        zws_tb.regs.check(REG_GROUP_BASE_LO, 32'hFFFF_0000);
+        zws_tb.regs.check(REG_GROUP_BASE_HI, 32'hFF);
+        zws_tb.regs.check(REG_GROUP_BUFFERS, 32'hFF, 32'hFF);
+        zws_tb.regs.check(REG_SPILL_REFERENCE, 32'hFFFF, 32'hFFFF);
+        zws_tb.regs.check(REG_ID, ID_VALUE);
+        zws_tb.regs.check(REG_STATUS, 32'h1);
+        zws_tb.regs.check(REG_FREE_BUFFERS, 0);
+
+        phase("commands wait for RESUME");
+        init_zone(32'h10, 0, 64);
+        zws_tb.host.append(32'h10, 1);
+        repeat (300) @(posedge zws_tb.clk_core);
+        if (zws_tb.host.cmd_transfers != 0) fail("command taken before RESUME");
+
+        phase("GROUP_BUFFERS 0, 200 and 6 across core resets");
+        setting_buffers = 0;
+        setting_spill_reference = 16'hA5C3;
+        write_settings();
+        resume();
+        zws_tb.host.wait_idle();
+        foreach (buffer_values[index]) begin
+            zws_tb.reset_core();
+            zws_tb.regs.check(REG_STATUS, 32'h1);
+            zws_tb.regs.check(REG_FREE_BUFFERS, 0);
+            zws_tb.regs.check(REG_DESC_BASE_LO, setting_desc_base[31:0]);
+            zws_tb.regs.check(REG_GROUP_BASE_LO, setting_group_base[31:0]);
+            zws_tb.regs.check(REG_GROUP_BUFFERS, 0, 32'hFF);
+            zws_tb.regs.check(REG_SPILL_REFERENCE, 32'hA5C3, 32'hFFFF);
+            setting_buffers = buffer_values[index];
+            zws_tb.regs.write(REG_GROUP_BUFFERS, 32'(setting_buffers));
+            resume();
+            init_zone(32'h20 + index, 0, 64);
+            zws_tb.host.append(32'h20 + index, 3);
+            zws_tb.host.wait_idle();
+            setting_buffers = 0;
+            zws_tb.regs.write(REG_GROUP_BUFFERS, 0);
+        end
+
+        phase("register reset during traffic");
+        for (int index = 0; index < 3; index++) init_zone(32'h30 + index, 0, 64);
+        for (int index = 0; index < 12; index++) zws_tb.host.append(32'h30 + index % 3, 2);
+        repeat (500) @(posedge zws_tb.clk_core);
+        fork
+            zws_tb.regs.access(0, REG_COMPLETIONS, 0, data, done);
+            begin
+                repeat (2) @(posedge zws_tb.clk_reg);
+                zws_tb.reset_reg();
+            end
+        join
+        if (done) fail("register access completed across a register reset");
+        zws_tb.regs.check(REG_ID, ID_VALUE);
+        zws_tb.regs.check(REG_DESC_BASE_LO, 0);
+        zws_tb.regs.check(REG_GROUP_BASE_HI, 0);
+        zws_tb.regs.check(REG_GROUP_BUFFERS, 128);
+        zws_tb.regs.check(REG_SPILL_REFERENCE, 0, 32'hFFFF);
+        zws_tb.regs.check(REG_STATUS, 0, 32'h1);
+        zws_tb.host.wait_idle();
+        for (int index = 0; index < 3; index++) zws_tb.host.append(32'h30 + index, 1);
+        zws_tb.host.wait_idle();
+        write_settings();
+
+        phase("flush with RESUME and FLUSH written while busy");
+        zws_tb.dram.b_delay_min = 3000;
+        zws_tb.dram.b_delay_max = 3200;
+        for (int index = 0; index < 3; index++) zws_tb.host.append(32'h30 + index, 1);
+        repeat (300) @(posedge zws_tb.clk_core);
+        zws_tb.regs.write(REG_CONTROL, CONTROL_FLUSH);
+        zws_tb.regs.check(REG_STATUS, 32'h3, 32'h7);
+        zws_tb.regs.write(REG_CONTROL, CONTROL_RESUME);
+        zws_tb.regs.write(REG_CONTROL, CONTROL_FLUSH);
+        zws_tb.regs.check(REG_STATUS, 32'h3, 32'h7);
+        zws_tb.dram.b_delay_min = 8;
+        zws_tb.dram.b_delay_max = 60;
+        flush();
+        check_counters();
+        $display("zws_tb: register latency %0d clk_reg cycles in the register domain, %0d for the core",
+                 zws_tb.regs.max_latency[0], zws_tb.regs.max_latency[1]);
+        if (zws_tb.regs.max_latency[0] > 4) fail("register-domain access took more than three cycles");
+        if (zws_tb.regs.max_latency[1] > 12) fail("core-domain access took more than about six cycles");
+    endtask
+
+    // Capacity, full zones, finish, length 0 and data length errors
+    task automatic capacity();
+        setting_group_base = 40'h3F_FFF8_0000;
+        zws_tb.host.data_percent = 85;
+        zws_tb.host.cmd_percent = 70;
+        zws_tb.host.cpl_percent = 70;
+        start();
+
+        phase("capacity and full zone");
+        init_zone(32'h100, 8, 10);
+        zws_tb.host.append(32'h100, 3);
+        zws_tb.host.append(32'h100, 2);
+        zws_tb.host.append(32'h100, 1);
+        zws_tb.host.append(32'h77_7777, 2);
+
+        phase("finish flag and full states");
+        init_zone(32'h101, 0, 100);
+        zws_tb.host.append(32'h101, 5, 1);
+        zws_tb.host.append(32'h101, 1);
+        init_zone(32'h102, 5, 100, ZS_FULL);
+        init_zone(32'h103, 5, 100, ZS_FULL_ALT);
+        zws_tb.host.append(32'h102, 1);
+        zws_tb.host.append(32'h103, 1);
+
+        phase("length 0");
+        init_zone(32'h104, 0, 100);
+        zws_tb.host.append(32'h104, 0);
+        zws_tb.host.append(32'h104, 0, 1);
+        zws_tb.host.append(32'h104, 1);
+
+        // Case 4: short and long data, then the rest of the group
+        phase("data too short and too long (case 4)");
+        init_zone(32'h105, 0, 64);
+        zws_tb.host.append(32'h105, 4, 0, 2 * BEATS_PER_UNIT);
+        zws_tb.host.append(32'h105, 4, 0, 200);
+        zws_tb.host.append(32'h105, 2, 0, 3 * BEATS_PER_UNIT + 5);
+        zws_tb.host.append(32'h105, 6);
+        zws_tb.host.append(32'h105, 1, 0, BEATS_PER_UNIT + 1);
+        zws_tb.host.append(32'h105, 1);
+
+        phase("zone filled in two groups");
+        init_zone(32'h106, 0, 32);
+        zws_tb.host.append(32'h106, 16);
+        zws_tb.host.append(32'h106, 16);
+        zws_tb.host.append(32'h106, 1);
+        zws_tb.host.wait_idle();
+        if (expect_completions != 20) fail($sformatf("%0d completions, expected 20", expect_completions));
+        flush();
+    endtask
+
+    task automatic run(string name);
+        case (name)
+            "workload":    workload();
+            "registers":   registers();
+            "capacity":    capacity();
+            "descriptor":  cases.descriptor();
+            "ecc":         cases.ecc();
+            "spill":       cases.spill();
+            "rrb":         resets.rrb();
+            "reset_beats": resets.reset_beats();
+            "resets":      resets.resets();
+            default:       fail($sformatf("unknown test %s", name));
+        endcase
+    endtask
+
+endmodule
