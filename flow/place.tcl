@@ -6,8 +6,8 @@ read_timing_views
 read_constraints $::env(SDC_FUNC)
 set_estimates
 
-# Place globally, timing-driven at the core period
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+# Place globally for wire length and density; the timing-driven mode repaired the whole netlist at each of its passes and took over an hour at this size
+global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
 # Stitch the scan chains on the global positions
 source [file join [file dirname [info script]] scan_chains.tcl]
