@@ -42,6 +42,8 @@ $(TECH)/.stamp: flow/tech.py FORCE
 	$(call stamp,$(FLOW_HOME))
 $(TECH)/cells.tcl: $(TECH)/.stamp
 	$(PYTHON_EXE) flow/tech.py $(TECH)
+$(TECH)/rc.tcl: $(TECH)/cells.tcl
+	@test -f $@
 
 # Synthesize
 synth: $(OUT)/1_synth.v
