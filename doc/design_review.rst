@@ -15,28 +15,28 @@ The plan was reviewed before design work by working concrete cases through it, a
    * - R1. With all 128 group buffers holding partial groups, a 129th zone made the spill controller send a pSLC request and free the buffer at once. The drain then wrote the new zone's unit into the buffer before the flash scheduler had read it, and the pSLC copy held another zone's data.
      - Serious
      - A release port (``prog_rel_``) was added. A buffer stays allocated until the flash scheduler releases it, and a program request is sent only after the write responses of the group's units.
-     - ``test=spill``, ``test=workload``
-     - Not yet run
+     - ``test=spill`` (five zones over four buffers, releases delayed)
+     - Passes on the RTL (sign-off bench check, commit 55e3239)
    * - R2. A descriptor write-back waited on W behind a 128-beat drain burst while its zone reopened. The fill left on the idle AR channel first and read the old write pointer, so one offset was given twice.
      - Serious
      - A fill whose address matches a write-back still waiting for its write response is held until that response.
-     - ``test=descriptor``
-     - Not yet run
+     - ``test=descriptor`` (rotation with write responses held 250 to 300 cycles)
+     - Passes on the RTL (sign-off bench check, commit 55e3239)
    * - R3. A direct-mapped cache held 256 random active zones in about 162 lines. A rotation over zones that share a line cost a write-back and a fill per unit, and throughput fell to 129 cycles per 4 KiB.
      - Serious
      - The cache is fully associative, with a 256-entry zone tag store in flops searched in the open path. A zone stays resident until it leaves the active set or a 257th active zone displaces it.
-     - ``test=descriptor``, ``test=workload``
-     - Not yet run
+     - ``test=descriptor`` (256 random zones, no fill after warm-up), ``test=workload``
+     - Passes on the RTL (sign-off bench check, commit 55e3239)
    * - R4. The 34-bit tag entry left 13 bits for the offset, so a zone with its pointer at 8,190 returned offsets 8,190, 8,191 and then 0.
      - Serious
      - The tag entry holds the descriptor slot (8 bits), the offset (24 bits) and two status bits. The append length stays with ingress.
-     - ``test=capacity``
-     - Not yet run
+     - ``test=descriptor`` (pointer 8,190 with capacity 70,000, and the top of the 24-bit range)
+     - Passes on the RTL (sign-off bench check, commit 55e3239)
    * - R5. A core reset after 60 of 128 W beats left the interconnect expecting 68 more beats and owing a B. After the reset the next burst completed the old one, and the stale B retired the wrong tag.
      - Serious
      - ``rst_core_n`` must be asserted together with the resets of the front end, the AXI interconnect and the flash scheduler ports that face the block. The register and through-bus domains keep running.
-     - ``test=reset_core``, ``test=reset_min``
-     - Not yet run
+     - ``test=reset_beats`` (core reset at each beat of a burst and during a fill, with the bench's models reset with it)
+     - Passes on the RTL (sign-off bench check, commit 55e3239)
    * - R6. The sign-off power check adds the specified macro power to the power in each macro's Liberty view, about 2.4 mW at 850 MHz. A staging macro counted 3.9 mW instead of 1.5 mW, and IR drop was judged against nearly three times the specified macro load.
      - Serious
      - The sign-off configuration uses build-time copies of the macro views with the power groups removed. Timing arcs are unchanged.
@@ -59,31 +59,31 @@ The plan was reviewed before design work by working concrete cases through it, a
      - Not yet run
    * - S1. A host tag was reused by an append to a zone that first had to be opened. While the open waited for a long fill, the unit was complete in staging, and the drain read the tag entry left by the tag's previous use.
      - Serious
-     - Each tag has an assigned flag, set at C3 and cleared at retirement. The drain reads a tag entry only when it is set (``tag_rd_ready``).
-     - ``test=ordering``
-     - Not yet run
+     - Each tag has an assigned flag, set at C3 and cleared when the drain reads the entry for the append's last unit, so that a reused tag's next append waits for its own entry. The drain reads a tag entry only while the flag is set (``tag_rd_ready``).
+     - ``test=descriptor`` (tag reuse with a slow fill)
+     - Passes on the RTL (sign-off bench check, commit 55e3239)
    * - S2. A zone filled up and freed its descriptor slot while appends that named the slot were in flight. A new zone took the slot, and the drain resolved the old appends to the new zone.
      - Serious
      - Each slot counts its in-flight appends. A slot is never chosen as a victim while its count is non-zero, a context uses it, or it holds a partial group.
      - ``test=descriptor``
-     - Not yet run
+     - Passes on the RTL (sign-off bench check, commit 55e3239)
    * - S3. A spilled group could not be completed correctly. The unit count restarted in the new buffer, the pSLC part was not named in the QLC request, and a second spill lost the first part.
      - Serious
      - The spill map holds the spill reference and unit count. The next buffer starts at the next unit index, and the QLC request and a second pSLC request carry the earlier reference with merge set. The flash scheduler merges the parts.
-     - ``test=spill``
-     - Not yet run
+     - ``test=spill`` (spill at unit 5, second spill of one group, merges checked)
+     - Passes on the RTL (sign-off bench check, commit 55e3239)
    * - S4. An append with too little data left units that were assigned but never written, a hole that the zone could not recover from.
      - Serious
      - Ingress fills a short append with zeros and drops the excess of a long one, so every assigned unit is written. The completion reports LENGTH_MISMATCH.
-     - ``test=ordering``
-     - Not yet run
+     - ``test=capacity`` (short and long data)
+     - Passes on the RTL (sign-off bench check, commit 55e3239)
    * - S5. Write responses return out of order across AXI IDs, so the response to the last unit did not show that the earlier units were in DRAM when the program request or completion was sent.
      - Serious
      - Program requests and completions wait for every unit's write response, counted per buffer and per tag.
-     - ``test=ordering``
-     - Not yet run
+     - ``test=spill`` (write response of unit 15 returned before unit 14's)
+     - Passes on the RTL (sign-off bench check, commit 55e3239)
    * - S6. After a core reset, zones restarted from stale write pointers in DRAM and gave offsets a second time.
      - Serious
      - A FLUSH command writes contexts and dirty descriptors back with their spill references and spills every partial group. It is required before a planned core reset, and after any core reset the block is halted until RESUME.
-     - ``test=flush``, ``test=reset_core``
-     - Not yet run
+     - ``test=resets`` (flush, core reset, RESUME, appends continue)
+     - Passes on the RTL (sign-off bench check, commit 55e3239)

@@ -379,7 +379,7 @@ Descriptor cache, spill and flush
 Working concrete cases through the descriptor cache, the spill controller and the reset behaviour forced six rules on the design. The rules themselves are stated in :doc:`interface`. The zone-state protocol behind them is model-checked as described in :doc:`protocol_model`.
 
 Tag entry before drain
-   A host tag can be reused by an append to a zone that must first be opened. While the open waits for a long descriptor fill, the append's data can already be complete in staging, and the drain would read the entry left by the tag's previous use. Each tag therefore has an assigned flag, set when C3 writes the tag entry and cleared at retirement, and the drain reads a tag entry only when the flag is set.
+   A host tag can be reused by an append to a zone that must first be opened. While the open waits for a long descriptor fill, the append's data can already be complete in staging, and the drain would read the entry left by the tag's previous use. Each tag therefore has an assigned flag, set when C3 writes the tag entry and cleared when the drain reads the entry for the append's last unit, and the drain reads a tag entry only when the flag is set. Clearing it at retirement was not enough, because the second append with the tag is held in C1 until the first completes while its data already reaches the drain.
 
 Descriptor slot reuse
    A zone can fill up and free its slot while appends that name the slot are still in flight, and a new zone could then take the slot. Each slot therefore keeps a count of in-flight appends, and a slot is never chosen as a victim while its count is non-zero, a context uses it, or it holds a partial group.
@@ -395,3 +395,12 @@ Write responses
 
 Core reset and flush
    A core reset clears the contexts and the cache, and descriptors in DRAM can be behind the data that was accepted. A FLUSH command writes every context and dirty descriptor back, with its spill reference, and spills every partial group. Firmware must flush before a planned core reset, and after any core reset the block stays halted until RESUME.
+
+Flush and buffer release
+   The message model showed that a flush which ends at its last pSLC request lets a following core reset and RESUME free a buffer that the flash scheduler has not read yet. A flush therefore ends only when every group buffer has been released.
+
+Spill references across a core reset
+   The message model also showed that a spill reference counted from 0 after every core reset can repeat a reference that a descriptor in DRAM still holds for an unmerged pSLC part. The first RESUME after a core reset loads the counter from SPILL_REFERENCE, which firmware advances by SPILLS before a planned reset.
+
+Slots, contexts and buffers
+   A slot stays pinned while a context uses it or its zone holds a partial group, and a spill is started only when a buffer is needed, never when a slot is. The cache can therefore always find a victim only while its slots outnumber the contexts plus the group buffers. At 256 slots, at most 40 contexts and 128 buffers this holds, and the model deadlocked when it was broken on purpose.
