@@ -324,8 +324,10 @@ module zws_drain (
         end
     end
 
+    genvar write_id;
+
     // Gate the write fields of each ID by its grant
-    for (genvar write_id = 0; write_id < 8; write_id++) begin : g_entry
+    for (write_id = 0; write_id < 8; write_id++) begin : g_entry
         logic        entry_clk;
         logic [48:0] stored;
 
@@ -456,8 +458,10 @@ module zws_drain (
         end
     end
 
+    genvar place;
+
     // Gate each FIFO entry by its write
-    for (genvar place = 0; place < 4; place++) begin : g_fifo
+    for (place = 0; place < 4; place++) begin : g_fifo
         logic         entry_clk;
         logic [255:0] stored;
 

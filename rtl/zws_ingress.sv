@@ -73,8 +73,10 @@ module zws_ingress (
     assign head = queue[queue_read];
     assign queue_count_next = queue_count + {5'd0, push} - {5'd0, pop};
 
+    genvar entry;
+
     // Gate each queue entry by its write
-    for (genvar entry = 0; entry < 32; entry++) begin : g_queue
+    for (entry = 0; entry < 32; entry++) begin : g_queue
         logic        entry_clk;
         logic [47:0] stored;
 
@@ -282,7 +284,7 @@ module zws_ingress (
     logic [2:0]  unit_head;
 
     // Gate each slot entry by the end of its unit
-    for (genvar entry = 0; entry < 8; entry++) begin : g_table
+    for (entry = 0; entry < 8; entry++) begin : g_table
         logic        entry_clk;
         logic [49:0] stored;
 
