@@ -296,6 +296,9 @@ foreach chain $by_x port $port_by_x {
                 [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
                 set net [output_net $latch Q]
                 put_cell $latch {*}[centre $previous]
+
+                # Keep the lockup latch as stitched, because the repair steps would resize it off the scan cell list
+                $latch setDoNotTouch 1
                 puts $order_report "$port latch [$latch getName] $previous_domain"
             }
             if {$domain ne $previous_domain} {

@@ -179,10 +179,33 @@ module zws_assigner #(
     logic                      c1_go;
     logic                      completion_room;
 
-    // Compare the zone with every valid context
+    logic                      open_load;
+    logic [NUM_OPEN_ZONES-1:0] ctx_clear;
+    logic [NUM_OPEN_ZONES-1:0] c0_match;
+    logic [NUM_OPEN_ZONES-1:0] c1_match_kept;
+    logic [NUM_OPEN_ZONES-1:0] ctx_load;
+    logic [NUM_OPEN_ZONES-1:0] ctx_valid_next;
+    logic                      c0_same_zone;
+
+    // Compare the zones in C0 and C1 with every context a cycle ahead and
+    // pick one by c0_pop, so that the compare stays out of the stall path.
+    // A context loaded in the same cycle takes the zone of C1.
+    assign c0_same_zone = c0.zone == c1.zone;
+
     always_comb begin
         for (int i = 0; i < NUM_OPEN_ZONES; i++) begin
-            c1_match[i] = ctx_valid[i] && ctx_zone[i] == c1.zone;
+            ctx_load[i]       = open_load && ctx_target == CTX_BITS'(i);
+            ctx_valid_next[i] = ctx_load[i] || (ctx_valid[i] && !ctx_clear[i]);
+            c0_match[i]       = ctx_load[i] ? c0_same_zone : ctx_zone[i] == c0.zone;
+            c1_match_kept[i]  = ctx_load[i] || ctx_zone[i] == c1.zone;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            c1_match <= '0;
+        end else begin
+            c1_match <= (c0_pop ? c0_match : c1_match_kept) & ctx_valid_next;
         end
     end
 
@@ -292,10 +315,15 @@ module zws_assigner #(
     logic [1:0]  c2_new_state;
     logic        c2_accept;
 
+    // Compare the zones of C1 and C2 a cycle ahead. C2 always loads from
+    // C1, so they differ only after C1 loads from C0.
+    always_ff @(posedge clk) begin
+        c2_same_zone <= !c0_pop || c0_same_zone;
+    end
+
     // Forward the C2 write-back when C1 holds the same zone, because the
     // context registers take that write only at the edge that loads C2
-    assign c2_same_zone = c1.zone == c2.zone;
-    assign c2_forward   = c2_accept && c2_same_zone;
+    assign c2_forward = c2_accept && c2_same_zone;
 
     always_ff @(posedge clk) begin
         if (c2_forward) begin
@@ -332,10 +360,14 @@ module zws_assigner #(
     logic        c2_fits;
     logic        c2_reaches_end;
     logic [2:0]  c2_reject_code;
+    // The carry is never set, because an accepted append ends at or below the 24-bit capacity
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic        c2_pointer_carry;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // Take the fit check from the carry of the subtract
     assign {c2_fits, c2_new_remaining} = add_select(selected_remaining, ~{8'd0, c2.length}, 1'b1);
-    assign c2_new_pointer              = add_select(selected_pointer, {8'd0, c2.length}, 1'b0)[23:0];
+    assign {c2_pointer_carry, c2_new_pointer} = add_select(selected_pointer, {8'd0, c2.length}, 1'b0);
 
     assign c2_full          = selected_full;
     assign c2_accept        = c2_valid && !c2_zero && !c2_error && !c2_full && c2_fits;
@@ -661,8 +693,6 @@ module zws_assigner #(
     logic                      ctx_any_valid;
     logic [CTX_BITS-1:0]       ctx_first_valid;
     logic                      open_needed;
-    logic                      open_load;
-    logic [NUM_OPEN_ZONES-1:0] ctx_clear;
 
     // Find the lowest set bit by a tree of two-way choices
     localparam int CTX_SPAN = 1 << CTX_BITS;
@@ -872,7 +902,7 @@ module zws_assigner #(
         logic [23:0] remaining;
         logic [1:0]  state;
 
-        assign load   = open_load && ctx_target == CTX_BITS'(i);
+        assign load   = ctx_load[i];
         assign update = load || (c2_accept && c2_match[i]);
 
         zws_clock_gate u_load_gate (
@@ -919,6 +949,10 @@ module zws_assigner #(
         if (rst_n) begin
             assert (!(c2_valid && !c2_zero && !c2_error && (c2_match == '0 || (c2_match & (c2_match - 1'b1)) != '0)));
             assert (!(cmd_push && skid_valid));
+            for (int i = 0; i < NUM_OPEN_ZONES; i++) begin
+                assert (c1_match[i] == (ctx_valid[i] && ctx_zone[i] == c1.zone));
+            end
+            assert (!(c2_valid && c2_same_zone != (c1.zone == c2.zone)));
             assert (queue_count + {2'd0, r3_valid} + {2'd0, c3_invalid} <= 3'd4);
             assert (!(c3_tag_write && c3_valid && assigned[c3_tag]));
             assert (!(open_valid && ctx_wb_valid));

@@ -144,13 +144,30 @@ module zws_desc_cache (
     logic             found_hit;
     logic [7:0]       found_slot;
 
+    logic [23:0]      group_zone [16];
+
+    // Copy the zone once per group of 16 slots to split its fanout.
+    // The copies carry keep so that synthesis does not merge them again.
+    for (genvar group = 0; group < 16; group++) begin : g_search
+        logic [23:0] zone_copy;
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (step == IDLE && !ctx_wb_valid) begin
+                zone_copy <= open_zone;
+            end
+        end
+
+        assign group_zone[group] = zone_copy;
+    end
+
     // Compare and encode in groups of 16 slots
     always_comb begin
         for (int group = 0; group < 16; group++) begin
             group_hit[group]  = 1'b0;
             group_slot[group] = '0;
             for (int i = 0; i < 16; i++) begin
-                if (slot_valid[16 * group + i] && slot_zone[16 * group + i] == zone) begin
+                if (slot_valid[16 * group + i] && slot_zone[16 * group + i] == group_zone[group]) begin
                     group_hit[group]  = 1'b1;
                     group_slot[group] = group_slot[group] | 4'(i);
                 end
@@ -160,8 +177,10 @@ module zws_desc_cache (
 
     // Register the groups and merge them in the next cycle
     always_ff @(posedge clk) begin
-        group_hit_held  <= group_hit;
-        group_slot_held <= group_slot;
+        group_hit_held <= group_hit;
+        for (int group = 0; group < 16; group++) begin
+            group_slot_held[group] <= group_slot[group];
+        end
     end
 
     always_comb begin
@@ -819,7 +838,7 @@ module zws_desc_cache (
         );
 
         always_ff @(posedge zone_clk) begin
-            zone_tag <= zone;
+            zone_tag <= group_zone[i / 16];
         end
 
         assign slot_zone[i] = zone_tag;

@@ -167,6 +167,11 @@ module zws_spill (
     logic [127:0] candidate_mask;
     logic         open_any;
     logic         used_any;
+    logic         grant_held;
+    logic         grant_new_held;
+    logic [6:0]   grant_buffer_held;
+    logic         grant_close_held;
+    logic         grant_pending_held;
     logic         free_any;
     logic [6:0]   free_index;
     logic         ready_any;
@@ -211,7 +216,7 @@ module zws_spill (
             free_any <= free_found;
             ready_any <= ready_found;
             open_any <= |open_mask;
-            used_any <= |used_mask;
+            used_any <= (|used_mask) | grant_held;
         end
         free_index <= free_first;
         ready_index <= ready_first;
@@ -635,11 +640,28 @@ module zws_spill (
         end
     end
 
+    // Register the write a cycle ahead of the 256 flags to keep the grant
+    // decision out of their decode. The extra cycle only keeps a slot out of
+    // eviction a cycle longer after its group is released.
+    logic       slot_write_held;
+    logic [7:0] slot_index_held;
+    logic       slot_value_held;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            slot_write_held <= 1'b0;
+        end else begin
+            slot_write_held <= slot_write;
+        end
+        slot_index_held <= slot_index;
+        slot_value_held <= slot_value;
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             slot_has_group <= '0;
-        end else if (slot_write) begin
-            slot_has_group[slot_index] <= slot_value;
+        end else if (slot_write_held) begin
+            slot_has_group[slot_index_held] <= slot_value_held;
         end
     end
 
@@ -679,6 +701,23 @@ module zws_spill (
     logic        quarter;
     logic        release_hit;
 
+    // Register a grant before it reaches the per-buffer state, to keep the
+    // grant decision out of the 128-way decode. The state and the write
+    // time of a granted buffer change a cycle after its grant, so used_any
+    // also counts the held grant to keep a flush from ending early.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            grant_held <= 1'b0;
+            grant_new_held <= 1'b0;
+        end else begin
+            grant_held <= grant_now;
+            grant_new_held <= grant_new;
+        end
+        grant_buffer_held <= grant_buffer;
+        grant_close_held <= grp_req_close;
+        grant_pending_held <= map_word.pending;
+    end
+
     // Decode each buffer index once
     logic [127:0] grant_select;
     logic [127:0] send_select;
@@ -688,15 +727,27 @@ module zws_spill (
     logic         unhold;
 
     assign unhold = send_now & ~request_spill & page_word.merge & map_word.open;
-    assign grant_select = grant_now ? (128'd1 << grant_buffer) : '0;
+    assign grant_select = grant_held ? (128'd1 << grant_buffer_held) : '0;
     assign send_select = send_now ? (128'd1 << request_buffer) : '0;
     assign release_select = release_valid ? (128'd1 << release_buffer) : '0;
     assign done_select = (grp_done & ~done_others) ? (128'd1 << grp_done_buffer) : '0;
     assign unhold_select = unhold ? (128'd1 << map_word.buffer) : '0;
 
     assign now_next = now + 16'd1;
-    assign quarter = grant_now & (now_next[13:0] == 14'd0);
+    assign quarter = grant_held & (now_next[13:0] == 14'd0);
     assign release_hit = |(release_select & sent_mask);
+
+    // Count a release a cycle after it frees its buffer, to keep the
+    // 128-way select out of the counter add
+    logic release_hit_held;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            release_hit_held <= 1'b0;
+        end else begin
+            release_hit_held <= release_hit;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -709,21 +760,21 @@ module zws_spill (
             initialized <= 1'b0;
             free_buffers <= '0;
         end else begin
-            if (grant_now) begin
+            if (grant_held) begin
                 now <= now_next;
             end
             if (initialize) begin
                 initialized <= 1'b1;
                 free_buffers <= cfg_group_buffers;
             end else begin
-                free_buffers <= free_buffers + {7'd0, release_hit} - {7'd0, grant_new};
+                free_buffers <= free_buffers + {7'd0, release_hit_held} - {7'd0, grant_new_held};
             end
             for (int b = 0; b < 128; b++) begin
                 // Free the pool on the first RESUME
                 if (initialize && 8'(b) < cfg_group_buffers) begin
                     buffer_state[b] <= BUFFER_FREE;
                 end else if (grant_select[b]) begin
-                    buffer_state[b] <= grp_req_close ? BUFFER_CLOSED : BUFFER_OPEN;
+                    buffer_state[b] <= grant_close_held ? BUFFER_CLOSED : BUFFER_OPEN;
                 end else if (send_select[b]) begin
                     buffer_state[b] <= BUFFER_SENT;
                 end else if (release_select[b] && sent_mask[b]) begin
@@ -740,8 +791,8 @@ module zws_spill (
                 end
 
                 // Keep a group whose slot waits for a merged request
-                if (grant_new && grant_select[b]) begin
-                    buffer_hold[b] <= map_word.pending;
+                if (grant_new_held && grant_select[b]) begin
+                    buffer_hold[b] <= grant_pending_held;
                 end else if (unhold_select[b]) begin
                     buffer_hold[b] <= 1'b0;
                 end
