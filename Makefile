@@ -94,7 +94,7 @@ clean:
 	rm -rf $(OUT)
 
 # Function checks of sign-off: lock, design and testbench
-SIGNOFF_FUNCTION ?= lock,design,bench
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants
 function:
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_FUNCTION) --out build/signoff/function
 
