@@ -74,9 +74,10 @@ module zws_tb_cases;
         if (fills != 256) fail($sformatf("%0d descriptor fills for 256 new zones", fills));
         zws_tb.tests.check_counters();
 
-        phase("residency pass over 32 of them");
+        // Visit every slot, so that a slot that never hits shows up as a fill
+        phase("residency pass over all 256 of them");
         warm.shuffle();
-        for (int index = 0; index < 32; index++) warm_append(warm[index]);
+        foreach (warm[index]) warm_append(warm[index]);
         zws_tb.host.wait_idle();
         $display("zws_tb: %0d descriptor fills after warm-up", zws_tb.dram.fills - fills);
         if (zws_tb.dram.fills != fills) fail("descriptor fills for resident zones");
@@ -195,6 +196,13 @@ module zws_tb_cases;
         if (zws_tb.dram.slverr_next) fail("SLVERR was not injected");
         zws_tb.host.append(32'h320, 13);
         zws_tb.host.wait_idle();
+
+        // Fail the first unit of eight, so that the error must reach units granted after its response
+        phase("SLVERR on the first unit of eight");
+        zws_tb.dram.slverr_next = 1;
+        zws_tb.host.append(32'h320, 8);
+        zws_tb.host.wait_idle();
+        if (zws_tb.dram.slverr_next) fail("SLVERR was not injected");
         zws_tb.tests.flush();
     endtask
 

@@ -320,6 +320,27 @@ module zws_tb_tests;
         zws_tb.host.append(32'h106, 1);
         zws_tb.host.wait_idle();
         if (expect_completions != 20) fail($sformatf("%0d completions, expected 20", expect_completions));
+
+        // Fill 32 zones exactly to capacity, so that every context holds one of them
+        phase("32 zones filled exactly to capacity");
+        for (int index = 0; index < 32; index++) init_zone(32'h200 + index, 0, 2);
+        for (int pass = 0; pass < 3; pass++)
+            for (int index = 0; index < 32; index++) zws_tb.host.append(32'h200 + index, 1);
+        zws_tb.host.wait_idle();
+        for (int index = 0; index < 32; index++)
+            if (!get_zone(32'h200 + index).full || get_zone(32'h200 + index).wp != 2)
+                fail($sformatf("zone %0d not full at pointer 2", 32'h200 + index));
+
+        // Hold releases so that buffers are taken in order, and end one zone in each buffer from 48 to 79
+        phase("80 group buffers in use");
+        wait_quiet();
+        zws_tb.flash.hold_releases = 1;
+        for (int index = 0; index < 80; index++) begin
+            init_zone(32'h300 + index, 0, index < 46 ? 16 : 1);
+            zws_tb.host.append(32'h300 + index, 1);
+        end
+        zws_tb.host.wait_idle();
+        zws_tb.flash.hold_releases = 0;
         flush();
     endtask
 
