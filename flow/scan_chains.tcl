@@ -297,7 +297,10 @@ foreach chain $by_x port $port_by_x {
                 set net [output_net $latch Q]
                 put_cell $latch {*}[centre $previous]
 
-                # Keep the lockup latch as stitched, because the repair steps would resize it off the scan cell list
+                # Tie its supplies now and keep it as stitched, because the repair steps would resize it off the scan cell list and global_connect skips it after that
+                foreach supply {VDD VSS} {
+                    [$latch findITerm $supply] connect [$block findNet $supply]
+                }
                 $latch setDoNotTouch 1
                 puts $order_report "$port latch [$latch getName] $previous_domain"
             }
