@@ -46,7 +46,7 @@ The plan was reviewed before design work by working concrete cases through it, a
      - Serious
      - The ``clk_reg`` entry of the limits covers both modes.
      - The shift SDC under ``signoff run --early``
-     - Not yet run
+     - Passes (``signoff run --early`` on the placed database of run r06, both modes: sdc, constrained, exceptions)
    * - R8. Removing every sub-unit-drive cell removed the kit's only delay cells, so hold at the 1,411 SRAM input pins, about 25 ps each at the fast corner, would take about 4,200 BUFx2.
      - Serious
      - HB1xp67 to HB4xp67 are the one exception, kept for hold repair only. Each SRAM clock pin is on the same clock-tree leaf as its channel registers.

@@ -61,4 +61,14 @@ Each run below was made from the commit that its record names, with the project'
      - -
      - 16,630 (54.4% with macros)
 
-Records: :doc:`r01-r03-synthesis`, :doc:`r04-r05-placement`.
+   * - r06-place
+     - detailed placement with repair_design, scan stitched
+     - 103,751
+     - -464
+     - -604,183
+     - -
+     - -
+     - -
+     - 16,943 (54.4% with macros)
+
+Records: :doc:`r01-r03-synthesis`, :doc:`r04-r05-placement`, :doc:`r06-placement`.

@@ -4,7 +4,7 @@
 
 ![Placed layout](doc/img/placed.png)
 
-The picture is the placed database of run r05 (342.6 x 177.1 um): the eight staging SRAMs in a row across the middle, the descriptor and tag SRAMs at the west end and the page-group and spill-map SRAMs at the east end, under the power grid.
+The picture is the placed database of run r05 (342.6 x 177.1 um; r06 has the same floorplan at 346.0 x 177.1 um): the eight staging SRAMs in a row across the middle, the descriptor and tag SRAMs at the west end and the page-group and spill-map SRAMs at the east end, under the power grid.
 
 **The design is not signed off.** It has been taken through placement only. The open items are listed in `signoff/pending`, and the runs in `runs/`.
 
@@ -12,18 +12,21 @@ The picture is the placed database of run r05 (342.6 x 177.1 um): the eight stag
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 850 MHz (1176 ps) at SS, 5% OCV, 35 ps uncertainty | placed WNS -688 ps before repair_timing, TNS -603 ns | r05-place |
-| Through-bus clock | 800 MHz | placed WNS -318 ps (one endpoint) | r05-place |
-| Register clock | 100 MHz, 300 ps uncertainty | placed WNS +69 ps | r05-place |
-| Throughput | at most 128.5 cycles per 4 KiB | 127.69 | testbench workload run on the RTL |
-| Assigner rate | 1 append per cycle to one zone | 1.00 | testbench workload run on the RTL |
+| Core clock | 850 MHz (1176 ps) at SS, 5% OCV, 35 ps uncertainty | placed WNS -464 ps before repair_timing, TNS -604 ns (mostly the core reset tree) | r06-place |
+| Through-bus clock | 800 MHz | placed WNS +64 ps | r06-place |
+| Register clock | 100 MHz, 300 ps uncertainty | placed WNS +5,324 ps | r06-place |
+| Throughput | at most 128.5 cycles per 4 KiB | 128.07 | sign-off bench check, `test=workload` on the RTL |
+| Assigner rate | 1 append per cycle to one zone | 1.00 | sign-off bench check, `test=workload` on the RTL |
 | Append to tag SRAM | at most 5 cycles | 4 edges, proved by k-induction at `NUM_OPEN_ZONES` 4 | `formal/assigner_latency.sby` |
-| Size | about 48,000 cells planned | 101,722 cells, 25,025 flops at `NUM_OPEN_ZONES` 24 | r03-synth-z24-split |
-| Starting utilization | 52% | 51.9% at the floorplan, 54.4% placed; die 342.6 x 177.1 um | r05-place |
-| SLVT share | at most 32% of cells | 9.3% after synthesis | r03-synth-z24-split |
-| Scan | 24 chains balanced within 5% | not yet stitched on the real netlist | none |
+| Size | about 48,000 cells planned, corrected in the specification | 103,751 cells, 25,433 flops at `NUM_OPEN_ZONES` 24 | r06-place |
+| Starting utilization | 52% | 51.9% at the floorplan, 54.4% placed; die 346.0 x 177.1 um | r06-place |
+| SLVT share | at most 32% of cells | 9.2% after synthesis | r06-place |
+| Scan | 24 chains balanced within 5% | 24 chains of 1,057 to 1,104 flops (4.3% apart), 2 lockup latches; shift simulation not yet run | r06-place |
 | IR drop | at most 2.5% per rail | not yet run | none |
-| Setup margin table, RC correlation | requirements 3 and 4 | not yet run | none |
+| Setup margin table, RC correlation | requirements 3 and 4 | not yet run on this design | none |
+| Testbench | every run passes | 9 of 9 runs pass in about 40 s | sign-off bench check |
+| Mutants | 85% of 30, 70% of 20 in control logic | 23 of 30 (76.7%, open), 16 of 20 | sign-off mutant check |
+| Four-state reset | no control output unknown after reset | passes; fails when `rst_core_n` is left unknown | `tests/reset_x/run.sh` |
 
 Figures from the testbench rest on the kit's typical-only SRAM views and are estimates where they involve timing.
 
