@@ -134,6 +134,9 @@ Ingress to drain (units)
    * - ``unit_index``
      - 16
      - Unit number within its append, from 0
+   * - ``unit_zone``
+     - 24
+     - Zone of its append, for the program request
    * - ``unit_last``
      - 1
      - Last unit of its append
@@ -165,6 +168,9 @@ Drain to assigner (tag entries and retirement)
    * - ``tag_rd_entry``
      - 34
      - Tag entry as defined above
+   * - ``tag_rd_last``
+     - 1
+     - The read is for the last unit of its append. The assigner clears the tag's assigned flag on it, so that the next append with the same tag waits for its own entry
    * - ``ret_valid``, ``ret_ready``
      - 1, 1
      - Retire an append: all its units have their write responses, or were discarded
@@ -178,7 +184,7 @@ Drain to assigner (tag entries and retirement)
      - 1, 1
      - Data length mismatch, a unit's response was not OKAY
 
-On a retirement the assigner builds the completion (status by the priority of :doc:`interface`; for an accepted append the zone comes from ``lookup_zone`` of the cache), clears the tag's assigned and in-flight flags, and for an accepted append sends ``slot_dec``. Length-0 appends complete from C3 directly. Completions wait in a queue of 4 in front of ``cpl_``, and ``ret_ready`` is low while it is full.
+On a retirement the assigner builds the completion (status by the priority of :doc:`interface`; for an accepted append the zone comes from ``lookup_zone`` of the cache), clears the tag's in-flight flag, and for an accepted append sends ``slot_dec``. Length-0 appends complete from C3 directly. Completions wait in a queue of 4 in front of ``cpl_``, and ``ret_ready`` is low while it is full.
 
 Assigner to descriptor cache
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -213,9 +219,12 @@ Assigner to descriptor cache
    * - ``slot_dec``, ``slot_dec_slot``
      - pulse, 8
      - An accepted append that referred to the slot has retired
-   * - ``lookup_slot``, ``lookup_zone``
-     - 8, 24
-     - Zone of a slot, combinational, for completions
+   * - ``lookup_valid``, ``lookup_slot``
+     - pulse, 8
+     - Ask for the zone of a slot, for a completion
+   * - ``lookup_zone``
+     - 24
+     - Zone of the slot, registered, two cycles after ``lookup_valid``. It is read from the second descriptor SRAM, which holds the zone tags, rather than from a 256-way multiplexer
    * - ``ecc_corrected``, ``ecc_uncorrectable``
      - pulse, pulse
      - To the counters in ``zws_regs``
@@ -355,4 +364,6 @@ The cache can always find a victim while its 256 slots are at least the contexts
 Clock gates
 -----------
 
-``zws_clock_gate`` is used on the context registers (enabled by a context write), on the staging channel data registers and on both through-bus stages (enabled by the incoming beat valid). Its scan enable is ``scan_en``.
+``zws_clock_gate`` is used on the context registers (enabled by a context write), on the staging channel data registers, on both through-bus stages (enabled by the incoming beat valid), on the cache's zone tags (one gate a slot), on the ingress command queue, input registers and slot table, on the drain's data FIFO and write fields, and on the group buffer manager's write-time registers. Its scan enable is ``scan_en``, which is therefore an input of every unit that holds a gate.
+
+Latencies that the specification leaves free were set for timing: the cache registers its 256-way zone compare as 16 group results and merges them in the next cycle, and the group buffer manager computes each buffer's age in one cycle and compares it in the next, so its spill scan takes 130 cycles. Port handshake outputs are forced low by a third reset stage of their own, so that they fall at the first instant of a reset.
