@@ -36,7 +36,7 @@ set utilization $::env(CORE_UTILIZATION)
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set row_step 2.16
 set column_step 0.432
-set core_height [expr {ceil(sqrt($core_area / 2.0) / $row_step) * $row_step}]
+set core_height [expr {round(sqrt($core_area / 2.0) / $row_step) * $row_step}]
 set core_width [expr {ceil($core_area / $core_height / $column_step) * $column_step}]
 set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]

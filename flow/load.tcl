@@ -7,6 +7,7 @@ set_thread_count $::env(THREADS)
 # Silence the kit's known Liberty warning on output-pin timing groups
 suppress_message STA 1212
 
+# Read the technology, cell and macro LEFs
 proc read_technology {} {
     global tech_lef cell_lefs macro_lefs
     read_lef $tech_lef

@@ -6,8 +6,8 @@ read_timing_views
 read_constraints $::env(SDC_FUNC)
 set_estimates
 
-# Place globally for wire length and density; the timing-driven mode repaired the whole netlist at each of its passes and took over an hour at this size
-global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+# Place globally, timing-driven at the core period, with the shift enable left open until the chains are stitched, because its 25,000 loads stalled every repair pass
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
 # Stitch the scan chains on the global positions
 source [file join [file dirname [info script]] scan_chains.tcl]
@@ -55,9 +55,21 @@ check_constrained
 # Repair slew, capacitance and fanout, then legalize
 estimate_parasitics -placement
 repair_design
+
+# Connect supplies, also of cells held dont_touch, which global_connect skips
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        lappend held $inst
+        $inst setDoNotTouch 0
+    }
+}
 global_connect
+foreach inst $held {
+    $inst setDoNotTouch 1
+}
 check_supplies
 detailed_placement
 optimize_mirroring

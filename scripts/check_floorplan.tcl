@@ -292,7 +292,7 @@ proc chain_next {net} {
                 if {$pin eq "SI" && [string match SDFH* $master]} {
                     return [list flop $inst]
                 }
-                if {$pin eq "D" && $master eq $::lockup_latch} {
+                if {$pin eq "D" && [string match DLL* $master]} {
                     return [list latch $inst]
                 }
                 if {$pin eq "A" && [regexp {^(BUF|INV|HB)} $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
