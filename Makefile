@@ -26,7 +26,7 @@ export OUT_DIR := $(OUT)
 export TECH_DIR := $(TECH)
 export THREADS RTL_LIST CORE_PERIOD_PS CORE_UTILIZATION PLACE_DENSITY SDC_FUNC
 
-.PHONY: all tech synth floorplan pdn place check flow-ci early clean function model ci FORCE
+.PHONY: all tech synth floorplan pdn place check flow-ci early clean function model ci picture FORCE
 all: flow-ci
 
 # Rewrite a stamp only when the content of its inputs or its settings changes
@@ -109,3 +109,8 @@ ci:
 
 # Clock tree, routing, finishing, views, ECO and the project's own checks
 include flow/backend.mk
+
+# Layout picture of the placed design for the README
+picture: $(OUT)/4_place.odb
+	$(OPENROAD) flow/write_def.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(OUT)/4_place.def doc/img/placed.png $$(tclsh <<< 'source $(TECH)/cells.tcl; puts [join [concat $$tech_lef $$cell_lefs $$macro_lefs]]')

@@ -86,12 +86,6 @@ set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports scan_in*]
 set_false_path -hold -from [get_ports scan_in*]
 
-# Chains pass from clk_core to clk_rrb and from clk_rrb to clk_reg through lockup latches, which only shift uses, so bound these crossings to one core period
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_rrb]
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk_rrb] -to [get_clocks clk_reg]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_rrb]
-set_false_path -hold -from [get_clocks clk_rrb] -to [get_clocks clk_reg]
-
 # Scan outputs are observed only in shift
 set_output_delay {*}$core_clock -max 4000 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
