@@ -71,4 +71,14 @@ Each run below was made from the commit that its record names, with the project'
      - -
      - 16,943 (54.4% with macros)
 
-Records: :doc:`r01-r03-synthesis`, :doc:`r04-r05-placement`, :doc:`r06-placement`.
+   * - r07-place-timing-driven
+     - detailed placement, timing-driven, scan stitched
+     - 103,751
+     - +31.7
+     - 0
+     - -
+     - -
+     - -
+     - 16,943 (52.7% with macros)
+
+Records: :doc:`r01-r03-synthesis`, :doc:`r04-r05-placement`, :doc:`r06-placement`, :doc:`r07-placement`.

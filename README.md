@@ -4,24 +4,24 @@
 
 ![Placed layout](doc/img/placed.png)
 
-The picture is the placed database of run r05 (342.6 x 177.1 um; r06 has the same floorplan at 346.0 x 177.1 um): the eight staging SRAMs in a row across the middle, the descriptor and tag SRAMs at the west end and the page-group and spill-map SRAMs at the east end, under the power grid.
+The picture is the placed database of run r07 (346.0 x 177.1 um), made by `make picture` (scripts/layout_picture.py): the eight staging SRAMs in a row across the middle, the descriptor and tag SRAMs at the west end and the page-group and spill-map SRAMs at the east end, under the power grid.
 
-**The design is not signed off.** It has been taken through placement only. The open items are listed in `signoff/pending`, and the runs in `runs/`.
+**The design is not signed off.** It has been taken through placement only, where it meets timing at the slow corner. The open items are listed in `signoff/pending`, and the runs in `runs/`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 850 MHz (1176 ps) at SS, 5% OCV, 35 ps uncertainty | placed WNS -464 ps before repair_timing, TNS -604 ns (mostly the core reset tree) | r06-place |
-| Through-bus clock | 800 MHz | placed WNS +64 ps | r06-place |
-| Register clock | 100 MHz, 300 ps uncertainty | placed WNS +5,324 ps | r06-place |
+| Core clock | 850 MHz (1176 ps) at SS, 5% OCV, 35 ps uncertainty | placed WNS +31.7 ps, TNS 0 (before the clock tree) | r07-place-timing-driven |
+| Through-bus clock | 800 MHz | placed WNS +204 ps | r07-place-timing-driven |
+| Register clock | 100 MHz, 300 ps uncertainty | placed WNS +5,349 ps | r07-place-timing-driven |
 | Throughput | at most 128.5 cycles per 4 KiB | 128.07 | sign-off bench check, `test=workload` on the RTL |
 | Assigner rate | 1 append per cycle to one zone | 1.00 | sign-off bench check, `test=workload` on the RTL |
 | Append to tag SRAM | at most 5 cycles | 4 edges, proved by k-induction at `NUM_OPEN_ZONES` 4 | `formal/assigner_latency.sby` |
 | Size | about 48,000 cells planned, corrected in the specification | 103,751 cells, 25,433 flops at `NUM_OPEN_ZONES` 24 | r06-place |
-| Starting utilization | 52% | 51.9% at the floorplan, 54.4% placed; die 346.0 x 177.1 um | r06-place |
+| Starting utilization | 52% | 51.9% at the floorplan, 52.7% placed; die 346.0 x 177.1 um | r07-place-timing-driven |
 | SLVT share | at most 32% of cells | 9.2% after synthesis | r06-place |
-| Scan | 24 chains balanced within 5% | 24 chains of 1,057 to 1,104 flops (4.3% apart), 2 lockup latches; shift simulation not yet run | r06-place |
+| Scan | 24 chains balanced within 5% | 24 chains of 1,057 to 1,104 flops (4.3% apart), 1 lockup latch; shift simulation not yet run | r07-place-timing-driven |
 | IR drop | at most 2.5% per rail | not yet run | none |
 | Setup margin table, RC correlation | requirements 3 and 4 | not yet run on this design | none |
 | Testbench | every run passes | 9 of 9 runs pass in about 40 s | sign-off bench check |
