@@ -1,7 +1,7 @@
 Timing-driven placement with a late shift enable (r07)
 ======================================================
 
-r07 is the continuous-integration flow on a clean clone of commit 2fe4f70, 8 threads, with the early check repeated on its database under the functional SDC of commit b8fbf5f, whose only change removes exceptions that matched no path. The RTL is that of r06. The only flow change is that global placement runs in its timing-driven mode again.
+r07 is the continuous-integration flow on a clean clone of commit 2fe4f70, 8 threads, with the early check repeated on its database under the functional SDC of commit b8fbf5f, whose only change removes exceptions that matched no path. The RTL is that of r06. The flow change that matters is that global placement runs in its timing-driven mode again. The core height is now rounded to the nearest row, which left the outline unchanged here.
 
 r04 had shown why the timing-driven mode was slow: every timing-driven pass ran repair_design over the whole netlist, and the shift enable, a constant in the functional mode, reached 25,000 scan flops on one net. The scan flop swap now leaves the SE pins open, and after stitching the placement connects them through one BUFx4 for each 10 um bin of at most 32 flops (1,080 buffers). The whole flow from synthesis through the floorplan check then took about 40 minutes beside the sign-off function checks.
 
