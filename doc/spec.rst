@@ -337,7 +337,7 @@ Setup margin table
 
 Setup slack changes from each stage to the next as the clock tree is built and the wires become real. A stage that just meets timing with its own estimates can therefore end with negative slack after extraction. The setup margin table gives, for each stage, the WNS that the stage must reach at SS so that the final extracted WNS meets 0.
 
-Each margin is taken from the trial runs. For every trial run, the WNS at the stage is compared with the final extracted WNS of the same run, and the margin is the largest loss seen. The final run must hold the margin at each stage. If a stage misses it, you repair that stage before going on, rather than carry the loss into the next one.
+Each margin is the WNS after that stage's repair, in func mode at SS, with OCV and uncertainty. The final run must hold the margin at each stage, and ``make margin-check`` (``scripts/margin_check.tcl``) reads it from ``flow/margins.tcl`` and compares it with each stage report. If a stage misses its margin, you repair that stage before going on, rather than carry the loss into the next one.
 
 .. list-table::
    :header-rows: 1
@@ -349,17 +349,23 @@ Each margin is taken from the trial runs. For every trial run, the WNS at the st
    * - Global placement, after repair
      - Ideal
      - Layer RC on estimated wires
-     - Not yet set
+     - -59 ps
    * - Clock tree, after repair
      - Propagated
      - Layer RC on estimated wires
-     - Not yet set
+     - -40 ps
    * - Global route, after repair
      - Propagated
      - Layer RC on global-route wires
-     - Not yet set
+     - -30 ps
 
-The figures are set from the trial runs, which have not been made yet. Until they are, the entry condition for the first full run is placed timing at SS, with scan flops, clock gates, OCV and uncertainty, no worse than 5% of the period (WNS of -59 ps).
+The margins were set before the first full run of the design, from these trial figures:
+
+* Placement is held to 5% of the period (-59 ps). Placement has no clock tree, and the tree's skew costs about as much as the repair after the tree gains back.
+* The trial run of a smaller netlist (44,914 cells) through extraction ended 5 ps better at SS than at global route after repair. Global route is therefore a close estimate of the extracted result, and the -30 ps that it may hand on is left to the scripted ECO on the routed database, which repairs the failing paths on the extracted parasitics and lets only new and resized cells move.
+* The clock-tree margin lies between the two, because global routing after the tree still repairs setup with the full placement free to move.
+
+The trial run missed timing by about 2.3 ns at every stage, so its stage-to-stage losses (about 560 ps from the clock tree to global route) come from repair on far-failing paths and were not used. The table is taken again from the first full run.
 
 Layer RC correlation
 --------------------

@@ -27,12 +27,24 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [dict size $sram_clocks] SRAM clock pins held off the tree"
 
+# Release the lockup latches, because the tree builder moves every clock sink onto new nets
+set lockups {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] && [string match scan_lockup_* [$inst getName]]} {
+        $inst setDoNotTouch 0
+        lappend lockups $inst
+    }
+}
+
 # Build the trees from the set-up's buffers alone, without dummy loads
 set_routing_layers -clock $clock_layers -signal $signal_layers
 set start [clock seconds]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 puts "cts: tree built in [expr {[clock seconds] - $start}] s"
+foreach inst $lockups {
+    $inst setDoNotTouch 1
+}
 
 # Nets that a root reaches through tree buffers alone
 proc tree_nets {root} {

@@ -3,9 +3,11 @@
 source [file join [file dirname [info script]] load.tcl]
 suppress_message STA 1111
 
-# Read the func constraints, then free the scan enable and the reset bypass.
+# Read the func constraints, then free the scan enable.
 # The flow times one mode at a time, so shift paths get their hold repair
-# this way; sign-off holds both ports by case analysis in each mode.
+# this way; sign-off holds scan_en by case analysis in each mode.
+# test_mode stays at 0, because its reset bypass would put the raw reset
+# pins in front of the gated port outputs, a path that only shift mode has.
 proc read_flow_constraints {} {
     read_constraints $::env(SDC_FUNC)
     check_constrained
@@ -13,7 +15,6 @@ proc read_flow_constraints {} {
         set_propagated_clock [all_clocks]
     }
     unset_case_analysis [get_ports scan_en]
-    unset_case_analysis [get_ports test_mode]
 
     # Chains of the through-bus start at core-timed scan inputs; only the shift mode, where all clocks run in phase, times that path
     set_false_path -from [get_ports scan_in*] -to [get_clocks clk_rrb]
