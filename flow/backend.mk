@@ -86,10 +86,25 @@ margin-check: $(OUT)/4_place.odb $(OUT)/5_cts.odb $(OUT)/6_1_grt.odb
 	scripts/margin_check.tcl $(OUT) flow/margins.tcl 2>&1 | tee $(OUT)/logs/margin_check.log
 slvt-share: $(OUT)/6_final.odb
 	scripts/slvt_share.tcl $(OUT)/6_final.v 2>&1 | tee $(OUT)/logs/slvt_share.log
+sram-hold: $(OUT)/6_final.odb
+	$(OPENROAD) scripts/sram_hold_cells.tcl 2>&1 | tee $(OUT)/logs/sram_hold.log
+reset-x:
+	tests/reset_x/run.sh 2>&1 | tee $(OUT)/logs/reset_x.log
+formal:
+	cd formal && sby -f --prefix $(abspath $(SCRATCH))/assigner_latency assigner_latency.sby 2>&1 | tee $(abspath $(OUT))/logs/formal.log
 
-.PHONY: cts groute droute finish views eco backend backend-checks scan-shift rc-correlation margin-check slvt-share
+# Whole sign-off: every check of the command on the finished layout, then the project's own scripts.
+# Every part runs even after a failure, and the target fails if any part failed.
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+signoff: finish
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) -k backend-checks || status=1; \
+	exit $$status
+
+.PHONY: cts groute droute finish views eco backend backend-checks scan-shift rc-correlation margin-check slvt-share sram-hold reset-x formal signoff
 finish: $(OUT)/6_final.odb $(OUT)/6_final.gds
 views: finish $(foreach corner,$(VIEW_CORNERS),$(OUT)/6_final.$(corner).lib)
 eco: $(OUT)/7_eco.odb $(OUT)/7_eco.gds $(foreach corner,$(VIEW_CORNERS),$(OUT)/7_eco.$(corner).lib)
 backend: views
-backend-checks: scan-shift rc-correlation margin-check slvt-share
+backend-checks: scan-shift rc-correlation margin-check slvt-share sram-hold reset-x formal check
