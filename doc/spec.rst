@@ -199,16 +199,35 @@ The plan estimated 48,000 cells, about 13,500 of them flops. The first synthesis
 
    * - Item
      - Value
-   * - Standard cells (r03)
-     - 101,722, of them 25,025 flops
-   * - Cell area with scan flops (r05 floorplan)
-     - 16,630 um\ :sup:`2`
+   * - Standard cells (r06, frozen RTL)
+     - 103,751, of them 25,433 flops
+   * - Cell area with scan flops (r07 floorplan)
+     - 16,943 um\ :sup:`2`
    * - Cells and macros
-     - 16,630 + 13,728 = 30,358 um\ :sup:`2`
+     - 16,943 + 13,728 = 30,671 um\ :sup:`2`
    * - Core at 52% utilization
-     - 30,358 / 0.52 = 58,380 um\ :sup:`2`
+     - 30,671 / 0.52 = 58,983 um\ :sup:`2`
    * - Core outline at 2:1
-     - height (58,380 / 2)\ :sup:`1/2` = 170.9 um, rounded to rows and tracks as 338.3 x 172.8 um, with a die of 342.6 x 177.1 um
+     - height (58,983 / 2)\ :sup:`1/2` = 171.7 um, rounded to rows and tracks as 341.712 x 172.800 um, with a die of 346.032 x 177.120 um
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen from commit 75e95b8 on. Its last change was made before run r06. From here on, an RTL change needs a reason from a report, a review or a failing test, and its commit names that reason.
+
+The frozen netlist fixes the outline, which the floorplan script (``flow/floorplan.tcl``) derives from the 52% starting utilization:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 346.032 x 177.120 um (61,289 um\ :sup:`2`)
+   * - Core
+     - 341.712 x 172.800 um (59,048 um\ :sup:`2`)
+   * - Utilization on the frozen netlist, cells with scan flops and macros over the core
+     - 51.9% (``build/zws_top/2_1_floorplan.rpt``, run r07)
 
 The regions below were planned at 285 x 143 um and are scaled with the outline by the floorplan script, which derives every coordinate from the core size.
 

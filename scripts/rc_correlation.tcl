@@ -1,34 +1,20 @@
 # Wire RC estimate against extraction
 
-source [file join [file dirname [info script]] .. flow load.tcl]
-suppress_message STA 1111
-set stem [expr {[info exists ::env(RC_STEM)] ? $::env(RC_STEM) : "6_final"}]
-set scratch $::env(SCRATCH_DIR)
 set minimum_length 20.0
 set cap_tolerance 0.10
 set cap_share_needed 0.90
 set wns_tolerance 0.03
+set reference_clock clk_core
 
 proc fail {message} {
     puts "rc_correlation: FAIL: $message"
     exit 1
 }
 
-if {![file exists $out/$stem.odb]} {
-    fail "no database $out/$stem.odb"
+# Report how long a step took
+proc took {step start} {
+    puts "rc_correlation: $step took [expr {[clock seconds] - $start}] s"
 }
-read_db $out/$stem.odb
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-
-# Time func mode at the slow corner on the built tree
-foreach lib [concat $libs_SS $macro_libs] {
-    read_liberty $lib
-}
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
-source $::env(TECH_DIR)/rc.tcl
 
 # Worst setup slack of each clock, in ps
 proc clock_wns {} {
@@ -40,11 +26,17 @@ proc clock_wns {} {
         }
         dict set result $clock [sta::time_sta_ui [[lindex $paths 0] slack]]
     }
+    if {[dict size $result] == 0} {
+        fail "no clocks defined"
+    }
     return $result
 }
 
 # Total capacitance of every net in a SPEF, in fF
 proc spef_caps {file} {
+    if {![file exists $file]} {
+        fail "no SPEF $file"
+    }
     set handle [open $file]
     set names {}
     set caps {}
@@ -59,6 +51,9 @@ proc spef_caps {file} {
             dict set names $key [string map {\\ {}} $name]
         } elseif {[regexp {^\*D_NET\s+(\S+)\s+(\S+)} $line -> key total]} {
             set in_map 0
+            if {![string is double -strict $total]} {
+                fail "$file has an unreadable total on D_NET $key"
+            }
             set name [expr {[dict exists $names $key] ? [dict get $names $key] : [string map {\\ {}} $key]}]
             dict set caps $name $total
         }
@@ -72,23 +67,6 @@ proc spef_caps {file} {
     }
     return [dict map {name total} $caps {expr {$total * $scale}}]
 }
-
-# Estimate from global routes with the per-layer values
-puts "rc_correlation: global routing $stem for the estimate"
-set_routing_layers -signal $signal_layers -clock $clock_layers
-global_route -allow_congestion
-set estimate_file $scratch/$stem.estimate.spef
-estimate_parasitics -global_routing -spef_file $estimate_file
-set estimated_wns [clock_wns]
-
-# Extract the detailed routes
-puts "rc_correlation: extracting $stem"
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-set extracted_file $scratch/$stem.extracted.spef
-write_spef $extracted_file
-read_spef $extracted_file
-set extracted_wns [clock_wns]
 
 # Half perimeter of a net's pins in um, which the routed length never undercuts
 proc net_span {net} {
@@ -106,57 +84,138 @@ proc net_span {net} {
     return [expr {$span / double($::dbu)}]
 }
 
-# Compare the capacitance of routed signal nets whose pins span more than the minimum length
-set estimated [spef_caps $estimate_file]
-set extracted [spef_caps $extracted_file]
-set compared 0
-set within 0
-set missing 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} continue
-    if {[$net getWire] eq "NULL"} continue
-    if {[net_span $net] <= $minimum_length} continue
-    set name [string map {\\ {}} [$net getName]]
-    if {![dict exists $estimated $name] || ![dict exists $extracted $name]} {
-        incr missing
-        continue
+# Turn any tool error into a failed check
+if {[catch {
+    foreach name {TECH_DIR OUT_DIR THREADS SDC_FUNC SCRATCH_DIR FLOW_HOME} {
+        if {![info exists ::env($name)]} {
+            fail "environment variable $name is not set"
+        }
     }
-    set reference [dict get $extracted $name]
-    if {$reference <= 0} continue
-    incr compared
-    if {abs([dict get $estimated $name] - $reference) <= $cap_tolerance * $reference} {
-        incr within
+    source [file join [file dirname [info script]] .. flow load.tcl]
+    suppress_message STA 1111
+    set stem [expr {[info exists ::env(RC_STEM)] ? $::env(RC_STEM) : "6_final"}]
+    set scratch $::env(SCRATCH_DIR)
+    file mkdir $scratch
+    set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+    if {![file exists $rules]} {
+        fail "no extraction rules $rules"
     }
-}
-if {$compared == 0} {
-    fail "no routed signal net over $minimum_length um found in both SPEF files"
-}
-if {$missing > 0.01 * ($compared + $missing)} {
-    fail "$missing nets over $minimum_length um are missing from one SPEF file"
-}
-set share [expr {double($within) / $compared}]
-puts [format "rc_correlation: capacitance within %.0f%% of extraction on %d of %d nets over %.0f um (%.1f%%, needed %.0f%%)" \
-    [expr {100 * $cap_tolerance}] $within $compared $minimum_length [expr {100 * $share}] [expr {100 * $cap_share_needed}]]
-set failures 0
-if {$share < $cap_share_needed} {
-    puts "rc_correlation: FAIL: capacitance estimate misses on too many nets"
-    incr failures
-}
 
-# Compare each clock's WNS against its period
-foreach clock [dict keys $extracted_wns] {
-    set period [sta::time_sta_ui [[sta::find_clock $clock] period]]
-    set estimate [dict get $estimated_wns $clock]
-    set reference [dict get $extracted_wns $clock]
-    set gap [expr {abs($estimate - $reference) / $period}]
-    puts [format "rc_correlation: %s WNS estimated %.1f ps, extracted %.1f ps, gap %.2f%% of %.0f ps (limit %.0f%%)" \
-        $clock $estimate $reference [expr {100 * $gap}] $period [expr {100 * $wns_tolerance}]]
-    if {$gap > $wns_tolerance} {
-        puts "rc_correlation: FAIL: $clock estimated WNS is off"
+    # Read the routed database
+    if {![file exists $out/$stem.odb]} {
+        fail "no database $out/$stem.odb"
+    }
+    puts "rc_correlation: reading $out/$stem.odb"
+    read_db $out/$stem.odb
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set routed 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+            incr routed
+        }
+    }
+    if {$routed == 0} {
+        fail "$stem has no detailed routes"
+    }
+    puts "rc_correlation: $routed routed signal nets"
+
+    # Remove the SPEF files of an earlier run, so that a step that writes nothing cannot pass on them
+    set estimate_file $scratch/$stem.estimate.spef
+    set extracted_file $scratch/$stem.extracted.spef
+    file delete -force $estimate_file $extracted_file
+
+    # Time func mode at the slow corner on the built tree
+    foreach lib [concat $libs_SS $macro_libs] {
+        read_liberty $lib
+    }
+    set ::clock_tree_built 1
+    read_constraints $::env(SDC_FUNC)
+    set_propagated_clock [all_clocks]
+    source $::env(TECH_DIR)/rc.tcl
+    if {[sta::find_clock $reference_clock] eq "NULL"} {
+        fail "no clock $reference_clock in $::env(SDC_FUNC)"
+    }
+    set period [sta::time_sta_ui [[sta::find_clock $reference_clock] period]]
+
+    # Estimate from global routes with the per-layer values
+    puts "rc_correlation: global routing $stem for the estimate"
+    set start [clock seconds]
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    global_route -allow_congestion
+    estimate_parasitics -global_routing -spef_file $estimate_file
+    set estimated_wns [clock_wns]
+    took "global routing and estimate" $start
+
+    # Extract the detailed routes
+    puts "rc_correlation: extracting $stem"
+    set start [clock seconds]
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rules
+    write_spef $extracted_file
+    took extraction $start
+    if {![file exists $extracted_file]} {
+        fail "extraction wrote no $extracted_file"
+    }
+    read_spef $extracted_file
+    set extracted_wns [clock_wns]
+
+    # Compare the capacitance of routed signal nets whose pins span more than the minimum length
+    set estimated [spef_caps $estimate_file]
+    set extracted [spef_caps $extracted_file]
+    set compared 0
+    set within 0
+    set missing 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        if {[$net getWire] eq "NULL"} continue
+        if {[net_span $net] <= $minimum_length} continue
+        set name [string map {\\ {}} [$net getName]]
+        if {![dict exists $estimated $name] || ![dict exists $extracted $name]} {
+            incr missing
+            continue
+        }
+        set reference [dict get $extracted $name]
+        incr compared
+        if {$reference > 0 && abs([dict get $estimated $name] - $reference) <= $cap_tolerance * $reference} {
+            incr within
+        }
+    }
+    if {$compared == 0} {
+        fail "no routed signal net over $minimum_length um found in both SPEF files"
+    }
+    if {$missing > 0.01 * ($compared + $missing)} {
+        fail "$missing nets over $minimum_length um are missing from one SPEF file"
+    }
+    set share [expr {double($within) / $compared}]
+    puts [format "rc_correlation: capacitance within %.0f%% of extraction on %d of %d nets over %.0f um (%.1f%%, needed %.0f%%)" \
+        [expr {100 * $cap_tolerance}] $within $compared $minimum_length [expr {100 * $share}] [expr {100 * $cap_share_needed}]]
+    set failures 0
+    if {$share < $cap_share_needed} {
+        puts "rc_correlation: capacitance estimate misses on too many nets"
         incr failures
     }
+
+    # Compare each clock's WNS, with the gap taken against the core period
+    if {[lsort [dict keys $estimated_wns]] ne [lsort [dict keys $extracted_wns]]} {
+        fail "estimate and extraction time different clocks"
+    }
+    foreach clock [dict keys $extracted_wns] {
+        set estimate [dict get $estimated_wns $clock]
+        set reference [dict get $extracted_wns $clock]
+        set gap [expr {abs($estimate - $reference) / $period}]
+        puts [format "rc_correlation: %s WNS estimated %.1f ps, extracted %.1f ps, gap %.2f%% of %.0f ps (limit %.0f%%)" \
+            $clock $estimate $reference [expr {100 * $gap}] $period [expr {100 * $wns_tolerance}]]
+        if {$gap > $wns_tolerance} {
+            puts "rc_correlation: $clock estimated WNS is off"
+            incr failures
+        }
+    }
+} message]} {
+    fail [lindex [split $message "\n"] 0]
 }
+
 if {$failures > 0} {
-    exit 1
+    fail "$failures of [expr {[dict size $extracted_wns] + 1}] figures missed"
 }
 puts "rc_correlation: PASS"
