@@ -159,6 +159,7 @@ module zws_tb_cases;
     // Descriptor errors through DRAM and a write error
     task automatic ecc();
         int bits_a [6] = '{0, 1, 3, 64 + 37, 63, 10};
+        int max_outstanding = 0;
         zws_tb.tests.start();
 
         phase("single errors in stored descriptors");
@@ -186,6 +187,12 @@ module zws_tb_cases;
         zws_tb.host.append(32'h310, 1);
         zws_tb.host.wait_idle();
 
+        // Pick a zone whose index carries out of both 12-bit blocks of the address adder
+        phase("descriptor address with a carry through the adder blocks");
+        init_zone(32'hFF_FFFE, 0, 100);
+        zws_tb.host.append(32'hFF_FFFE, 1);
+        zws_tb.host.wait_idle();
+
         phase("write response SLVERR");
         init_zone(32'h320, 0, 100);
         zws_tb.host.append(32'h320, 1);
@@ -203,7 +210,62 @@ module zws_tb_cases;
         zws_tb.host.append(32'h320, 8);
         zws_tb.host.wait_idle();
         if (zws_tb.dram.slverr_next) fail("SLVERR was not injected");
+
+        // Hold the data after the first unit until its error response is back, so that
+        // no later unit of the append is outstanding when the error arrives
+        phase("SLVERR on a first unit, rest of the data after its response");
+        init_zone(32'h321, 0, 100);
+        zws_tb.dram.slverr_next = 1;
+        zws_tb.host.append(32'h321, 3);
+        gap_after_unit(32'h321, 1);
+        zws_tb.host.wait_idle();
+        if (zws_tb.dram.slverr_next) fail("SLVERR was not injected");
+
+        // Delay every response well beyond a burst, so that all eight IDs are in use and
+        // responses return out of ID order
+        phase("eight drain writes outstanding");
+        zws_tb.dram.b_delay_min = 1100;
+        zws_tb.dram.b_delay_max = 1500;
+        zws_tb.dram.w_ready_percent = 100;
+        init_zone(32'h322, 0, 100);
+        for (int index = 0; index < 3; index++) zws_tb.host.append(32'h322, 3);
+        zws_tb.host.append(32'h322, 1);
+        fork
+            zws_tb.host.wait_idle();
+            while (zws_tb.host.commands.size() != 0 || zws_tb.host.streams.size() != 0 ||
+                   zws_tb.host.current != null || zws_tb.dram.pending.size() != 0) begin
+                @(posedge zws_tb.clk_core);
+                if (zws_tb.dram.pending.size() > max_outstanding) max_outstanding = zws_tb.dram.pending.size();
+            end
+        join
+        $display("zws_tb: %0d drain writes outstanding at most", max_outstanding);
+        if (max_outstanding < 8) fail($sformatf("only %0d drain writes outstanding, expected 8", max_outstanding));
+        zws_tb.dram.b_delay_min = 8;
+        zws_tb.dram.b_delay_max = 60;
         zws_tb.tests.flush();
+    endtask
+
+    // Stop the host data once the given units of the newest append are sent, wait for
+    // their write responses, then let the data go on
+    task automatic gap_after_unit(int unsigned zone, int units_sent);
+        int count = 0;
+        int responses = zws_tb.dram.unit_responses;
+        while (!(zws_tb.host.current != null && zws_tb.host.current.data[23:0] == zone[23:0] &&
+                 zws_tb.host.beat_index >= units_sent * BEATS_PER_UNIT - 1) && count < 20000) begin
+            @(negedge zws_tb.clk_core);
+            count++;
+        end
+        if (count >= 20000) fail("append data never reached the gap");
+        zws_tb.host.data_percent = 0;
+        count = 0;
+        while ((zws_tb.dram.unit_responses < responses + units_sent || zws_tb.dram.pending.size() != 0 ||
+                zws_tb.dram.b_current != null) && count < 20000) begin
+            @(posedge zws_tb.clk_core);
+            count++;
+        end
+        if (count >= 20000) fail("no write response before the data gap ended");
+        repeat (40) @(posedge zws_tb.clk_core);
+        zws_tb.host.data_percent = 100;
     endtask
 
     // Spill to pSLC with four group buffers
@@ -247,6 +309,21 @@ module zws_tb_cases;
         expect_request(32'h410, 0, 0, 1, 0, 5, 0, "first spill");
         expect_request(32'h410, 0, 1, 1, 5, 3, 1, "second spill");
         expect_request(32'h410, 0, 2, 0, 8, 8, 1, "merged program");
+
+        // Serve a shortage with a single spill, also after a flush that spilled
+        phase("exactly one spill for one buffer needed");
+        begin
+            int spills = expect_spills;
+            for (int index = 0; index <= 4; index++) begin
+                init_zone(32'h450 + index, 0, 4096);
+                zws_tb.host.append(32'h450 + index, 1);
+                zws_tb.host.wait_idle();
+            end
+            zws_tb.tests.wait_quiet();
+            if (expect_spills != spills + 1)
+                fail($sformatf("%0d spills for one buffer needed", expect_spills - spills));
+            expect_request(32'h450, 0, 0, 1, 0, 1, 0, "least recently written group");
+        end
 
         phase("one zone over three groups");
         init_zone(32'h420, 0, 4096);

@@ -105,6 +105,20 @@ module zws_tb_dram (
         for (int id = 0; id < 16; id++) outstanding[id] = 0;
     endfunction
 
+    // Count the assigned units of a zone that still wait for their write response.
+    // A slot with an append in flight must never be chosen for eviction.
+    function automatic int units_in_flight(longint zone);
+        int count = 0;
+        foreach (expected[tag]) begin
+            if (expected[tag].zone != zone) continue;
+            foreach (expected[tag].keys[index]) begin
+                Unit unit = units[expected[tag].keys[index]];
+                if (unit.valid_beats > 0 && !unit.skip && !unit.written) count++;
+            end
+        end
+        return count;
+    endfunction
+
     // Check a write address when it is taken
     function automatic void check_aw(Burst burst);
         int buffer = group_buffer_of(burst.address);
@@ -120,6 +134,9 @@ module zws_tb_dram (
         end else if (zone >= 0) begin
             if (burst.id != 8) fail($sformatf("descriptor write with ID %0d", burst.id));
             if (burst.length != 1) fail($sformatf("descriptor write of %0d beats", burst.length));
+            if (units_in_flight(zone) != 0)
+                fail($sformatf("zone %0d written back with %0d assigned units still unwritten",
+                               zone, units_in_flight(zone)));
             writebacks++;
             last_writeback_zone = zone;
         end else begin

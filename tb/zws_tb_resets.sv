@@ -228,7 +228,73 @@ module zws_tb_resets;
         zws_tb.tests.wait_quiet();
         zws_tb.tests.cases.expect_request(32'h60_0000, 0, 1, 0, 5, 11, 1, "case 6 zone A");
         zws_tb.tests.cases.expect_request(32'h60_0001, 1, 1, 0, 5, 11, 1, "case 6 zone B");
-        zws_tb.tests.flush();
+        zws_tb.tests.flush(0);
+        victim_choice();
+    endtask
+
+    // After a core reset the cache takes free slots from 0 up, and the assigner takes empty
+    // contexts from 0 up and then evicts them in turn, so the zone opened k-th holds slot k
+    // and, while it stays among the last 24 opened, context k mod 24.
+    task automatic victim_choice();
+        int unsigned filler = 32'h70_0000;
+        zws_tb.reset_core();
+        zws_tb.tests.resume();
+        zws_tb.flash.read_delay_min = 20;
+        zws_tb.flash.read_delay_max = 60;
+        zws_tb.host.data_percent = 100;
+
+        phase("256 zones rejected for capacity fill every cache slot");
+        zws_tb.dram.r_delay_min = 2;
+        zws_tb.dram.r_delay_max = 4;
+        for (int index = 0; index < 256; index++) begin
+            if (index inside {30, 112, 238, 239}) begin
+                init_zone(filler + index, 0, 1);
+                zws_tb.host.append(filler + index, 2, 0, 1);
+            end else begin
+                init_zone(filler + index, 0, 0);
+                zws_tb.host.append(filler + index, 1, 0, 1);
+            end
+        end
+        zws_tb.host.wait_idle();
+        zws_tb.dram.r_delay_min = 8;
+        zws_tb.dram.r_delay_max = 40;
+
+        // Leave the zone of context 23 as the only full zone that may be evicted
+        phase("zone of context 23 full, zone of context 22 filled with its data held");
+        zws_tb.host.append(filler + 239, 1);
+        zws_tb.host.wait_idle();
+        zws_tb.tests.wait_quiet();
+        take_slot(filler + 238, -1, filler + 256, filler + 239);
+
+        // Fill the zones of slots 30 and 112 with appends in flight, so that only slot 238 may be evicted
+        phase("zones of slots 30 and 112 filled with their data held");
+        take_slot(filler + 30, filler + 112, filler + 257, filler + 238);
+        zws_tb.tests.check_counters();
+    endtask
+
+    // Fill one or two zones with their data held back, open a new zone, and check that the
+    // slot it takes is the one of the expected full zone
+    task automatic take_slot(int unsigned held_a, int held_b, int unsigned fresh, int unsigned victim);
+        int writebacks = zws_tb.dram.writebacks;
+        int fills = zws_tb.dram.fills;
+        int count = 0;
+        zws_tb.host.data_percent = 0;
+        zws_tb.host.append(held_a, 1);
+        if (held_b >= 0) zws_tb.host.append(held_b, 1);
+        init_zone(fresh, 0, 16);
+        zws_tb.host.append(fresh, 1);
+        while (zws_tb.dram.fills == fills && count < 5000) begin
+            @(posedge zws_tb.clk_core);
+            count++;
+        end
+        repeat (100) @(posedge zws_tb.clk_core);
+        if (count >= 5000) fail($sformatf("no descriptor fill for new zone %0d", fresh));
+        if (zws_tb.dram.writebacks != writebacks + 1 || zws_tb.dram.last_writeback_zone != victim)
+            fail($sformatf("zone %0d took a slot after %0d write-backs, the last of zone %0d, expected one of full zone %0d",
+                           fresh, zws_tb.dram.writebacks - writebacks, zws_tb.dram.last_writeback_zone, victim));
+        zws_tb.host.data_percent = 100;
+        zws_tb.host.wait_idle();
+        zws_tb.tests.wait_quiet();
     endtask
 
 endmodule
