@@ -30,7 +30,12 @@ if {$::env(SETUP_REPAIR) eq "skip"} {
 } else {
     repair_timing -setup -setup_margin 10 {*}$::env(SETUP_REPAIR)
 }
+
+# Repair hold on placement estimates, because on global-route estimates every hold buffer reroutes its nets at once (over 45 minutes for 3,747 endpoints)
+estimate_parasitics -placement
+set start [clock seconds]
 repair_hold 10
+puts "grt: hold repair in [expr {[clock seconds] - $start}] s"
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion -allow_congestion
 
