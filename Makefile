@@ -93,8 +93,8 @@ early: $(OUT)/4_place.odb
 clean:
 	rm -rf $(OUT)
 
-# Function checks of sign-off: lock, design and testbench
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+# Function checks of sign-off: lock, design, testbench, coverage and mutants
+SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 function:
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_FUNCTION) --out build/signoff/function
 
@@ -110,7 +110,8 @@ ci:
 # Clock tree, routing, finishing, views, ECO and the project's own checks
 include flow/backend.mk
 
-# Layout picture of the placed design for the README
-picture: $(OUT)/4_place.odb
-	$(OPENROAD) flow/write_def.tcl
-	$(PYTHON_EXE) scripts/layout_picture.py $(OUT)/4_place.def doc/img/placed.png $$(tclsh <<< 'source $(TECH)/cells.tcl; puts [join [concat $$tech_lef $$cell_lefs $$macro_lefs]]')
+# Layout picture for the README, of the finished design unless PICTURE_STEM names another stage
+PICTURE_STEM ?= 6_final
+picture: $(OUT)/$(PICTURE_STEM).odb
+	test -f $(OUT)/$(PICTURE_STEM).def || PICTURE_STEM=$(PICTURE_STEM) $(OPENROAD) flow/write_def.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(OUT)/$(PICTURE_STEM).def doc/img/layout.png $$(tclsh <<< 'source $(TECH)/cells.tcl; puts [join [concat $$tech_lef $$cell_lefs $$macro_lefs]]')

@@ -1,4 +1,4 @@
-# Placed DEF for the layout picture
+# DEF of one stage for the layout picture
 
-read_db $::env(OUT_DIR)/4_place.odb
-write_def $::env(OUT_DIR)/4_place.def
+read_db $::env(OUT_DIR)/$::env(PICTURE_STEM).odb
+write_def $::env(OUT_DIR)/$::env(PICTURE_STEM).def

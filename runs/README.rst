@@ -81,4 +81,24 @@ Each run below was made from the commit that its record names, with the project'
      - -
      - 16,943 (52.7% with macros)
 
-Records: :doc:`r01-r03-synthesis`, :doc:`r04-r05-placement`, :doc:`r06-placement`, :doc:`r07-placement`.
+   * - r08-clock-tree
+     - clock tree with setup and hold repair
+     - 129,114 instances
+     - -18.1
+     - -18
+     - -30.3 at FF
+     - -
+     - -
+     - 56.2% with macros
+
+   * - r09-global-route
+     - global route with setup repair
+     - 130,082 instances
+     - -12.8
+     - -123
+     - -96.1 at FF
+     - 0
+     - -
+     - 56.4% with macros
+
+Records: :doc:`r01-r03-synthesis`, :doc:`r04-r05-placement`, :doc:`r06-placement`, :doc:`r07-placement`, :doc:`r08-clock-tree`, :doc:`r09-global-route`.
