@@ -36,7 +36,9 @@ module zws_tb_regs (
 
     // Serve the queued accesses in order, each as one four-phase handshake. One process
     // drives the port, so that the handshake is compiled once and not at every call.
-    initial forever begin
+    // Run it as an always process. Verilator runs the non-blocking assignments of an initial
+    // process as blocking ones, and the port would then change at the clk_reg edge that samples it.
+    always begin
         RegisterAccess request;
         int cycles;
         while (RegisterPort::requests.size() == 0) @(posedge clk);

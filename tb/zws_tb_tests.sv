@@ -35,19 +35,25 @@ module zws_tb_tests;
 
     // Start the core; after a core reset every buffer becomes free
     task automatic resume(bit after_reset = 1);
+        int queued;
         desc_base = setting_desc_base;
         group_base = setting_group_base;
         group_buffers = effective_buffers(setting_buffers);
         resume_core();
+
+        // Count the waiting appends before RESUME. An append accepted at RESUME keeps its
+        // buffer after its last data beat, when the host no longer counts it as queued.
+        queued = zws_tb.host.queued_groups();
         zws_tb.regs.write(REG_CONTROL, CONTROL_RESUME);
         zws_tb.regs.wait_status(0, 32'h5);
-        if (after_reset) check_free_buffers();
+        if (after_reset) check_free_buffers(queued);
     endtask
 
     // Every buffer is free after the first RESUME, less those that queued appends may take
-    task automatic check_free_buffers();
+    task automatic check_free_buffers(int queued_at_resume);
         int queued = zws_tb.host.queued_groups();
         bit [31:0] data;
+        if (queued < queued_at_resume) queued = queued_at_resume;
         zws_tb.regs.read(REG_FREE_BUFFERS, data);
         if (data[7:0] > group_buffers || data[7:0] + queued < group_buffers)
             fail($sformatf("FREE_BUFFERS reads %0d after RESUME, expected %0d less at most %0d",
