@@ -101,4 +101,14 @@ Each run below was made from the commit that its record names, with the project'
      - -
      - 56.4% with macros
 
-Records: :doc:`r01-r03-synthesis`, :doc:`r04-r05-placement`, :doc:`r06-placement`, :doc:`r07-placement`, :doc:`r08-clock-tree`, :doc:`r09-global-route`.
+   * - r10-first-full-run
+     - detailed route, finish, GDS and sign-off
+     - 119,835 cells
+     - -68.3 (extracted)
+     - -8,306
+     - -84.2 at FF
+     - 0
+     - 0 (router and sign-off DRC)
+     - 56.4% with macros after global route
+
+Records: :doc:`r01-r03-synthesis`, :doc:`r04-r05-placement`, :doc:`r06-placement`, :doc:`r07-placement`, :doc:`r08-clock-tree`, :doc:`r09-global-route`, :doc:`r10-first-full-run`.

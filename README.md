@@ -2,33 +2,40 @@
 
 `zws_top` is the zoned-namespace write staging unit of a QLC SSD controller. It takes zone-append commands and their data from the NVMe front end, gives each append its zone's write pointer, holds the data in a 32 KiB staging buffer, writes every 4 KiB unit to its zone's page-group buffer in DRAM over a 256-bit AXI4 master, and asks the flash scheduler to program each full QLC group, spilling partial groups to pSLC when the group buffers run out. A 552-bit read-return bus passes through on its own clock. The block is implemented flat on ASAP7 at 850 MHz with the project's own Yosys and OpenROAD flow, and it is the first block through that flow.
 
-![Placed layout](doc/img/placed.png)
+![Routed layout](doc/img/layout.png)
 
-The picture is the placed database of run r07 (346.0 x 177.1 um), made by `make picture` (scripts/layout_picture.py): the eight staging SRAMs in a row across the middle, the descriptor and tag SRAMs at the west end and the page-group and spill-map SRAMs at the east end, under the power grid.
+The picture is the finished layout of run r10 (346.0 x 177.1 um) with every routing layer drawn, made by `make picture` (scripts/layout_picture.py). The macro placement is easier to see in the placed picture of run r07, `doc/img/placed.png`: the eight staging SRAMs in a row across the middle, the descriptor and tag SRAMs at the west end and the page-group and spill-map SRAMs at the east end.
 
-**The design is not signed off.** It has been taken through placement only, where it meets timing at the slow corner. The open items are listed in `signoff/pending`, and the runs in `runs/`.
+**The design is not signed off.** Run r10 took it to GDS, and `signoff run` on that layout passes DRC, LVS, equivalence, gate simulation and the power grid, but misses setup by 68 ps and hold by 84 ps at `clk_core`, among other items. Every miss is listed with its figure and cause in `signoff/pending`, and the runs are recorded in `runs/`.
+
+The RTL is frozen. From here on, an RTL change needs a reason from a report, a review or a failing test, and its commit names that reason. The frozen netlist fixes the outline: die 346.032 x 177.120 um, core 341.712 x 172.800 um, at 51.9% utilization of cells, scan flops and macros over the core (`flow/floorplan.tcl`, run r07).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 850 MHz (1176 ps) at SS, 5% OCV, 35 ps uncertainty | placed WNS +31.7 ps, TNS 0 (before the clock tree) | r07-place-timing-driven |
-| Through-bus clock | 800 MHz | placed WNS +204 ps | r07-place-timing-driven |
-| Register clock | 100 MHz, 300 ps uncertainty | placed WNS +5,349 ps | r07-place-timing-driven |
+| Core clock | 850 MHz (1176 ps) at SS, 5% OCV, 35 ps uncertainty | setup WNS -68.3 ps, 373 endpoints; hold at FF -84.2 ps, 3,020 endpoints (open) | r10, sign-off `slack` |
+| Through-bus clock | 800 MHz | setup WNS +259 ps at SS after extraction | r10, `make views` |
+| Register clock | 100 MHz, 300 ps uncertainty | setup WNS +5,364 ps at SS after extraction | r10, `make views` |
+| Scan shift mode | 100 MHz, all checks | hold -408 ps on 565 register-to-core capture paths, removal -160 ps at the core port reset (open) | r10, sign-off `slack` |
 | Throughput | at most 128.5 cycles per 4 KiB | 128.07 | sign-off bench check, `test=workload` on the RTL |
 | Assigner rate | 1 append per cycle to one zone | 1.00 | sign-off bench check, `test=workload` on the RTL |
-| Append to tag SRAM | at most 5 cycles | 4 edges, proved by k-induction at `NUM_OPEN_ZONES` 4 | `formal/assigner_latency.sby` |
-| Size | about 48,000 cells planned, corrected in the specification | 103,751 cells, 25,433 flops at `NUM_OPEN_ZONES` 24 | r06-place |
-| Starting utilization | 52% | 51.9% at the floorplan, 52.7% placed; die 346.0 x 177.1 um | r07-place-timing-driven |
-| SLVT share | at most 32% of cells | 9.2% after synthesis | r06-place |
-| Scan | 24 chains balanced within 5% | 24 chains of 1,057 to 1,104 flops (4.3% apart), 1 lockup latch; shift simulation not yet run | r07-place-timing-driven |
-| IR drop | at most 2.5% per rail | not yet run | none |
-| Setup margin table, RC correlation | requirements 3 and 4 | not yet run on this design | none |
-| Testbench | every run passes | 9 of 9 runs pass in about 40 s | sign-off bench check |
-| Mutants | 85% of 30, 70% of 20 in control logic | 23 of 30 (76.7%, open), 16 of 20 | sign-off mutant check |
-| Four-state reset | no control output unknown after reset | passes; fails when `rst_core_n` is left unknown | `tests/reset_x/run.sh` |
+| Append to tag SRAM | at most 5 cycles | 4 edges, proved by k-induction at `NUM_OPEN_ZONES` 4 | `make formal` |
+| Size | about 48,000 cells planned, corrected in the specification | 103,751 cells after synthesis, 119,835 in the final layout | r06, r10 |
+| Starting utilization | 52% | 51.9% at the floorplan, 56.4% after global route | r07, r09 |
+| SLVT share | at most 32% of cells | 4.2% | r10, `make slvt-share` |
+| Scan | 24 chains balanced within 5% | 24 chains of 1,057 to 1,104 flops (4.3% apart), 1 lockup latch; shift simulation passes on the routed netlist | r07, r10 `make scan-shift` |
+| IR drop | at most 2.5% per rail | see `signoff/pending` | r10, sign-off `ir` |
+| Setup margin table (requirement 4) | placement -59, clock tree -40, global route -30 ps | +31.7, -18.1 and -12.8 ps, held; final extracted -68.3 ps | r07 to r10, `make margin-check` |
+| Layer RC correlation (requirement 3) | capacitance within 10% on 90% of nets over 20 um; WNS within 3% of the period | 50.4% of nets; WNS 4.71% of the period (open) | r10, `make rc-correlation` |
+| Port and SRAM hold | hold cells per SRAM input pin reported | 2,231 hold cells on 1,411 pins, 1.58 a pin | r10, `make sram-hold` |
+| Testbench | every run passes | 9 of 9 runs, on the RTL and on both netlists | r10, sign-off `bench`, `gatesim` |
+| Coverage | 90% of lines and branches | lines 98.7%, branches 97.4% | r10, sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control logic | 25 of 30 (open), 19 of 20 | r10, sign-off `mutants` |
+| Four-state reset | no control output unknown after reset | passes; fails when `rst_core_n` is left unknown | `make reset-x` |
+| DRC and LVS | clean | clean | r10, sign-off `drc`, `lvs` |
 
-Figures from the testbench rest on the kit's typical-only SRAM views and are estimates where they involve timing.
+Figures that involve SRAM timing rest on the kit's typical-only SRAM views with a 10% derate, and are estimates.
 
 ## Using the repository
 
@@ -38,7 +45,7 @@ The test command, which continuous integration runs through `.ci/run`, is:
 make ci
 ```
 
-It runs `signoff run signoff/zws_top.toml --only lock,design,bench`, the flow through placement with the floorplan and scan target check, and `signoff run --early` on the placed database. Other targets:
+It runs `signoff run signoff/zws_top.toml --only lock,design,bench,coverage,mutants`, the flow through placement with the floorplan and scan target check, and `signoff run --early` on the placed database. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -46,7 +53,13 @@ It runs `signoff run signoff/zws_top.toml --only lock,design,bench`, the flow th
 | `make synth`, `floorplan`, `pdn`, `place` | runs the flow one stage at a time into `build/zws_top` |
 | `make check` | holds the placed database to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
-| `make function` | the sign-off function checks (lock, design, bench) |
+| `make function` | the sign-off function checks (lock, design, bench, coverage, mutants) |
+| `make cts`, `groute`, `droute`, `finish` | the back-end stages, to `6_final.odb`, its DEF, netlist, abstract and GDS |
+| `make views` | extraction, a timing report and a Liberty model of the finished layout at SS, TT and FF, each in a session of its own |
+| `make eco` | the scripted timing ECO on the routed database, then the same finish (see run r10: not yet completed) |
+| `make signoff` | the layout to GDS, `signoff run` with every check, then every own script below; about three hours |
+| `make backend-checks` | the own scripts: scan shift simulation, RC correlation, margin table, SLVT share, SRAM hold cells, four-state reset run, latency proof and the floorplan check |
+| `make picture` | the layout picture for this page |
 | `make model` | the Murphi protocol models (needs the Debian package rumur; not part of CI) |
 | `make -C tb all` | the testbench runs with a local Verilator build |
 
