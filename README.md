@@ -57,7 +57,7 @@ It runs `signoff run signoff/zws_top.toml --only lock,design,bench,coverage,muta
 | `make cts`, `groute`, `droute`, `finish` | the back-end stages, to `6_final.odb`, its DEF, netlist, abstract and GDS |
 | `make views` | extraction, a timing report and a Liberty model of the finished layout at SS, TT and FF, each in a session of its own |
 | `make eco` | the scripted timing ECO on the routed database, then the same finish (see run r10: not yet completed) |
-| `make signoff` | the layout to GDS, `signoff run` with every check, then every own script below; about three hours |
+| `make signoff` | the layout to GDS, `signoff run` with every check, then every own script below; about four hours at 8 threads |
 | `make backend-checks` | the own scripts: scan shift simulation, RC correlation, margin table, SLVT share, SRAM hold cells, four-state reset run, latency proof and the floorplan check |
 | `make picture` | the layout picture for this page |
 | `make model` | the Murphi protocol models (needs the Debian package rumur; not part of CI) |
