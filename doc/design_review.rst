@@ -41,7 +41,7 @@ The plan was reviewed before design work by working concrete cases through it, a
      - Serious
      - The sign-off configuration uses build-time copies of the macro views with the power groups removed. Timing arcs are unchanged.
      - ``signoff run --only power,ir`` and the macro rows of ``power/instances.tsv``, on a layout run
-     - Not yet run
+     - Passes in run r10: the macro rows carry no internal power, and macro power is 16.3 mW, the specified 16.0 mW plus 0.3 mW of pin switching. Total power is 42.4 mW and the static drop 1.70% on VDD and 1.69% on VSS.
    * - R7. The shift-mode clock entry gave ``clk_reg`` 35 ps of setup uncertainty instead of 300 ps.
      - Serious
      - The ``clk_reg`` entry of the limits covers both modes.

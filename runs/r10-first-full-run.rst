@@ -1,7 +1,7 @@
 First full run to GDS and sign-off (r10)
 ========================================
 
-r10 is the first run of the design to GDS. It uses the r09 global-route database and runs ``make droute finish`` at 8 threads from commit d83aeab. ``signoff run signoff/zws_top.toml`` then ran every check on ``build/zws_top/6_final.odb`` and ``6_final.gds``, and the project's own scripts ran after it. The run is not signed off. Every miss is listed in ``signoff/pending``.
+r10 is the first run of the design to GDS. It uses the r09 global-route database and runs ``make droute finish`` at 8 threads from commit d83aeab. ``signoff run signoff/zws_top.toml`` then ran every check on ``build/zws_top/6_final.odb`` and ``6_final.gds``, and the project's own scripts ran after it. The run is not signed off (``SIGNOFF FAIL``, 23 checks passed, failed: rtl, slack, clocks, electrical, record, open: mutants). Every miss is listed in ``signoff/pending``. The sign-off run took 80 minutes, most of it in the routing check (about 13 minutes from its start to its end) and the timing audits.
 
 Detailed route and finish
 -------------------------
@@ -35,14 +35,17 @@ Sign-off
      - size, structure, crossings, equiv (final netlist against synthesis)
      - rtl (66 of 1,136 outputs and 20,185 of 23,141 register next states differ from the RTL in random runs)
    * - layout
-     - placement, macros, grid, power, parasitics
-     - see the pending list for the checks that end after this record was written
+     - placement, macros, grid, routing (0 router markers, no open or short), power (42.4 mW), ir (1.70% on VDD, 1.69% on VSS)
+     -
    * - decks
      - drc, lvs
      -
    * - timing
-     - corners
-     - slack, electrical
+     - corners, parasitics, sdc, constrained, exceptions
+     - slack, electrical, clocks (port registers up to 86 ps from the mean arrival, 58.8 ps allowed; 172 ps of clock slew at 61 pins at TT, 60 ps allowed)
+   * - project
+     - lock, goals (128.07 cycles per 4 KiB, 1 cycle per append)
+     - record (no row in ``runs/signoff.csv`` yet)
 
 The timing misses are:
 

@@ -17,7 +17,8 @@ The RTL is frozen. From here on, an RTL change needs a reason from a report, a r
 | Core clock | 850 MHz (1176 ps) at SS, 5% OCV, 35 ps uncertainty | setup WNS -68.3 ps, 373 endpoints; hold at FF -84.2 ps, 3,020 endpoints (open) | r10, sign-off `slack` |
 | Through-bus clock | 800 MHz | setup WNS +259 ps at SS after extraction | r10, `make views` |
 | Register clock | 100 MHz, 300 ps uncertainty | setup WNS +5,364 ps at SS after extraction | r10, `make views` |
-| Scan shift mode | 100 MHz, all checks | hold -408 ps on 565 register-to-core capture paths, removal -160 ps at the core port reset (open) | r10, sign-off `slack` |
+| Scan shift mode | 100 MHz, all checks | hold -408 ps on 565 register-to-core capture paths at SS, removal -160 ps at the core port reset (open) | r10, sign-off `slack` |
+| Clocks | port registers within 5% of the period of the mean arrival; clock slew at most 60 ps at TT | 86 ps from the mean at 320 of 2,085 port registers; 172 ps slew at 61 clock pins (open) | r10, sign-off `clocks` |
 | Throughput | at most 128.5 cycles per 4 KiB | 128.07 | sign-off bench check, `test=workload` on the RTL |
 | Assigner rate | 1 append per cycle to one zone | 1.00 | sign-off bench check, `test=workload` on the RTL |
 | Append to tag SRAM | at most 5 cycles | 4 edges, proved by k-induction at `NUM_OPEN_ZONES` 4 | `make formal` |
@@ -25,7 +26,7 @@ The RTL is frozen. From here on, an RTL change needs a reason from a report, a r
 | Starting utilization | 52% | 51.9% at the floorplan, 56.4% after global route | r07, r09 |
 | SLVT share | at most 32% of cells | 4.2% | r10, `make slvt-share` |
 | Scan | 24 chains balanced within 5% | 24 chains of 1,057 to 1,104 flops (4.3% apart), 1 lockup latch; shift simulation passes on the routed netlist | r07, r10 `make scan-shift` |
-| IR drop | at most 2.5% per rail | see `signoff/pending` | r10, sign-off `ir` |
+| IR drop | at most 2.5% per rail, 1.5 mW per staging SRAM, 0.8 mW per other SRAM | 1.70% on VDD, 1.69% on VSS, at 42.4 mW with 16.3 mW in the SRAMs | r10, sign-off `power`, `ir` |
 | Setup margin table (requirement 4) | placement -59, clock tree -40, global route -30 ps | +31.7, -18.1 and -12.8 ps, held; final extracted -68.3 ps | r07 to r10, `make margin-check` |
 | Layer RC correlation (requirement 3) | capacitance within 10% on 90% of nets over 20 um; WNS within 3% of the period | 50.4% of nets; WNS 4.71% of the period (open) | r10, `make rc-correlation` |
 | Port and SRAM hold | hold cells per SRAM input pin reported | 2,231 hold cells on 1,411 pins, 1.58 a pin | r10, `make sram-hold` |
