@@ -1,7 +1,7 @@
 First full run to GDS and sign-off (r10)
 ========================================
 
-r10 is the first run of the design to GDS. It uses the r09 global-route database and runs ``make droute finish`` at 8 threads from commit d83aeab. ``signoff run signoff/zws_top.toml`` then ran every check on ``build/zws_top/6_final.odb`` and ``6_final.gds``, and the project's own scripts ran after it. The run is not signed off (``SIGNOFF FAIL``, 23 checks passed, failed: rtl, slack, clocks, electrical, record, open: mutants). Every miss is listed in ``signoff/pending``. The sign-off run took 80 minutes, most of it in the routing check (about 13 minutes from its start to its end) and the timing audits.
+r10 is the first run of the design to GDS. It uses the r09 global-route database and runs ``make droute finish`` at 8 threads from commit d83aeab. ``signoff run signoff/zws_top.toml`` then ran every check on ``build/zws_top/6_final.odb`` and ``6_final.gds``, and the project's own scripts ran after it. The run is not signed off (``SIGNOFF FAIL``, 23 checks passed, failed: rtl, slack, clocks, electrical, record, open: mutants). Every miss is listed in ``signoff/pending``. The sign-off run took 79 minutes, and the routing check ended last, at 4,763 s.
 
 Detailed route and finish
 -------------------------
@@ -98,4 +98,4 @@ Not run or not checked
 
 * The timing views (``make views``) were written for SS and FF only, for the ECO, and no Liberty model was written.
 * ``runs/signoff.csv`` was not recorded, because the figures have not settled.
-* The cause of the ``rtl`` check's differences was not found in this session. ``equiv`` proves the final netlist equal to the synthesized one, and the testbench passes on both netlists, so the differences lie between the RTL as the check reads it and the synthesized netlist, or in the check's random runs.
+* The ``rtl`` check's differences come from synthesis, which merged equal flops (the first two stages of each pair of reset synchronizers, four flops loaded from ``core_rst_n``, and three of the four staging ``read_row`` flops) and recoded six state machines one-hot. The check then finds no partner for 2,461 RTL registers and judges everything that they reach from free start states. A small model of the merged synchronizers differs from the RTL only in the first cycle from a free start, and agrees from cycle 4 to 20. The whole design was not proved equal to the RTL from reset. Synthesis that keeps every flop and leaves state machines as written is the fix for the next layout.
