@@ -29,7 +29,7 @@ Sign-off
      - Passed
      - Failed or open
    * - function
-     - design, bench, coverage (lines 98.7%, branches 97.4%), gatesim on both netlists
+     - design, bench, coverage (lines 98.7%, branches 97.2%), gatesim on both netlists
      - mutants (25 of 30, open)
    * - logic
      - size, structure, crossings, equiv (final netlist against synthesis)

@@ -6,7 +6,7 @@
 
 The picture is the finished layout of run r10 (346.0 x 177.1 um) with every routing layer drawn, made by `make picture` (scripts/layout_picture.py). The macro placement is easier to see in the placed picture of run r07, `doc/img/placed.png`: the eight staging SRAMs in a row across the middle, the descriptor and tag SRAMs at the west end and the page-group and spill-map SRAMs at the east end.
 
-**The design is not signed off.** Run r10 took it to GDS, and `signoff run` on that layout passes DRC, LVS, equivalence, gate simulation and the power grid, but misses setup by 68 ps and hold by 84 ps at `clk_core`, among other items. Every miss is listed with its figure and cause in `signoff/pending`, and the runs are recorded in `runs/`.
+**The design is not signed off.** Run r10 took it to GDS, and `signoff run` on that layout passes DRC, LVS, equivalence, gate simulation and the power grid, but misses setup by 68 ps and hold by 84 ps at `clk_core`, port-register skew, clock slew and port buffers, and its comparison with the RTL fails because synthesis merged equal flops. Every miss is listed with its figure and cause in `signoff/pending`, and the runs are recorded in `runs/`.
 
 The RTL is frozen. From here on, an RTL change needs a reason from a report, a review or a failing test, and its commit names that reason. The frozen netlist fixes the outline: die 346.032 x 177.120 um, core 341.712 x 172.800 um, at 51.9% utilization of cells, scan flops and macros over the core (`flow/floorplan.tcl`, run r07).
 
@@ -29,9 +29,9 @@ The RTL is frozen. From here on, an RTL change needs a reason from a report, a r
 | IR drop | at most 2.5% per rail, 1.5 mW per staging SRAM, 0.8 mW per other SRAM | 1.70% on VDD, 1.69% on VSS, at 42.4 mW with 16.3 mW in the SRAMs | r10, sign-off `power`, `ir` |
 | Setup margin table (requirement 4) | placement -59, clock tree -40, global route -30 ps | +31.7, -18.1 and -12.8 ps, held; final extracted -68.3 ps | r07 to r10, `make margin-check` |
 | Layer RC correlation (requirement 3) | capacitance within 10% on 90% of nets over 20 um; WNS within 3% of the period | 50.4% of nets; WNS 4.71% of the period (open) | r10, `make rc-correlation` |
-| Port and SRAM hold | hold cells per SRAM input pin reported | 2,231 hold cells on 1,411 pins, 1.58 a pin | r10, `make sram-hold` |
-| Testbench | every run passes | 9 of 9 runs, on the RTL and on both netlists | r10, sign-off `bench`, `gatesim` |
-| Coverage | 90% of lines and branches | lines 98.7%, branches 97.4% | r10, sign-off `coverage` |
+| SRAM hold cells | hold cells per SRAM input pin reported | 2,231 hold cells on 1,411 pins, 1.58 a pin | r10, `make sram-hold` |
+| Testbench | every run passes | 9 of 9 runs on the RTL, and on the synthesized and final netlists from four starts | r10, sign-off `bench`, `gatesim` |
+| Coverage | 90% of lines and branches | lines 98.7%, branches 97.2% | r10, sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control logic | 25 of 30 (open), 19 of 20 | r10, sign-off `mutants` |
 | Four-state reset | no control output unknown after reset | passes; fails when `rst_core_n` is left unknown | `make reset-x` |
 | DRC and LVS | clean | clean | r10, sign-off `drc`, `lvs` |
