@@ -51,7 +51,8 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Drop the wires of every net on a changed cell, so that the router draws them again
+# Drop the wires of every net on a changed cell that the repairs left wired, so that the router draws them again.
+# The repairs already remove the wires of the nets that they split or reconnect.
 set rerouted 0
 foreach inst $changed {
     foreach iterm [$inst getITerms] {
@@ -64,7 +65,13 @@ foreach inst $changed {
         }
     }
 }
-puts "eco: $rerouted nets to route again"
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
+        incr unrouted
+    }
+}
+puts "eco: $rerouted more nets unwired here, $unrouted nets to route again"
 global_route -end_incremental -allow_congestion
 
 # Route the changes

@@ -88,7 +88,7 @@ ECO
 
 The scripted ECO (``flow/eco.tcl``) ran on the extracted parasitics. Setup repair took ``clk_core`` from -68.3 to +5.3 ps with 70 resized cells, and hold repair took FF hold from -84.2 to -32.6 ps with 42 hold buffers in 142 s. The run then failed twice over:
 
-* The step that removes the wires of changed nets found none (``eco: 0 nets to route again``). A repeat of the session up to that step showed that by then no net held a wire at all, so an earlier step of the session (reading the SPEF files, or starting incremental global routing) had dropped every wire, and detailed routing had to route the whole design again. Which step drops them is not yet known.
+* The step that removes the wires of changed nets found none (``eco: 0 nets to route again``). A repeat of the session, counting wired nets after each step, showed that the repairs themselves remove the wires of the nets that they touch: 122,142 wired nets after loading, 121,913 after setup repair and 117,226 after hold repair. The ECO's own removal step had nothing left to do, and its message now counts every net still to route.
 * The process was killed by the kernel (``Error 137``) in detailed routing, at 17 GB, while the sign-off run beside it held 21 GB.
 
 No ECO database exists from this session. Sign-off figures above are from the layout before the ECO.
