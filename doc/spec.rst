@@ -322,7 +322,7 @@ The sign-off power check adds the specified macro power to whatever each macro's
 Test
 ----
 
-The block has full scan in 24 chains. The longest chain must be at most 5% longer than the shortest, which with about 13,500 scan flops is about 563 flops per chain.
+The block has full scan in 24 chains. The longest chain must be at most 5% longer than the shortest. With 25,423 scan flops (run r07) that is about 1,060 flops per chain.
 
 Synthesis maps to plain flops. After floorplan, a script swaps every flop for its SDFH scan twin, and after global placement the chains are stitched by location. A chain that passes from one clock domain to another does so through a DLLx1 lockup latch, because the three clocks share one edge in ``shift`` but have their own trees.
 
