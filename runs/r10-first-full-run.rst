@@ -91,7 +91,7 @@ The scripted ECO (``flow/eco.tcl``) ran on the extracted parasitics. Setup repai
 * The step that removes the wires of changed nets found none (``eco: 0 nets to route again``). A repeat of the session, counting wired nets after each step, showed that the repairs themselves remove the wires of the nets that they touch: 122,142 wired nets after loading, 121,913 after setup repair and 117,226 after hold repair. The ECO's own removal step had nothing left to do, and its message now counts every net still to route.
 * The process was killed by the kernel (``Error 137``) in detailed routing, at 17 GB, while the sign-off run beside it held 21 GB.
 
-No ECO database exists from this session. Sign-off figures above are from the layout before the ECO.
+A second attempt, alone on the machine, found 9,487 nets to route and had 10,985 router markers after the first pass of detailed routing (about 17 minutes) when it was stopped unfinished. No ECO database exists from this session. Sign-off figures above are from the layout before the ECO.
 
 Not run or not checked
 ----------------------
