@@ -113,7 +113,7 @@ include flow/backend.mk
 include flow/handoff.mk
 
 # Layout picture for the README, of the finished design unless PICTURE_STEM names another stage
-PICTURE_STEM ?= 6_final
+PICTURE_STEM ?= $(FINAL_STEM)
 picture: $(OUT)/$(PICTURE_STEM).odb
 	test -f $(OUT)/$(PICTURE_STEM).def -a -f $(OUT)/$(PICTURE_STEM).v || PICTURE_STEM=$(PICTURE_STEM) $(OPENROAD) flow/write_def.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(OUT)/$(PICTURE_STEM).def doc/img/layout.png $$(tclsh <<< 'source $(TECH)/cells.tcl; puts [join [concat $$tech_lef $$cell_lefs $$macro_lefs]]')

@@ -9,6 +9,10 @@ SCRATCH ?= build/backend
 FLOW_HOME ?= /opt/orfs/flow
 VIEW_CORNERS := SS TT FF
 
+# The layout that sign-off and the own checks judge: the finished layout after the scripted ECO.
+# FINAL_STEM=6_final judges the layout before it; the sign-off configuration then needs -D final=6_final.
+FINAL_STEM ?= 7_eco
+
 # Setup repair effort after the tree and after global routing; skip leaves it out
 SETUP_REPAIR ?= -repair_tns 100
 export SCRATCH_DIR := $(SCRATCH)
@@ -97,33 +101,35 @@ endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_view,$(corner))))
 
 # The project's own sign-off scripts
-scan-shift: $(OUT)/6_final.odb
-	scripts/scan_shift_sim.sh $(OUT)/6_final.v $(OUT)/4_place.chains $(SCRATCH)/scan_shift 2>&1 | tee $(OUT)/logs/scan_shift.log
+scan-shift: $(OUT)/$(FINAL_STEM).odb
+	scripts/scan_shift_sim.sh $(OUT)/$(FINAL_STEM).v $(OUT)/4_place.chains $(SCRATCH)/scan_shift 2>&1 | tee $(OUT)/logs/scan_shift.log
 rc-correlation: $(OUT)/6_final.odb
 	$(OPENROAD) -threads $(THREADS) scripts/rc_correlation.tcl 2>&1 | tee $(OUT)/logs/rc_correlation.log
 margin-check: $(OUT)/4_place.odb $(OUT)/5_cts.odb $(OUT)/6_1_grt.odb
 	scripts/margin_check.tcl $(OUT) flow/margins.tcl 2>&1 | tee $(OUT)/logs/margin_check.log
-slvt-share: $(OUT)/6_final.odb
-	scripts/slvt_share.tcl $(OUT)/6_final.v 2>&1 | tee $(OUT)/logs/slvt_share.log
-sram-hold: $(OUT)/6_final.odb
-	$(OPENROAD) scripts/sram_hold_cells.tcl 2>&1 | tee $(OUT)/logs/sram_hold.log
+slvt-share: $(OUT)/$(FINAL_STEM).odb
+	scripts/slvt_share.tcl $(OUT)/$(FINAL_STEM).v 2>&1 | tee $(OUT)/logs/slvt_share.log
+sram-hold: $(OUT)/$(FINAL_STEM).odb
+	HOLD_STEM=$(FINAL_STEM) $(OPENROAD) scripts/sram_hold_cells.tcl 2>&1 | tee $(OUT)/logs/sram_hold.log
 reset-x:
 	tests/reset_x/run.sh 2>&1 | tee $(OUT)/logs/reset_x.log
 formal:
 	cd formal && sby -f --prefix $(abspath $(SCRATCH))/assigner_latency assigner_latency.sby 2>&1 | tee $(abspath $(OUT))/logs/formal.log
 
-# Whole sign-off: every check of the command on the finished layout, then the project's own scripts.
+# Whole sign-off: every check of the command on the final layout, then the project's own scripts.
+# The RC correlation and the margin check stay on the layout before the ECO, whose global route and extraction they compare.
 # Every part runs even after a failure, and the target fails if any part failed.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
-signoff: finish
+signoff: final
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(DESIGN).toml -D final=$(FINAL_STEM) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k backend-checks || status=1; \
 	exit $$status
 
-.PHONY: cts groute droute finish views eco backend backend-checks scan-shift rc-correlation margin-check slvt-share sram-hold reset-x formal signoff
+.PHONY: cts groute droute finish final views eco backend backend-checks scan-shift rc-correlation margin-check slvt-share sram-hold reset-x formal signoff
 finish: $(OUT)/6_final.odb $(OUT)/6_final.gds
 views: finish $(foreach corner,$(VIEW_CORNERS),$(OUT)/6_final.$(corner).lib)
+final: $(OUT)/$(FINAL_STEM).odb $(OUT)/$(FINAL_STEM).gds
 eco: $(OUT)/7_eco.odb $(OUT)/7_eco.gds $(foreach corner,$(VIEW_CORNERS),$(OUT)/7_eco.$(corner).lib)
 backend: views
 backend-checks: scan-shift rc-correlation margin-check slvt-share sram-hold reset-x formal check

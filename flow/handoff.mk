@@ -1,7 +1,7 @@
 # Hand-off views, their checks and the flow release
 # Included after flow/backend.mk, whose run_openroad it uses.
 
-HANDOFF_STEM ?= 6_final
+HANDOFF_STEM ?= $(FINAL_STEM)
 HANDOFF_DIR ?= $(OUT)/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_DAMAGE_PS ?= 40

@@ -2,10 +2,14 @@ include = "signoff/zws_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# The final layout is the finished layout after the scripted ECO; -D final=6_final judges the one before it
+[vars]
+final = "7_eco"
+
 [files]
 synth = "build/zws_top/1_synth.v"
-odb = "build/zws_top/6_final.odb"
-gds = "build/zws_top/6_final.gds"
+odb = "build/zws_top/$final.odb"
+gds = "build/zws_top/$final.gds"
 
 [[mode]]
 name = "func"
