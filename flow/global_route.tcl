@@ -27,17 +27,31 @@ file mkdir $::env(SCRATCH_DIR)
 density_estimate $::env(SCRATCH_DIR)/6_1_grt_routed
 report_stage 6_1_grt_routed
 
-# Repair slew and setup on the live routed estimate, then route the changed nets again.
-# The live estimate read 22 ps better than the density-scaled one in run r10, so repair aims 25 ps above the margin.
+# Repair slew on the live routed estimate, then route the changed nets again
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+
+# Repair setup in rounds, each on a fresh estimate of the routes that the last round left.
+# Within a round the nets that repair changes are estimated without routes, and in r11 one round read +54.7 ps where the rerouted result read -39.1 ps.
+# The density-scaled estimate read 18 to 22 ps worse than the layer values in r10 and r11, so repair aims 25 ps above the margin.
+set setup_target [expr {[dict get $setup_margin(6_1_grt) clk_core] + 25}]
 if {$::env(SETUP_REPAIR) eq "skip"} {
     puts "WARNING: setup repair skipped, as SETUP_REPAIR asks"
 } else {
-    repair_timing -setup -setup_margin [expr {[dict get $setup_margin(6_1_grt) clk_core] + 25}] {*}$::env(SETUP_REPAIR)
+    foreach round {1 2 3} {
+        estimate_parasitics -global_routing
+        set worst [lindex [group_slack clk_core slow max] 0]
+        puts "grt: setup round $round starts at [ps $worst] ps on the routes, against $setup_target ps"
+        if {$worst ne "" && $worst >= $setup_target} break
+        global_route -start_incremental
+        repair_timing -setup -setup_margin $setup_target {*}$::env(SETUP_REPAIR)
+        detailed_placement
+        global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+    }
 }
-global_route -end_incremental -congestion_report_file $congestion -allow_congestion
 
 # Repair hold on the density-scaled estimate read back as fixed parasitics, because with live estimates every hold buffer reroutes its nets at once (over 45 minutes for 3,747 endpoints)
 density_estimate $::env(SCRATCH_DIR)/6_1_grt_hold
