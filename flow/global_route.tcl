@@ -32,6 +32,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 detailed_placement
+file delete -force $congestion
 global_route -end_incremental -congestion_report_file $congestion -allow_congestion
 
 # Repair setup in rounds, each on a fresh estimate of the routes that the last round left.
@@ -49,6 +50,7 @@ if {$::env(SETUP_REPAIR) eq "skip"} {
         global_route -start_incremental
         repair_timing -setup -setup_margin $setup_target {*}$::env(SETUP_REPAIR)
         detailed_placement
+        file delete -force $congestion
         global_route -end_incremental -congestion_report_file $congestion -allow_congestion
     }
 }
@@ -60,6 +62,7 @@ set start [clock seconds]
 repair_hold 10
 puts "grt: hold repair in [expr {[clock seconds] - $start}] s"
 detailed_placement
+file delete -force $congestion
 global_route -end_incremental -congestion_report_file $congestion -allow_congestion
 
 # Repair antennas where the technology gives rules
@@ -78,15 +81,46 @@ if {$antenna_rules > 0} {
 check_antennas -report_file $out/6_1_grt.antenna
 
 # Count overflowed edges from the congestion report, which global_route writes only when some remain
-set overflow 0
-if {[file exists $congestion]} {
-    set handle [open $congestion]
-    foreach line [split [read $handle] "\n"] {
-        if {[string match "*violation type*" $line]} {
-            incr overflow
+proc congested_edges {report} {
+    set edges 0
+    set nets {}
+    if {[file exists $report]} {
+        set handle [open $report]
+        foreach line [split [read $handle] "\n"] {
+            if {[string match "*violation type*" $line]} {
+                incr edges
+            }
+            if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+                foreach source $sources {
+                    if {[string match net:* $source]} {
+                        lappend nets [string range $source 4 end]
+                    }
+                }
+            }
         }
+        close $handle
     }
-    close $handle
+    return [list $edges [lsort -unique $nets]]
+}
+
+# Route the signal nets on congested edges again, which the incremental routes after repair can leave.
+# Touching a pin marks its net for the router, which then also reroutes the nets through the overflow.
+set block [ord::get_db_block]
+lassign [congested_edges $congestion] overflow nets
+foreach attempt {1 2 3} {
+    if {$overflow == 0} break
+    puts "grt: $overflow congested edges after repair, routing [llength $nets] nets on them again"
+    global_route -start_incremental
+    foreach name $nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        set iterm [lindex [$net getITerms] end]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    file delete -force $congestion
+    global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+    lassign [congested_edges $congestion] overflow nets
 }
 puts "grt: $overflow congested edges remain"
 
