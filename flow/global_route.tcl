@@ -82,46 +82,47 @@ check_antennas -report_file $out/6_1_grt.antenna
 
 # Count overflowed edges from the congestion report, which global_route writes only when some remain
 proc congested_edges {report} {
-    set edges 0
-    set nets {}
+    set boxes {}
     if {[file exists $report]} {
         set handle [open $report]
         foreach line [split [read $handle] "\n"] {
-            if {[string match "*violation type*" $line]} {
-                incr edges
-            }
-            if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-                foreach source $sources {
-                    if {[string match net:* $source]} {
-                        lappend nets [string range $source 4 end]
-                    }
-                }
+            if {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+                lappend boxes [list $x0 $y0 $x1 $y1]
             }
         }
         close $handle
     }
-    return [list $edges [lsort -unique $nets]]
+    return $boxes
 }
 
-# Route the signal nets on congested edges again, which the incremental routes after repair can leave.
-# Touching a pin marks its net for the router, which then also reroutes the nets through the overflow.
+# Spread the cells under edges that the incremental routes after repair left congested, then route their nets again.
+# In r12 one edge stayed one track over after the repairs, under a cluster of spill-map time registers, and rerouting its nets alone did not clear it.
 set block [ord::get_db_block]
-lassign [congested_edges $congestion] overflow nets
-foreach attempt {1 2 3} {
-    if {$overflow == 0} break
-    puts "grt: $overflow congested edges after repair, routing [llength $nets] nets on them again"
-    global_route -start_incremental
-    foreach name $nets {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-        set iterm [lindex [$net getITerms] end]
-        $iterm disconnect
-        $iterm connect $net
+set dbu [$block getDbUnitsPerMicron]
+set boxes [congested_edges $congestion]
+foreach halo {2 4 6} {
+    if {[llength $boxes] == 0} break
+    set cells {}
+    foreach box $boxes {
+        lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+        set reach [expr {$halo * $dbu}]
+        foreach inst [$block getInsts] {
+            if {[$inst isFixed] || [[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} continue
+            set bounds [$inst getBBox]
+            if {[$bounds xMax] > $x0 - $reach && [$bounds xMin] < $x1 + $reach && [$bounds yMax] > $y0 - $reach && [$bounds yMin] < $y1 + $reach} {
+                lappend cells [sta::find_instance [$inst getName]]
+            }
+        }
     }
+    puts "grt: [llength $boxes] congested edges after repair, spreading [llength $cells] cells within $halo um of them"
+    global_route -start_incremental
+    set_placement_padding -instances $cells -left 1 -right 1
+    detailed_placement
     file delete -force $congestion
     global_route -end_incremental -congestion_report_file $congestion -allow_congestion
-    lassign [congested_edges $congestion] overflow nets
+    set boxes [congested_edges $congestion]
 }
+set overflow [llength $boxes]
 puts "grt: $overflow congested edges remain"
 
 density_estimate $::env(SCRATCH_DIR)/6_1_grt
