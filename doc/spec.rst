@@ -139,7 +139,7 @@ In ``shift`` all three clocks run at 10 ns from one tester edge, so the insertio
 Trunk routing rule
 ~~~~~~~~~~~~~~~~~~
 
-A trunk net is a clock net that drives no register and no SRAM. Every trunk net carries the ``clock_trunk`` rule of double spacing at the minimum width on M4 to M7. Leaf nets keep the default rule, so that they reach the M1 pins of their registers without blocking the tracks around them. Double width was tried first, in run r11, and left about 6,900 Rect Only markers on M4 and M5 after three detailed-routing passes, because the kit allows only rectangular shapes on those layers.
+A trunk net is a clock net that drives no register and no SRAM and whose pins span at least 25 um (half-perimeter). Every trunk net carries the ``clock_trunk`` rule of double spacing at the minimum width on M4 to M7. Leaf nets keep the default rule, so that they reach the M1 pins of their registers without blocking the tracks around them. Double width was tried first, in run r11, and left about 6,900 Rect Only markers on M4 and M5 after three detailed-routing passes, because the kit allows only rectangular shapes on those layers. Nets shorter than 25 um were on the rule in the first global route of run r12, where 1,202 of 1,743 rule nets were local nets of clock-gate subtrees under 10 um. Their coupling is a few femtofarads, and together they left a cluster of spill-map clock gates one track short on two edges.
 
 Trunk delay is mostly wire delay, which changes little from SS to FF and grows when the wire is routed, while the branches behind the clock gates are mostly cell delay. In run r10 the ungated registers arrived 20 to 100 ps after most gated branches at FF once routed and extracted, while the placement estimate of the same tree showed them within 40 ps. The rule halves the coupling of the trunks to their neighbours, which is where much of that drift comes from. Their resistance is left as it is.
 

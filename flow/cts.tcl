@@ -99,6 +99,7 @@ foreach clock {clk_reg clk_rrb} {
 # Give the trunks double spacing, which cuts their coupling to neighbours.
 # Double width as well left 6,900 Rect Only markers on M4 and M5 after three detailed-routing passes in r11, so the width stays at the layer minimum.
 # Leaf nets keep the default rule, since they reach the M1 pins of every register.
+# Nets that span under 25 um keep it too: in r12, 1,202 of 1,743 rule nets were local nets of clock-gate subtrees under 10 um, and they crowded a cluster of spill-map gates into global-route overflow.
 set tech [ord::get_db_tech]
 set units [$tech getDbUnitsPerMicron]
 set spacings {}
@@ -108,22 +109,35 @@ foreach name {M4 M5 M6 M7} {
 }
 create_ndr -name clock_trunk -spacing $spacings
 set trunk_rule [$block findNonDefaultRule clock_trunk]
+set trunk_span [expr {25 * $units}]
 set trunks 0
+set short 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set leaf 0
+    set xs {}
+    set ys {}
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
             set leaf 1
             break
         }
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            lappend xs $x
+            lappend ys $y
+        }
     }
-    if {!$leaf} {
-        $net setNonDefaultRule $trunk_rule
-        incr trunks
+    if {$leaf || [llength $xs] == 0} continue
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span < $trunk_span} {
+        incr short
+        continue
     }
+    $net setNonDefaultRule $trunk_rule
+    incr trunks
 }
-puts "cts: $trunks trunk nets on the double spacing rule"
+puts "cts: $trunks trunk nets on the double spacing rule, $short shorter than 25 um left on the default rule"
 
 # Legalize the tree buffers
 detailed_placement
