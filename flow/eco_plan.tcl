@@ -41,7 +41,57 @@ puts "eco_plan: [dict size $masters] cells noted"
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
 
-# Repair setup by Vt swaps alone, which keep every footprint and pin
+# Speed up the hold cells on paths that miss setup, as far as hold at the fast corner allows.
+# In r12 global-route hold repair put HB4xp67 cells of up to 241 ps on the long branch of three endpoints that also had short paths, leaving setup -136 ps.
+# Each cell takes the fastest hold cell that improves setup TNS and keeps fast-corner hold at 5 ps or at its old figure if that was lower.
+set hold_variants {}
+foreach size {1 2 3 4} {
+    foreach flavour {SL L R} {
+        if {"HB${size}xp67_ASAP7_75t_$flavour" in $hold_cells} {
+            lappend hold_variants HB${size}xp67_ASAP7_75t_$flavour
+        }
+    }
+}
+set relieved 0
+if {$::env(SETUP_REPAIR) ne "skip"} {
+    lassign [group_slack clk_core fast min] hold_floor
+    set hold_floor [expr {min(5.0, $hold_floor)}]
+
+    # Collect the cells first, because a path found before a swap is not valid after it
+    set names {}
+    foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+        foreach pin [[$path_end path] pins] {
+            set cell [[$pin instance] liberty_cell]
+            if {$cell ne "NULL" && [get_name $cell] in $hold_variants} {
+                lappend names [get_full_name [$pin instance]]
+            }
+        }
+    }
+    foreach name [lsort -unique $names] {
+        set inst [sta::find_instance $name]
+        set original [get_name [$inst liberty_cell]]
+        lassign [group_slack clk_core slow max] worst_before total_before
+        set kept $original
+        foreach variant $hold_variants {
+            if {$variant eq $original} break
+            replace_cell $inst $variant
+            lassign [group_slack clk_core fast min] hold_after
+            lassign [group_slack clk_core slow max] worst_after total_after
+            if {$hold_after >= $hold_floor && $total_after > $total_before} {
+                set kept $variant
+                break
+            }
+        }
+        replace_cell $inst $kept
+        if {$kept ne $original} {
+            puts "eco_plan: $name from $original to $kept"
+            incr relieved
+        }
+    }
+}
+puts "eco_plan: $relieved hold cells made faster on paths that miss setup"
+
+# Repair the rest of setup by Vt swaps alone, which keep every footprint and pin
 if {$::env(SETUP_REPAIR) eq "skip"} {
     puts "WARNING: setup repair skipped, as SETUP_REPAIR asks"
 } else {
