@@ -1,0 +1,77 @@
+Closure run from the tree (r12)
+===============================
+
+r12 takes r11's synthesis, floorplan and placement, and builds the tree, global route and detailed route again with the trunk rule at double spacing and minimum width, and with two changes to the global-route stage. It ran in ``build/zws_top`` at 8 threads, with the stages of ``make``.
+
+Clock tree
+----------
+
+The tree stage gave the same figures as r11, because only the trunk rule changed, and the placement estimate on which the stage times does not see wire spacing: setup -134.3 ps before repair and +6.9 ps after, 8,791 hold buffers, -12.6 ps of hold at FF, and ``clk_core`` at 482, 367 and 303 ps mean at SS, TT and FF with 152 ps of skew at SS. The shift repair after it again started at -74.1 ps and met shift hold. Func setup then read -9.8 ps.
+
+The tree report shows where most hold buffers go. The descriptor SRAM's clock pin arrives 143 ps after its input registers at FF:
+
+.. code-block:: text
+
+    270.58 source latency u_desc_cache.w_done$_SDFFE_PP0P_/CLK ^
+   -413.68 target latency u_desc_cache.u_descriptors.u_macro/clk ^
+   -184.79 hold skew
+
+Each SRAM clock is driven by a buffer beside the macro, fed from the input net of its registers' leaf buffer or clock gate, so its arrival adds that buffer and the long wire to it on top of the registers' own leaf. Every SRAM input therefore needs about 150 ps of hold delay at FF. Feeding the SRAM buffers one level higher in the tree, or driving the long wire from a buffer beside the source, would remove most of it. That needs a new tree and is not in r12.
+
+Global route
+------------
+
+r11's global-route repair ran once on the live estimate and stopped at +54.7 ps on it, while the result read -57.2 ps on the density-scaled estimate and -39.1 ps on the layer values in a fresh session. Within one repair call, the nets that repair changes are estimated without routes, which are only made again at ``global_route -end_incremental``. The stage now repairs in up to three rounds, each on a fresh estimate of the rerouted result.
+
+.. code-block:: text
+
+   6_1_grt_routed: clk_core setup WNS -221.1 ps TNS -125655.9 ps
+   grt: setup round 1 starts at -172.0 ps on the routes, against 60 ps
+   grt: setup round 2 starts at 47.0 ps on the routes, against 60 ps
+   grt: setup round 3 starts at 60.4 ps on the routes, against 60 ps
+
+The first attempt at the stage ended with one congested edge, which the stage refuses:
+
+.. code-block:: text
+
+   violation type: Horizontal congestion
+   comment: capacity:21 usage:22 overflow:1
+   bbox = (276.4500, 162.4500) - (277.0200, 163.0200) on Layer -
+
+The edge lies under a cluster of spill-map time registers and their multiplexers (``u_spill.g_time[112]`` to ``[126]``), crossed by five clock nets. Rerouting the 17 signal nets on it in the same session left it in place. The stage now spreads the cells near such an edge by one site on each side and routes their nets again, at a distance of 2, 4 and 6 um, before it gives up. In the second attempt that moved the overflow to two edges beside it, crossed mostly by the root nets of the spill-map time gates (``clknet_0_u_spill.g_time[126].time_clk`` and ten more). Those nets were on the trunk rule: 1,202 of the 1,743 rule nets spanned under 10 um, inside clock-gate subtrees. The rule now takes only nets that span 25 um or more (305 nets), and the tree stage ran again for it. Its timing figures did not change.
+
+The third attempt routed with no overflow:
+
+.. list-table:: Global route, ``clk_core`` (ps)
+   :header-rows: 1
+
+   * - Figure
+     - r11
+     - r12
+   * - Setup before repair, density-scaled
+     - -272.9
+     - -312.0
+   * - Setup rounds on the routes
+     - one round, +54.7 on its own estimate
+     - -225.4, +49.4, +60.4 at the start of rounds 1 to 3
+   * - Setup after hold repair, density-scaled (WNS / TNS)
+     - -57.2 / -85.0
+     - -135.2 / -231.3
+   * - Hold at FF after repair
+     - -8.1
+     - -5.3
+   * - Hold buffers
+     - 14
+     - 139
+   * - Overflow
+     - 0
+     - 0
+   * - Utilization
+     - 56.8%
+     - 56.9%
+
+Setup met the 60 ps aim on the routes before hold repair. The -135.2 ps after it is on three endpoints, all in ``u_drain`` (``entry_error[2]`` and two others), where hold repair put ``HB4xp67`` cells of 115 and 241 ps on the long branch of an endpoint that also has a short path. Hold repair runs on the density-scaled estimate read back as fixed parasitics, on which the new cells' output nets have only their placement estimate, so it saw enough setup slack. The fresh session after the shift repair read -136.4 ps (TNS -194.0) on the layer values.
+
+A step for the ECO plan was tried on this database with the layer values: each hold cell on a failing path takes the fastest hold cell that improves setup TNS and keeps fast-corner hold. Three swaps (``HB4xp67_ASAP7_75t_R`` to ``HB1xp67_ASAP7_75t_SL`` and ``HB4xp67_ASAP7_75t_SL``) gave +24.8 ps of setup with fast-corner hold at 0.0 ps, in 85 s. The ECO plan now runs that step before its Vt swaps, with a hold floor of 5 ps. The same step belongs after hold repair in the global-route stage, which would need the stage to run again.
+
+The shift repair after global route started at -20.7 ps of hold at FF and met it (+10.0 ps) with 95 hold buffers by its own count, in 14 s.
