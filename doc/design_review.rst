@@ -91,7 +91,7 @@ The plan was reviewed before design work by working concrete cases through it, a
      - Serious
      - The tree targets are stated in :doc:`spec` (Clock trees). After the tree builder, the flow delays each early clock gate, taps each SRAM clock from the branch of its input registers, delays the ``clk_reg`` and ``clk_rrb`` roots to the core tree's mean, and puts the trunks on a double spacing rule (``flow/cts.tcl``, ``scripts/clock_balance.tcl``).
      - ``scripts/clock_tree_report.tcl`` at SS, TT and FF after the tree, and sign-off ``clocks``
-     - r11 after the tree (placement estimate): ``clk_core`` mean 482, 367 and 303 ps at SS, TT and FF, port registers within 34 ps of their mean, worst clock slew 50 ps at TT; ``clk_reg`` and ``clk_rrb`` within 10 ps of the core mean at SS and TT and within 16 ps at FF (25 ps allowed). Open: ``clk_core`` skew is 152 ps at SS against a 117 ps target, and 8,791 hold buffers were inserted (r10: 6,083), mostly at port inputs and SRAM inputs. r11's detailed routing did not converge with double-width trunks (Rect Only markers on M4 and M5), and was stopped; the rule is now double spacing only, not yet routed.
+     - r11 after the tree (placement estimate): ``clk_core`` mean 482, 367 and 303 ps at SS, TT and FF, port registers within 34 ps of their mean, worst clock slew 50 ps at TT; ``clk_reg`` and ``clk_rrb`` within 10 ps of the core mean at SS and TT and within 16 ps at FF (25 ps allowed). Open: ``clk_core`` skew is 152 ps at SS against a 117 ps target, and the tree stage leaves 11,285 hold cells in the database (r10: 12,374; the repair's own summaries said 8,791 and 6,083), about 9,200 of them on scan-input paths between flops on different branches and about 160 on SRAM input paths. r11's detailed routing did not converge with double-width trunks (Rect Only markers on M4 and M5), and was stopped; the rule is now double spacing only, not yet routed.
    * - C2. The flow timed func only, so no shift-mode hold miss was repaired (-408 ps from ``clk_reg`` to ``clk_core`` in r10), and test mode put the raw core reset on the port reset synchronizers (removal -160 ps).
      - Serious
      - Shift hold is repaired after the tree and after global routing in sessions of their own with the shift constraints, and func is timed again after each (``flow/shift_repair.tcl``). The tester holds every reset inactive during shift, which the test protocol states and the shift constraints hold by case analysis.

@@ -143,7 +143,7 @@ Each run below was made from the commit that its record names, with the project'
 
    * - r11-clock-tree
      - balanced trees, setup and hold repair, shift hold repair
-     - 8,791 hold buffers
+     - 11,285 hold cells (8,791 by the repair's count)
      - +6.9 (-9.8 after shift repair)
      - 0
      - -12.6 at FF

@@ -81,7 +81,7 @@ The new ``flow/cts.tcl`` built the trees in 68 s, then delayed 261 and 21 clock 
 
 The three trees now reach their registers within 10 ps of one mean at SS and TT and within 16 ps at FF, inside the 25 ps that shift allows. The port registers hold 34 ps against 58.8 ps, and clock slew at TT is within the 60 ps limit. Two targets of the specification are missed: ``clk_core`` skew is 152 ps at SS against 117 ps, and the TT slew of 49.6 ps is over the 40 ps kept at this stage.
 
-Setup after the tree was -134.3 ps before repair, on the clock-gate enables of the assigner contexts (``u_assigner.c2[10]`` to ``g_context[21].u_update_gate``), because a gate's clock pin is earlier than the registers below it by the gate and its subtree. Repair, aimed at 100 ps, reached +6.9 ps in 99 s. Hold repair inserted 8,791 buffers in 188 s and left -12.6 ps at FF. That is more than r10's 6,083, not the order of magnitude fewer that was asked for. Before repair, the worst hold misses are the SRAM inputs (-90 ps at ``u_desc_cache.u_descriptors``) and the port inputs, whose ``-min 0`` input delay is referenced to the mean arrival, so that the 5% derate on a 400 to 480 ps tree shows as hold at every port register. Delaying the ``clk_rrb`` root for shift made its 552 input ports worse by the same effect.
+Setup after the tree was -134.3 ps before repair, on the clock-gate enables of the assigner contexts (``u_assigner.c2[10]`` to ``g_context[21].u_update_gate``), because a gate's clock pin is earlier than the registers below it by the gate and its subtree. Repair, aimed at 100 ps, reached +6.9 ps in 99 s. Hold repair reported 8,791 buffers in 188 s and left -12.6 ps at FF. The database holds 11,285 hold cells after the stage, because the repair's summary undercounts (r10's tree stage reported 6,083 and its database holds 12,374), so the count fell by 9%, not by the order of magnitude that was asked for. A count by endpoint, made during r12 on the same tree, puts about 9,200 of them on paths that end only at scan inputs (``SI``): the flow repairs hold with ``scan_en`` free, and a flop's output feeds the next flop's scan input directly, so any skew between the two branches needs delay. Only about 160 are on SRAM input paths. Before repair, the worst hold misses are the SRAM inputs (-90 ps at ``u_desc_cache.u_descriptors``) and the port inputs, whose ``-min 0`` input delay is referenced to the mean arrival, so that the 5% derate on a 400 to 480 ps tree shows as hold at every port register. Delaying the ``clk_rrb`` root for shift made its 552 input ports worse by the same effect.
 
 The shift repair after the tree started at -74.1 ps (r10 at sign-off: -408.5 ps), inserted 144 buffers in 9 s, and left no removal path, since the resets are held inactive in shift. Func setup then read -9.8 ps.
 
@@ -140,9 +140,9 @@ r10, without the trunk rule, went from 31,952 to 0 in five passes. The Rect Only
    * - Tree, setup WNS after repair
      - -18.1
      - +6.9
-   * - Tree, hold buffers
-     - 6,083
-     - 8,791
+   * - Tree, hold cells in the database
+     - 12,374 (6,083 by the repair's count)
+     - 11,285 (8,791 by the repair's count)
    * - Global route, setup WNS after repair
      - -12.8 (layer values)
      - -57.2 (density-scaled), -39.1 (layer values, fresh session)

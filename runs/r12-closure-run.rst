@@ -6,9 +6,9 @@ r12 takes r11's synthesis, floorplan and placement, and builds the tree, global 
 Clock tree
 ----------
 
-The tree stage gave the same figures as r11, because only the trunk rule changed, and the placement estimate on which the stage times does not see wire spacing: setup -134.3 ps before repair and +6.9 ps after, 8,791 hold buffers, -12.6 ps of hold at FF, and ``clk_core`` at 482, 367 and 303 ps mean at SS, TT and FF with 152 ps of skew at SS. The shift repair after it again started at -74.1 ps and met shift hold. Func setup then read -9.8 ps.
+The tree stage gave the same figures as r11, because only the trunk rule changed, and the placement estimate on which the stage times does not see wire spacing: setup -134.3 ps before repair and +6.9 ps after, 11,285 hold cells in the database (8,791 by the repair's own count), -12.6 ps of hold at FF, and ``clk_core`` at 482, 367 and 303 ps mean at SS, TT and FF with 152 ps of skew at SS. The shift repair after it again started at -74.1 ps and met shift hold. Func setup then read -9.8 ps.
 
-The tree report shows where most hold buffers go. The descriptor SRAM's clock pin arrives 143 ps after its input registers at FF:
+The tree report shows the SRAM clocks late. The descriptor SRAM's clock pin arrives 143 ps after one of its input registers at FF:
 
 .. code-block:: text
 
@@ -16,7 +16,38 @@ The tree report shows where most hold buffers go. The descriptor SRAM's clock pi
    -413.68 target latency u_desc_cache.u_descriptors.u_macro/clk ^
    -184.79 hold skew
 
-Each SRAM clock is driven by a buffer beside the macro, fed from the input net of its registers' leaf buffer or clock gate, so its arrival adds that buffer and the long wire to it on top of the registers' own leaf. Every SRAM input therefore needs about 150 ps of hold delay at FF. Feeding the SRAM buffers one level higher in the tree, or driving the long wire from a buffer beside the source, would remove most of it. That needs a new tree and is not in r12.
+Each SRAM clock is driven by a buffer beside the macro, fed from the input net of the leaf buffer or clock gate that clocks most of its input registers, so its arrival adds that buffer and the long wire to it (240 um for the descriptor SRAM) on top of the registers' own leaf. The SRAMs were 9 to 105 ps later than their registers' mean at SS. A count of the hold cells by the endpoints they serve found only about 160 on SRAM input paths, so the late SRAM clocks cost little hold repair. They do set most of the ``clk_core`` skew of 152 ps at SS.
+
+About 9,200 of the 11,285 hold cells serve paths that end only at scan inputs (``SI``). The flow repairs hold with ``scan_en`` free, and each flop's output drives the next flop's scan input with no logic between, so any skew between the two flops' branches needs delay. The chains are ordered by location after placement, before the tree exists.
+
+A change to the SRAM clock taps was tried on the r12 placement, at the tree stage only: an SRAM more than 8 ps later than its registers' mean is fed from a tree point above its registers' gates within 90 um, through a buffer at the tap, delay buffers if needed and a buffer beside the macro. SRAMs that are early keep their old branch, because the eight staging SRAMs were 40 to 44 ps early at FF, which covers the 50 ps hold of their 1,104 inputs.
+
+.. list-table:: Tree stage on the r12 placement, SRAM clock taps (``clk_core``, ps)
+   :header-rows: 1
+
+   * - Figure
+     - r12
+     - Late SRAMs moved
+   * - Descriptor SRAM minus its registers' mean, SS / FF
+     - +104.6 / +86.8
+     - +4.3 / +3.0
+   * - Skew at SS / TT / FF
+     - 152.0 / 132.2 / 121.3
+     - 117.2 / 88.6 / 73.8
+   * - Hold cells in the database
+     - 11,285
+     - 11,240
+   * - Hold cells on SRAM input paths
+     - 160
+     - 80
+   * - Setup after repair
+     - +6.9
+     - +6.1
+   * - Worst clock slew at TT
+     - 49.6
+     - 49.6
+
+Pushing every SRAM to its registers' mean, the early ones too, added 1,745 hold cells. The page-table SRAM stays 11.8 ps late at SS, between two delay-buffer steps. This change was not in r12 and has not been routed.
 
 Global route
 ------------
