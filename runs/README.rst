@@ -181,4 +181,44 @@ Each run below was made from the commit that its record names, with the project'
      - 0 (router)
      - -
 
-Records: :doc:`r01-r03-synthesis`, :doc:`r04-r05-placement`, :doc:`r06-placement`, :doc:`r07-placement`, :doc:`r08-clock-tree`, :doc:`r09-global-route`, :doc:`r10-first-full-run`, :doc:`rc11-density-estimate`, :doc:`e10-eco-on-r10`, :doc:`r11-closure-run`.
+   * - r12-global-route-overflow
+     - global route stopped twice with one and then two congested edges (one track over) under the spill-map clock gates, 1,743 trunk nets on the spacing rule
+     - 133,510 instances
+     - -135.2 (density-scaled)
+     - -231
+     - -5.3 at FF
+     - 1, then 2 edges
+     - -
+     - 56.9% with macros
+
+   * - r12-clock-tree
+     - as r11, trunk rule on the 305 clock nets that span 25 um or more
+     - 11,285 hold cells
+     - +6.9 (-9.8 after shift repair)
+     - 0
+     - -12.6 at FF
+     - -
+     - -
+     - -
+
+   * - r12-global-route
+     - global route, setup repair in three rounds on fresh estimates, hold and shift hold repair
+     - 133,510 instances
+     - -135.2 (density-scaled), -136.4 (layer values)
+     - -231
+     - -5.3 at FF
+     - 0
+     - -
+     - 56.9% with macros
+
+   * - r12-detail-route
+     - detailed route in six passes, 77.6 minutes, finish and GDS
+     - 123,358 cells
+     - -
+     - -
+     - -
+     - 0
+     - 0 (router)
+     - -
+
+Records: :doc:`r01-r03-synthesis`, :doc:`r04-r05-placement`, :doc:`r06-placement`, :doc:`r07-placement`, :doc:`r08-clock-tree`, :doc:`r09-global-route`, :doc:`r10-first-full-run`, :doc:`rc11-density-estimate`, :doc:`e10-eco-on-r10`, :doc:`r11-closure-run`, :doc:`r12-closure-run`.

@@ -106,3 +106,19 @@ Setup met the 60 ps aim on the routes before hold repair. The -135.2 ps after it
 A step for the ECO plan was tried on this database with the layer values: each hold cell on a failing path takes the fastest hold cell that improves setup TNS and keeps fast-corner hold. Three swaps (``HB4xp67_ASAP7_75t_R`` to ``HB1xp67_ASAP7_75t_SL`` and ``HB4xp67_ASAP7_75t_SL``) gave +24.8 ps of setup with fast-corner hold at 0.0 ps, in 85 s. The ECO plan now runs that step before its Vt swaps, with a hold floor of 5 ps. The same step belongs after hold repair in the global-route stage, which would need the stage to run again.
 
 The shift repair after global route started at -20.7 ps of hold at FF and met it (+10.0 ps) with 95 hold buffers by its own count, in 14 s.
+
+Detailed route and finish
+-------------------------
+
+Detailed routing converged in six passes and 77.6 minutes at a peak of 24.0 GB, against r11's 16,081 markers after three passes with double-width trunks:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 53016.
+   [INFO DRT-0199]   Number of violations = 8336.
+   [INFO DRT-0199]   Number of violations = 6219.
+   [INFO DRT-0199]   Number of violations = 152.
+   [INFO DRT-0199]   Number of violations = 7.
+   [INFO DRT-0199]   Number of violations = 0.
+
+No Rect Only marker appeared in any pass. ``check_antennas`` found no violation. The wire length is 1,375,866 um. The finish stage wrote ``6_final`` with 123,358 cells, 13 macros, 10,234 taps and 743,889 fillers, and a GDS of 2,432,513 instances.
