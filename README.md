@@ -4,7 +4,7 @@
 
 ![Placed layout by unit](doc/img/layout.png)
 
-The picture is the placed and globally routed layout of run r11 (346.0 x 177.1 um), with the SRAMs outlined and named and each standard cell coloured by the unit it belongs to. No wires or power grid are drawn. The eight staging SRAMs form a row across the middle, with the descriptor, tag and zone SRAMs at the west end and the page-table and spill-map SRAMs at the east end. It is made by `make picture PICTURE_STEM=6_1_grt_shift` (`scripts/layout_picture.py`), from the DEF and netlist written from that database. Cells whose names carry no unit are given the unit of most of their netlist neighbours, which is an estimate.
+The picture is the routed layout of run r12 before its ECO (346.0 x 177.1 um), with the SRAMs outlined and named and each standard cell coloured by the unit it belongs to. No wires or power grid are drawn. The eight staging SRAMs form a row across the middle, with the descriptor, tag and zone SRAMs at the west end and the page-table and spill-map SRAMs at the east end. It is made by `make picture PICTURE_STEM=6_final` (`scripts/layout_picture.py`), from the DEF and netlist that the finish stage writes. Cells whose names carry no unit are given the unit of most of their netlist neighbours, which is an estimate.
 
 **The design is not signed off.** The last full sign-off run is r10, whose layout passes DRC, LVS, equivalence, gate simulation and the power grid, but misses setup by 68 ps and hold by 84 ps at `clk_core`, port-register skew, clock slew, port buffers and the comparison with the RTL. The closure changes that followed (run r11, recorded in `runs/`) fix those causes in the RTL, synthesis, constraints and flow, and r11 has been taken through global route with them. Its detailed routing did not converge with double-width clock trunks and was stopped; the trunk rule is now double spacing only, and the next run starts again from the tree. r11 has not been signed off. Every miss is listed with its figure and cause in `signoff/pending`.
 
