@@ -101,20 +101,20 @@ from = ["u_regs.core_read_data"]
 to = ["reg_rdata"]
 reason = "core-domain read data held while the synchronized acknowledge is up, and taken by clk_reg only on that acknowledge"
 
-# Port reset gates
+# Reset synchronizers and port reset gates
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_core_west_reset_sync.sync", "u_core_east_reset_sync.sync"]
+to = ["u_core_reset_sync.sync", "u_core_west_reset_sync.sync", "u_core_east_reset_sync.sync"]
 modes = ["func"]
-reason = "asynchronous assertion and synchronous release of the core port handshakes, one synchronizer for each edge; the tester holds every reset inactive in shift"
+reason = "asynchronous assertion and synchronous release of the core reset and of the core port handshakes, one synchronizer for each edge; the tester holds every reset inactive in shift"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_reg_n"]
-to = ["u_reg_port_reset_sync.sync"]
+to = ["u_reg_reset_sync.sync", "u_reg_port_reset_sync.sync"]
 modes = ["func"]
-reason = "asynchronous assertion and synchronous release of the register port handshake"
+reason = "asynchronous assertion and synchronous release of the register reset and of the register port handshake"
 
 [[crossing]]
 scheme = "reset"
@@ -123,10 +123,10 @@ to = ["u_rrb_reset_sync.sync"]
 modes = ["func"]
 reason = "asynchronous assertion and synchronous release of the through-bus stages"
 
-# Scan outputs
+# Scan outputs, whose last flops follow the placement-ordered chains
 [[crossing]]
 scheme = "other"
-from = ["rrb_out_data[2]", "u_regs.address[8]"]
+from = ["rrb_out_data*", "u_regs.*"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "scan outputs carry chain data only in shift mode, where every clock runs from one tester clock; in func mode the tester does not read them"
