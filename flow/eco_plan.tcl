@@ -41,6 +41,10 @@ puts "eco_plan: [dict size $masters] cells noted"
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
 
+# Repair slew and capacitance on the extracted parasitics.
+# In r12 the routed wires into the staging bank registers gave 416 pins over the 320 ps slew limit at SS (570 ps at most), which the global-route estimate had not shown.
+repair_design
+
 # Speed up the hold cells on paths that miss setup, as far as hold at the fast corner allows.
 # In r12 global-route hold repair put HB4xp67 cells of up to 241 ps on the long branch of three endpoints that also had short paths, leaving setup -136 ps.
 # Each cell takes the fastest hold cell that improves setup TNS and keeps fast-corner hold at 5 ps or at its old figure if that was lower.
