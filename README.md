@@ -14,27 +14,29 @@ The RTL is frozen. An RTL change needs a reason from a report, a review or a fai
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 850 MHz (1176 ps) at SS, 5% OCV, 35 ps uncertainty | setup WNS -68.3 ps, 373 endpoints; hold at FF -84.2 ps, 3,020 endpoints (open); r11 at global route: setup -57.2 ps (TNS -85 ps), hold -8.1 ps at FF | r10, sign-off `slack`; r11 `6_1_grt` |
-| Through-bus clock | 800 MHz | setup WNS +259 ps at SS after extraction | r10, `make views` |
-| Register clock | 100 MHz, 300 ps uncertainty | setup WNS +5,364 ps at SS after extraction | r10, `make views` |
-| Scan shift mode | 100 MHz, all checks | hold -408 ps on 565 register-to-core capture paths at SS, removal -160 ps at the core port reset (open); after the r11 tree and shift repair, shift hold met at SS and FF on the global-route estimate, no removal path | r10, sign-off `slack`; r11 `6_1_grt_shift` |
-| Clocks | port registers within 5% of the period of the mean arrival; clock slew at most 60 ps at TT | 86 ps from the mean at 320 of 2,085 port registers; 172 ps slew at 61 clock pins (open); r11 after the tree: 34 ps and 49.6 ps on the placement estimate | r10, sign-off `clocks`; r11 `scripts/clock_tree_report.tcl` |
+| Core clock | 850 MHz (1176 ps) at SS, 5% OCV, 35 ps uncertainty | setup WNS -115.8 ps on 12 endpoints; hold -6.6 ps at SS and -4.1 ps at FF on one through-bus input (open); the ECO plan reads +5.6 ps with hold met, not yet replayed | r12 sign-off `slack`, before the ECO |
+| Through-bus clock | 800 MHz | setup WNS +202.8 ps at SS after extraction | r12, `make views` |
+| Register clock | 100 MHz, 300 ps uncertainty | setup WNS +5,341 ps at SS after extraction | r12, `make views` |
+| Scan shift mode | 100 MHz, all checks | hold -48.3 ps at SS on 6 scan-input endpoints (open); no removal or output-hold miss (r10: -408 ps hold, -160 ps removal) | r12 sign-off `slack` |
+| Clocks | port registers within 5% of the period of the mean arrival; clock slew at most 60 ps at TT | port registers pass at every corner and in both modes; clock slew 155 ps at 105 staging-bank clock pins (open) | r12 sign-off `clocks` |
+| Electrical | Liberty's and the constraints' slew and capacitance, a buffer at every port | every port buffered; data slew 570 ps against 320 ps at 416 pins into the staging bank registers (open) | r12 sign-off `electrical` |
 | Throughput | at most 128.5 cycles per 4 KiB | 128.07 | sign-off bench check, `test=workload` on the RTL |
 | Assigner rate | 1 append per cycle to one zone | 1.00 | sign-off bench check, `test=workload` on the RTL |
-| Append to tag SRAM | at most 5 cycles | 4 edges, proved by k-induction at `NUM_OPEN_ZONES` 4 | `make formal` |
-| Size | about 48,000 cells planned, corrected in the specification | 103,665 cells after synthesis with every register kept (r11); 119,835 in the r10 final layout | r11, r10 |
-| Starting utilization | 52% | 52.0% at the floorplan, 56.8% after global route | r11 |
-| SLVT share | at most 32% of cells | 4.2% | r10, `make slvt-share` |
-| Scan | 24 chains balanced within 5% | 24 chains of 1,057 to 1,104 flops (4.3% apart), 1 lockup latch; shift simulation passes on the routed netlist | r07, r10 `make scan-shift` |
-| IR drop | at most 2.5% per rail, 1.5 mW per staging SRAM, 0.8 mW per other SRAM | 1.70% on VDD, 1.69% on VSS, at 42.4 mW with 16.3 mW in the SRAMs | r10, sign-off `power`, `ir` |
-| Setup margin table (requirement 4) | derived from r10: `clk_core` keeps 100, 250 and 35 ps after placement, the tree and global route | +56.0, +6.9 and -57.2 ps (open) | r11, `make margin-check` |
-| Layer RC correlation (requirement 3) | capacitance within 10% on 90% of nets over 20 um; WNS within 3% of the period | density-scaled estimate: 68.0% of nets (open); WNS 2.87% of the period on `clk_core` | measured on r10, record rc11 |
-| SRAM hold cells | hold cells per SRAM input pin reported | 2,231 hold cells on 1,411 pins, 1.58 a pin | r10, `make sram-hold` |
-| Testbench | every run passes | 9 of 9 runs on the RTL, and on the synthesized and final netlists from four starts | r10, sign-off `bench`, `gatesim` |
-| Coverage | 90% of lines and branches | lines 98.7%, branches 97.2% | r10, sign-off `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control logic | 26 of 30, 19 of 20 | tb12, sign-off `mutants` |
-| Four-state reset | no control output unknown after reset | passes; fails when `rst_core_n` is left unknown; `test=resets` passes from eight random start states | `make reset-x`, `make -C tb random-resets` (tb11) |
-| DRC and LVS | clean | clean | r10, sign-off `drc`, `lvs` |
+| Append to tag SRAM | at most 5 cycles | 4 edges, proved by k-induction at `NUM_OPEN_ZONES` 4 | `make formal` (passes on r12) |
+| Size | about 48,000 cells planned, corrected in the specification | 103,665 cells after synthesis with every register kept; 123,358 in the r12 final layout | r11 synthesis, r12 |
+| Starting utilization | 52% | 52.0% at the floorplan, 56.9% after global route | r11, r12 |
+| SLVT share | at most 32% of cells | 4.5% | r12, `make slvt-share` |
+| Scan | 24 chains balanced within 5% | 24 chains of 1,057 to 1,104 flops (4.3% apart), 1 lockup latch; shift simulation passes on the routed netlist | r11 placement, r12 `make scan-shift` |
+| IR drop | at most 2.5% per rail, 1.5 mW per staging SRAM, 0.8 mW per other SRAM | 1.79% on VDD, 1.50% on VSS, at 43.3 mW | r12, sign-off `power`, `ir` |
+| Setup margin table (requirement 4) | derived from r10: `clk_core` keeps 100, 250 and 35 ps after placement, the tree and global route | +56.0, +6.9 and -135.2 ps (open) | r12, `make margin-check` |
+| Layer RC correlation (requirement 3) | capacitance within 10% on 90% of nets over 20 um; WNS within 3% of the period | density-scaled estimate: 69.2% of nets (open); WNS 1.18% of the period on `clk_core` | r12, `make rc-correlation` |
+| SRAM hold cells | hold cells per SRAM input pin reported | 98 hold cells on 1,411 pins, 0.07 a pin (r10: 1.58) | r12, `make sram-hold` |
+| Testbench | every run passes | every run on the RTL, and on the synthesized and final netlists from four starts | r12, sign-off `bench`, `gatesim` |
+| Comparison with the RTL | the final netlist matches the RTL | passes; 2 of 79,005 compare points rest on random cycles | r12, sign-off `rtl` |
+| Coverage | 90% of lines and branches | lines 98.7%, branches 97.3% | r12, sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control logic | 26 of 30, 19 of 20 | r12, sign-off `mutants` |
+| Four-state reset | no control output unknown after reset | passes; fails when `rst_core_n` is left unknown; `test=resets` passes from eight random start states | `make reset-x` (passes on r12), `make -C tb random-resets` (tb11) |
+| DRC and LVS | clean | clean | r12, sign-off `drc`, `lvs` |
 
 Figures that involve SRAM timing rest on the kit's typical-only SRAM views with a 10% derate, and are estimates.
 
@@ -46,7 +48,7 @@ The test command, which continuous integration runs through `.ci/run`, is:
 make ci
 ```
 
-It runs `signoff run signoff/zws_top.toml --only lock,design,bench,coverage,mutants`, the flow through placement with the floorplan and scan target check, and `signoff run --early` on the placed database. On a clean clone it took 2,625 s (44 minutes), against the 20 minutes that CI aims at; most of it is timing-driven global placement, whose two rebuffering passes the flow needs (run r11), so the aim is not met. Other targets:
+It runs `signoff run signoff/zws_top.toml --only lock,design,bench,coverage,mutants`, the flow through placement with the floorplan and scan target check, and `signoff run --early` on the placed database. On a clean clone it last took 2,294 s (38 minutes), against the 20 minutes that CI aims at; most of it is timing-driven global placement, whose two rebuffering passes the flow needs (run r11), so the aim is not met. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -60,7 +62,7 @@ It runs `signoff run signoff/zws_top.toml --only lock,design,bench,coverage,muta
 | `make eco` | the scripted timing ECO: a change list planned on the extracted layout, replayed on a fresh load that rewires only the changed nets, then the same finish, to `7_eco.odb` (record e10); its routing loads the whole layout (25 GB), so run it alone. `7_eco` is the final layout that `make signoff`, the own checks (but the RC correlation and margin check, which compare the stages before it) and the hand-off take; `FINAL_STEM=6_final` names the layout before the ECO |
 | `make handoff` | the hand-off views from the finished layout: abstract, Liberty model and SPEF at SS, TT and FF, netlist, GDS and SDC copies, with the model compared against the block and linked in an empty top |
 | `make flow-release` | the flow's first version from one run: technology set-up, cell lists, layer RC and margin table, in `build/flow_v1` |
-| `make signoff` | the layout to GDS, `signoff run` with every check, then every own script below; about four hours at 8 threads |
+| `make signoff` | the layout to GDS and the ECO, `signoff run` with every check, then every own script below; about six hours at 8 threads |
 | `make backend-checks` | the own scripts: scan shift simulation, RC correlation, margin table, SLVT share, SRAM hold cells, four-state reset run, latency proof and the floorplan check |
 | `make picture` | the layout picture for this page |
 | `make model` | the Murphi protocol models (needs the Debian package rumur; not part of CI) |
