@@ -221,4 +221,14 @@ Each run below was made from the commit that its record names, with the project'
      - 0 (router)
      - -
 
+   * - r12-signoff
+     - sign-off of the finished layout before the ECO, and the ECO plan
+     - 123,358 cells
+     - -115.8 (extracted), +5.6 in the ECO plan
+     - -270
+     - -4.1 at FF (func), -48.3 at SS (shift)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 56.9% with macros after global route
+
 Records: :doc:`r01-r03-synthesis`, :doc:`r04-r05-placement`, :doc:`r06-placement`, :doc:`r07-placement`, :doc:`r08-clock-tree`, :doc:`r09-global-route`, :doc:`r10-first-full-run`, :doc:`rc11-density-estimate`, :doc:`e10-eco-on-r10`, :doc:`r11-closure-run`, :doc:`r12-closure-run`.

@@ -122,3 +122,75 @@ Detailed routing converged in six passes and 77.6 minutes at a peak of 24.0 GB, 
    [INFO DRT-0199]   Number of violations = 0.
 
 No Rect Only marker appeared in any pass. ``check_antennas`` found no violation. The wire length is 1,375,866 um. The finish stage wrote ``6_final`` with 123,358 cells, 13 macros, 10,234 taps and 743,889 fillers, and a GDS of 2,432,513 instances.
+
+Sign-off before the ECO
+-----------------------
+
+``signoff run signoff/zws_top.toml -D final=6_final`` on the finished layout took 76 minutes:
+
+.. code-block:: text
+
+   SIGNOFF FAIL zws_top (not signed off): 23 passed; failed: rtl, crossings, slack, clocks, electrical; open: record
+
+The rtl failure is only its pending rows, which now match nothing: the final netlist matches the RTL, with 2 of 79,005 compare points resting on random cycles. Crossings failed on the configuration. The core and register reset synchronizers had no entry, and the scan-out entry named the last flops of r10's chains, which r11's placement changed. With both entries mended, ``--only crossings`` on the same layout passes 9 of 9 items.
+
+.. list-table:: Sign-off figures, r10 against r12 before its ECO
+   :header-rows: 1
+
+   * - Item
+     - r10
+     - r12
+   * - Setup, func, SS
+     - -68.3 ps, 373 endpoints
+     - -115.8 ps, 12 endpoints
+   * - Hold, func, FF
+     - -84.2 ps, 3,020 endpoints
+     - -4.1 ps, 5 endpoints
+   * - Hold, shift, SS
+     - -408.5 ps, 565 endpoints
+     - -48.3 ps, 6 endpoints (``scan_in[0]`` to ``SI`` pins)
+   * - Removal and output hold, shift
+     - -160.2 and -95.6 ps
+     - met
+   * - Output setup, func
+     - -49.6 ps at ``m_axi_rready``
+     - met
+   * - Port-register skew, ``clk_core``
+     - 86 ps against 58.8 ps
+     - met at every corner
+   * - Clock slew at TT
+     - 172 ps at 61 pins
+     - 155 ps at 105 pins (staging bank 3)
+   * - Data slew at SS
+     - 719 ps at 312 pins
+     - 570 ps at 416 pins (staging bank registers)
+   * - Ports without a buffer
+     - 158
+     - 0
+   * - rtl
+     - 2,461 unpaired registers
+     - passes
+   * - Power, IR drop on VDD
+     - 42.4 mW, 1.70%
+     - 43.3 mW, 1.79%
+
+The data slew misses are wires into the staging bank registers. One, from ``place12983`` (BUFx3) to ``u_staging.g_bank[3].write_data[68]/D``, adds 187 ps of wire delay and takes the slew from 229 to 570 ps. The clock slew misses are on the same registers' leaves (155 ps at ``u_staging.g_bank[3].write_data[160]/CLK``), against 49.6 ps at TT on the placement estimate after the tree. Why these leaf wires route so much slower than estimated was not found.
+
+The own scripts on the same layout: scan shift simulation, SLVT share (4.5%), the four-state reset run, the latency proof and the floorplan check pass. SRAM hold cells are 98 on 1,411 pins, 0.07 a pin (r10: 1.58). RC correlation fails the capacitance bound with 69.2% of 13,551 nets within 10% and passes the WNS bound with a gap of 1.18% of the period (-129.6 ps estimated, -115.8 ps extracted). The margin check fails at every stage (+56.0, +6.9 and -135.2 ps).
+
+ECO plan
+--------
+
+The ECO plan ran on this layout with the flow's own extraction at SS and FF, and now repairs slew first. It buffered 132 nets with slew misses (72 buffers, 11 resized cells), made five ``HB4xp67_ASAP7_75t_R`` hold cells on failing paths into ``HB1xp67_ASAP7_75t_SL``, swapped 4 cells to a faster Vt and added 17 hold cells, and read:
+
+.. code-block:: text
+
+   7_1_eco_plan: clk_core setup WNS 5.6 ps TNS 0.0 ps
+   7_1_eco_plan: clk_core hold WNS 5.2 ps TNS 0.0 ps at the fast corner
+   7_1_eco_plan: clk_rrb hold WNS 5.2 ps TNS 0.0 ps at the fast corner
+   eco_plan: 89 adds
+   eco_plan: 607 connects
+
+The plan times func only, so it does not see the shift-mode hold misses at the scan inputs, and it leaves clock nets alone.
+
+Not run on r12: the ECO replay and its routing (about 50 minutes at 25 GB, which cannot share the machine with a sign-off run), the finish of ``7_eco``, the hand-off views, and a sign-off run of the ECO's layout. ``runs/signoff.csv`` was not recorded.
