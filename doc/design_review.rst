@@ -89,34 +89,34 @@ The plan was reviewed before design work by working concrete cases through it, a
      - Passes on the RTL (sign-off bench check, commit 55e3239)
    * - C1. The ungated registers of ``clk_core`` arrived up to 250 ps after the clock gates, the ``clk_reg`` tree was about 400 ps shorter than the core tree although shift clocks both from one edge, SRAM clock pins hung on leaves after the tree was built, and 61 clock pins had up to 172 ps of slew (r10).
      - Serious
-     - The tree targets are stated in :doc:`spec` (Clock trees). After the tree builder, the flow delays each early clock gate, taps each SRAM clock from the branch of its input registers, delays the ``clk_reg`` and ``clk_rrb`` roots to the core tree's mean, and puts the trunks on a double spacing rule (``flow/cts.tcl``, ``scripts/clock_balance.tcl``).
+     - The tree targets are stated in :doc:`spec` (Clock trees). After the tree builder, the flow delays each early clock gate, taps each SRAM clock from the branch of its input registers, delays the ``clk_reg`` and ``clk_rrb`` roots to the core tree's mean, and puts the trunks that span 25 um or more on a double spacing rule (``flow/cts.tcl``, ``scripts/clock_balance.tcl``).
      - ``scripts/clock_tree_report.tcl`` at SS, TT and FF after the tree, and sign-off ``clocks``
-     - r11 after the tree (placement estimate): ``clk_core`` mean 482, 367 and 303 ps at SS, TT and FF, port registers within 34 ps of their mean, worst clock slew 50 ps at TT; ``clk_reg`` and ``clk_rrb`` within 10 ps of the core mean at SS and TT and within 16 ps at FF (25 ps allowed). Open: ``clk_core`` skew is 152 ps at SS against a 117 ps target, and the tree stage leaves 11,285 hold cells in the database (r10: 12,374; the repair's own summaries said 8,791 and 6,083), about 9,200 of them on scan-input paths between flops on different branches and about 160 on SRAM input paths. r11's detailed routing did not converge with double-width trunks (Rect Only markers on M4 and M5), and was stopped; the rule is now double spacing only, not yet routed.
+     - r12 sign-off: port registers within their limit at every corner in both modes; clock slew 155 ps at TT on 105 staging-bank clock pins (open), against 49.6 ps on the placement estimate after the tree. After the tree: ``clk_core`` mean 482, 367 and 303 ps at SS, TT and FF, ``clk_reg`` and ``clk_rrb`` within 10 ps of the core mean at SS and TT and 16 ps at FF. Open: ``clk_core`` skew 152 ps at SS against 117 ps, mostly from late SRAM clocks (a tap change tried at the tree stage gave 117.2 ps, not yet routed), and 11,285 hold cells after the tree (r10: 12,374), about 9,200 of them on scan-input paths between flops on different branches.
    * - C2. The flow timed func only, so no shift-mode hold miss was repaired (-408 ps from ``clk_reg`` to ``clk_core`` in r10), and test mode put the raw core reset on the port reset synchronizers (removal -160 ps).
      - Serious
      - Shift hold is repaired after the tree and after global routing in sessions of their own with the shift constraints, and func is timed again after each (``flow/shift_repair.tcl``). The tester holds every reset inactive during shift, which the test protocol states and the shift constraints hold by case analysis.
      - ``5_cts_shift`` and ``6_1_grt_shift`` stage reports, sign-off ``slack`` in shift
-     - r11 after the tree: shift hold -74.1 ps before repair (r10 at sign-off: -408 ps), met after 144 buffers; no removal path left. Func setup fell from +6.9 to -9.8 ps with those buffers. Not yet signed off.
+     - r12 sign-off: no removal or output-hold miss in shift (r10: -160 and -95.6 ps); shift hold -48.3 ps at SS on 6 scan-input endpoints (r10: -408.5 ps on 565), which the flow's shift repair read as met (open).
    * - C3. 158 ports met logic with no buffer, and reset and other input nets were driven from their ports with up to 719 ps of slew (r10).
      - Serious
      - Every port is buffered at its pin (``buffer_ports``, and ``insert_buffer`` for ``scan_en`` and ``test_mode``), so repair can build the input nets as trees.
      - Sign-off ``electrical``
-     - r11: 1,060 input and 1,111 output buffers at placement. Not yet signed off.
+     - r12 sign-off: every port has a buffer. Data slew misses remain at 416 pins, now on wires into the staging bank registers (570 ps against 320 ps), which the ECO plan buffers; its replay is not yet run.
    * - C4. One reset stage gated the port handshakes on both the west and east edges, 340 um apart, and output setup missed by 49.6 ps at ``m_axi_rready`` (r10).
      - Serious
      - Each edge has its own three-stage port reset synchronizer, placed by its ports (RTL change).
      - Sign-off ``slack`` (output setup in func)
-     - Not yet signed off.
+     - r12 sign-off: output setup met in func.
    * - C5. Synthesis merged equal flops and recoded six state machines one-hot, so the rtl check found no partner for 2,461 RTL registers (r10).
      - Serious
      - Synthesis keeps every register, maps arrays word by word, keeps state machines as written and names each flop after its register's own wire.
      - ``signoff run --only rtl``
-     - Passes on the r11 synthesized netlist, 7 of 7 items. Not yet run on a finished layout.
+     - r12 sign-off: the final netlist matches the RTL; 2 of 79,005 compare points rest on random cycles.
    * - C6. Setup missed by 68.3 ps after extraction, although every stage held the old margin table; the global-route estimate was 55 ps better than extraction, and the ECO never finished (r10).
      - Serious
      - The margin table is derived again from r10's stage-to-stage losses, the global-route estimate scales each net's capacitance by routing density, and the ECO writes a change list in one session and replays it on a fresh load in another.
      - ``make margin-check``, ``make rc-correlation``, the ECO stage
-     - On r10: the density estimate reaches 68.0% of nets within 10% (90% needed) and a WNS gap of 2.87% (3% allowed); the ECO rerouted 4 nets with 0 router violations and took setup from -68.3 to -49.6 ps. r11 holds +56.0 ps at placement and +6.9 ps at the tree against margins of 100 and 250 ps.
+     - r12 sign-off before its ECO: setup -115.8 ps on 12 endpoints, behind hold cells that global-route hold repair put on their long branches; the ECO plan reads +5.6 ps, its replay not yet run. The density estimate's WNS gap is 1.18% of the period (passes), capacitance 69.2% of nets within 10% (open). The margin table is missed at every stage (+56.0, +6.9, -135.2 ps).
    * - C7. Mutants caught 25 of 30, 85% needed (r10).
      - Serious
      - ``test=descriptor`` checks that a descriptor access started before RESUME keeps its table address, a rule now stated in :doc:`interface`. ``test=wrap`` passes 32,768 unit writes for survivor 3 but takes 571 s, so it runs by hand.
@@ -131,7 +131,7 @@ The plan was reviewed before design work by working concrete cases through it, a
      - Minor
      - Recorded with ``--record`` on the closing run.
      - Sign-off ``record``
-     - Open until a closing run.
+     - Open until a closing run. r12's sign-off was made before its ECO and not recorded.
    * - C10. ``.ci/run`` installed tcl without ``apt-get update``, which fails on a fresh machine.
      - Minor
      - ``apt-get update`` runs first.
