@@ -174,7 +174,7 @@ The rtl failure is only its pending rows, which now match nothing: the final net
      - 42.4 mW, 1.70%
      - 43.3 mW, 1.79%
 
-The data slew misses are wires into the staging bank registers. One, from ``place12983`` (BUFx3) to ``u_staging.g_bank[3].write_data[68]/D``, adds 187 ps of wire delay and takes the slew from 229 to 570 ps. The clock slew misses are on the same registers' leaves (155 ps at ``u_staging.g_bank[3].write_data[160]/CLK``), against 49.6 ps at TT on the placement estimate after the tree. Why these leaf wires route so much slower than estimated was not found.
+The data slew misses are wires into the staging bank registers. One, from ``place12983`` (BUFx3) to ``u_staging.g_bank[3].write_data[68]/D``, adds 187 ps of wire delay and takes the slew from 229 to 570 ps. The clock slew misses are on the same registers' leaves (155 ps at ``u_staging.g_bank[3].write_data[160]/CLK``), against 49.6 ps at TT on the placement estimate after the tree. The worst leaf, ``clknet_leaf_10`` behind the bank 3 write gate, is a BUFx16f driving 20 registers that span 62 um along x at a height of 92 to 96 um, from 213 to 275 um, so its wire crosses the staging SRAMs between the bank channels. The tree's cluster diameter of 30 um did not keep it short. Whether the data wires into the same registers cross the SRAMs the same way was not measured.
 
 The own scripts on the same layout: scan shift simulation, SLVT share (4.5%), the four-state reset run, the latency proof and the floorplan check pass. SRAM hold cells are 98 on 1,411 pins, 0.07 a pin (r10: 1.58). RC correlation fails the capacitance bound with 69.2% of 13,551 nets within 10% and passes the WNS bound with a gap of 1.18% of the period (-129.6 ps estimated, -115.8 ps extracted). The margin check fails at every stage (+56.0, +6.9 and -135.2 ps).
 
