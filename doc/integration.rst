@@ -309,7 +309,7 @@ The Liberty models are written from the func constraints with the port drivers a
 * ``scripts/model_compare.tcl`` times up to six input and six output bits of every interface (``cmd_``, ``s_axis_``, ``cpl_``, ``m_axi_``, ``prog_``, ``prog_rel_``, ``rrb_in_``, ``rrb_out_``, ``reg_``) in the block itself on its extracted parasitics, then the same ports through the model in an empty top, and fails on any value more than 10 ps apart. It is run once on purpose on an SS model whose setup arcs of one port are moved by 40 ps, and that run must fail on exactly that value.
 * ``scripts/integrator_check.tcl`` reads the kit's LEFs, the abstract and the model of one corner into an empty top with one instance of the block placed in it, links it, and times it with the block's func constraints.
 
-.. list-table:: View checks (run r10)
+.. list-table:: View checks (run r12, from its layout before the ECO)
    :header-rows: 1
 
    * - Corner
@@ -318,20 +318,22 @@ The Liberty models are written from the func constraints with the port drivers a
      - Empty top, setup WNS (``clk_core``, ``clk_rrb``, ``clk_reg``)
      - Empty top, hold WNS
    * - SS
-     - 5.7 ps
-     - 301.5 ps
-     - 15.2, 272.3, 5,376.3 ps
-     - 148.0, 64.1, 50.3 ps
+     - 0.38 ps
+     - 317.0 ps
+     - 184.7, 201.7, 5,420.9 ps
+     - 164.3, 83.0, 95.9 ps
    * - TT
-     - 6.5 ps
-     - 231.1 ps
-     - 166.9, 371.7, 5,483.1 ps
-     - 101.8, 54.6, 40.9 ps
+     - 0.36 ps
+     - 239.1 ps
+     - 287.0, 310.4, 5,510.3 ps
+     - 118.3, 65.0, 64.0 ps
    * - FF
-     - 7.3 ps
-     - 186.8 ps
-     - 246.9, 425.0, 5,538.8 ps
-     - 72.1, 38.8, 30.4 ps
+     - 0.34 ps
+     - 191.9 ps
+     - 335.0, 378.2, 5,563.4 ps
+     - 93.3, 48.5, 44.9 ps
+
+r12's views were made with ``make handoff HANDOFF_STEM=6_final``, because its ECO has not been replayed. On r10 the largest gaps were 5.7 to 7.3 ps. The damaged SS model failed on exactly its moved value (``cmd_data[0]``, gap +40.00 ps).
 
 The comparison samples 71 ports at each corner and compares 109 setup, hold and late clock-to-output values. The empty top times the clocks ideally, and OpenSTA then removes the block's tree from each arc with the clock pin's clock-tree-path arcs (at SS, 411 to 621 ps for ``clk_core``) rather than with the mean arrival that the block's own constraints use. Its figures therefore show that the views link and time, and they are not the block's port slack, which sign-off reports on the block itself.
 
