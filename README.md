@@ -6,7 +6,7 @@
 
 The picture is the routed layout of run r12 before its ECO (346.0 x 177.1 um), with the SRAMs outlined and named and each standard cell coloured by the unit it belongs to. No wires or power grid are drawn. The eight staging SRAMs form a row across the middle, with the descriptor, tag and zone SRAMs at the west end and the page-table and spill-map SRAMs at the east end. It is made by `make picture PICTURE_STEM=6_final` (`scripts/layout_picture.py`), from the DEF and netlist that the finish stage writes. Cells whose names carry no unit are given the unit of most of their netlist neighbours, which is an estimate.
 
-**The design is not signed off.** The last full sign-off run is r12, made on its finished layout before the scripted ECO (`signoff run` with `-D final=6_final`). It passes DRC, LVS, equivalence, the comparison with the RTL, gate simulation, mutants, crossings (after a configuration fix that was checked on the same layout), the power grid, IR drop, port-register skew and the constraint checks. It misses setup at SS by 115.8 ps on 12 endpoints, hold by up to 6.6 ps on one port input in func and 48.3 ps on scan inputs in shift, data slew at 416 pins (570 ps against 320 ps) and clock slew at 105 pins (155 ps against 60 ps at TT), all around the staging bank registers or in `u_drain`. The ECO plan on the same layout reads +5.6 ps of setup with hold met and the slew misses buffered; its replay, which reroutes the whole layout in about 50 minutes, has not run, so there is no `7_eco` layout and no sign-off of it. Every miss is listed with its figure and cause in `signoff/pending`, and r12 is recorded in `runs/`.
+**The design is not signed off.** The last full sign-off run is r12, made on its finished layout before the scripted ECO (`signoff run` with `-D final=6_final`). It passes DRC, LVS, equivalence, the comparison with the RTL, gate simulation, mutants, crossings (after a configuration fix that was checked on the same layout), the power grid, IR drop, port-register skew and the constraint checks. It misses setup at SS by 115.8 ps on 12 endpoints, hold by up to 6.6 ps on one port input in func and 48.3 ps on scan inputs in shift, data slew at 416 pins (570 ps against 320 ps) and clock slew at 105 pins (155 ps against 60 ps at TT), all around the staging bank registers or in `u_drain`. The ECO plan on the same layout reads +5.6 ps of setup with hold met and the slew misses buffered; its replay, which reroutes the whole layout in about 50 minutes, has not run, so there is no `7_eco` layout and no sign-off of it. The hand-off views were built from the layout before the ECO (`make handoff HANDOFF_STEM=6_final`); the model is within 0.38 ps of the block at SS, TT and FF, and it links and times in an empty top. Every miss is listed with its figure and cause in `signoff/pending`, and r12 is recorded in `runs/`.
 
 The RTL is frozen. An RTL change needs a reason from a report, a review or a failing test, and its commit names that reason. Two were made after r10: each edge's port handshakes got a reset synchronizer of their own (r10 output setup at `m_axi_rready`), and the assigner's invariants are checked only after a reset has been seen. The outline is fixed: die 346.032 x 177.120 um, core 341.712 x 172.800 um (`flow/floorplan.tcl`), which is 52.0% starting utilization on the r11 netlist.
 
