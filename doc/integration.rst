@@ -23,29 +23,31 @@ Clocks and resets
 
 You supply three clocks that may be asynchronous to each other: ``clk_core`` at 850 MHz, ``clk_rrb`` at 800 MHz and ``clk_reg`` at 100 MHz. Each clock drives a tree of its own inside the block, and the timing model's arcs include that tree. The table gives the clock arrival at the block's registers after each clock pin, averaged over all registers of the clock, without OCV derate.
 
-.. list-table:: Insertion delay from the clock pin to the registers (ps, run r10)
+.. list-table:: Insertion delay from the clock pin to the registers (ps, run r12 before its ECO, extracted)
    :header-rows: 1
 
    * - Clock
-     - Registers
+     - Clock sinks
      - SS mean (least to most)
      - TT mean
      - FF mean
    * - ``clk_core``
-     - 24,167
-     - 527.7 (431.0 to 621.2)
-     - 411.2
-     - 345.8
+     - 24,182
+     - 482.8 (408.4 to 596.4)
+     - 369.5
+     - 306.0
    * - ``clk_rrb``
      - 1,106
-     - 222.8 (206.9 to 236.8)
-     - 170.7
-     - 141.6
+     - 457.1 (440.5 to 482.9)
+     - 341.0
+     - 274.5
    * - ``clk_reg``
-     - 174
-     - 109.7 (103.1 to 123.1)
-     - 89.3
-     - 77.8
+     - 176
+     - 472.1 (466.0 to 480.5)
+     - 348.7
+     - 276.4
+
+The ``clk_rrb`` and ``clk_reg`` roots are delayed to the core tree's mean, so that shift, which clocks all three from one tester edge, sees one insertion delay. r10's trees were 527.7, 222.8 and 109.7 ps at SS. The figures come from ``scripts/clock_tree_report.tcl`` on r12's ``6_final`` with the hand-off SPEF of each corner.
 
 The port budgets below assume that your registers which talk to the block are clocked at the block's mean arrival. When you build your clock tree, balance those registers to the arrival at the block's clock pin plus the mean insertion delay of the table. The block's own constraints refer each port delay to the register nearest that mean, so the budgets hold only with that balance.
 
