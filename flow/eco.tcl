@@ -31,13 +31,33 @@ proc find_inst {name} {
     return $inst
 }
 
-proc eco_net {name} {
+proc eco_net {name {type SIGNAL} {rule ""}} {
     if {$::pass eq "swaps"} return
     set net [odb::dbNet_create [ord::get_db_block] $name]
     if {$net eq "NULL"} {
         error "eco: net $name exists already"
     }
-    $net setSigType SIGNAL
+    $net setSigType $type
+    if {$rule ne ""} {
+        set ndr [[ord::get_db_block] findNonDefaultRule $rule]
+        if {$ndr eq "NULL"} {
+            error "eco: no routing rule $rule for net $name"
+        }
+        $net setNonDefaultRule $ndr
+    }
+}
+
+# Delete a net that the plan emptied; its wires go with it
+proc eco_net_delete {name} {
+    if {$::pass eq "swaps"} return
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+        error "eco: no net $name to delete"
+    }
+    if {[llength [$net getITerms]] > 0 || [llength [$net getBTerms]] > 0} {
+        error "eco: net $name still has pins"
+    }
+    odb::dbNet_destroy $net
 }
 
 proc eco_add {name master_name x y orient} {

@@ -4,7 +4,29 @@ source [file join [file dirname [info script]] stages.tcl]
 read_db $out/6_final.odb
 set ::clock_tree_built 1
 read_timing_views
-read_flow_constraints
+
+# Read func as the other stages do, but time hold from the scan inputs, which the func constraints waive.
+# Shift launches the chains from the core clock's tester edge and captures them in phase, also in the through-bus clock,
+# and a hold check between two clocks is at its tightest where their edges coincide, which is the shift relation.
+# In r12 sign-off found shift hold -48.3 ps at SS from scan_in[0] and -17.0 ps at FF from scan_in[12] to a through-bus register, which no stage had timed.
+set handle [open $::env(SDC_FUNC)]
+set func_sdc [read $handle]
+close $handle
+set waiver {set_false_path -hold -from [get_ports scan_in*]}
+if {[string first $waiver $func_sdc] < 0} {
+    error "eco_plan: $::env(SDC_FUNC) no longer holds the line '$waiver'"
+}
+file mkdir $::env(SCRATCH_DIR)
+set plan_sdc $::env(SCRATCH_DIR)/eco_plan.func.sdc
+set handle [open $plan_sdc w]
+puts $handle "# Written by flow/eco_plan.tcl from $::env(SDC_FUNC), with hold from the scan inputs timed"
+puts -nonewline $handle [string map [list $waiver "# $waiver"] $func_sdc]
+close $handle
+read_constraints $plan_sdc
+check_constrained
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_in*] -to [get_clocks clk_rrb]
 set_estimates
 
 # Time on the finished layout's own extraction at each corner
@@ -41,9 +63,323 @@ puts "eco_plan: [dict size $masters] cells noted"
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
 
+# From here on, a net that a change touches gets the placement estimate again, while every other net keeps its extraction.
+# Without this, a new net had no wire at all in this session.
+est::set_parasitics_src placement
+
+# Return the location of a pin, in DBU
+proc pin_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return [list $x $y]
+}
+
+# Move every pin of a net onto a new net, and delete the old one, so that the net is estimated again.
+# A net keeps its extracted parasitics through a move of its driver, and taking a pin off and back does not drop them,
+# so a moved buffer would still be timed with its old wire (in r12, 123 ps at the sinks of a leaf whose buffer had moved 31.5 um to them).
+set renewed 0
+proc renew_net {net} {
+    global block renewed
+    if {[string match *_eco_* [$net getName]]} {
+        return $net
+    }
+    if {[llength [$net getBTerms]] > 0} {
+        return $net
+    }
+    set name net_eco_renew_$renewed
+    incr renewed
+    set new_net [odb::dbNet_create $block $name]
+    $new_net setSigType [$net getSigType]
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $new_net setNonDefaultRule [$net getNonDefaultRule]
+    }
+    set old_name [$net getName]
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        disconnect_pin [get_nets $old_name] $pin
+        connect_pin [get_nets $name] $pin
+    }
+    sta::delete_net [get_nets $old_name]
+    return $new_net
+}
+
+# Group sinks into count groups by k-means, seeded by the farthest sinks
+proc group_sinks {sinks count} {
+    set centres [list [lrange [lindex $sinks 0] 1 2]]
+    while {[llength $centres] < $count} {
+        set far -1
+        foreach sink $sinks {
+            set near ""
+            foreach centre $centres {
+                set d [expr {abs([lindex $sink 1] - [lindex $centre 0]) + abs([lindex $sink 2] - [lindex $centre 1])}]
+                if {$near eq "" || $d < $near} {
+                    set near $d
+                }
+            }
+            if {$near > $far} {
+                set far $near
+                set next [lrange $sink 1 2]
+            }
+        }
+        lappend centres $next
+    }
+    for {set round 0} {$round < 10} {incr round} {
+        set groups [lrepeat [llength $centres] {}]
+        foreach sink $sinks {
+            set best ""
+            set index 0
+            foreach centre $centres {
+                set d [expr {abs([lindex $sink 1] - [lindex $centre 0]) + abs([lindex $sink 2] - [lindex $centre 1])}]
+                if {$best eq "" || $d < $best} {
+                    set best $d
+                    set chosen $index
+                }
+                incr index
+            }
+            lset groups $chosen [concat [lindex $groups $chosen] [list $sink]]
+        }
+        set groups [lsearch -all -inline -not -exact $groups {}]
+        set centres [lmap group $groups {centre $group}]
+    }
+    return $groups
+}
+
+proc centre {sinks} {
+    set x 0.0
+    set y 0.0
+    foreach sink $sinks {
+        set x [expr {$x + [lindex $sink 1]}]
+        set y [expr {$y + [lindex $sink 2]}]
+    }
+    return [list [expr {round($x / [llength $sinks])}] [expr {round($y / [llength $sinks])}]]
+}
+
+proc span_um {sinks} {
+    set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+    set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+    return [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / 1000.0}]
+}
+
+# Sinks of a clock net with their place and slew, and the net's driver
+proc clock_net_pins {net} {
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+            continue
+        }
+        set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+        lappend sinks [list $iterm {*}[pin_xy $iterm] $slew]
+    }
+    return [list $driver $sinks]
+}
+
+proc worst_sink_slew {net} {
+    lassign [clock_net_pins $net] driver sinks
+    set worst 0.0
+    foreach sink $sinks {
+        set worst [expr {max($worst, [lindex $sink 3])}]
+    }
+    return $worst
+}
+
+# Repair clock pin slew at its cause in the tree.
+# The specification allows 60 ps at TT, which its SS ratio of 1.15 makes 69 ps; the target keeps 55 ps at SS, because a routed net comes out slower than its estimate.
+# In r12, 105 register clock pins were over 60 ps at TT (155 ps at most). The tree stage had left buffers 20 to 40 um from their sinks, across a staging SRAM
+# or swapped with the buffer of a neighbouring leaf, some nets spread over groups on either side of an SRAM, and single-drive clock gates drove their first buffer 23 um away.
+# A leaf buffer moves to the centre of its sinks, and a leaf whose sinks span more than 40 um (half-perimeter) gets a buffer of the same cell for each further group of at most 40 um.
+# The input net of a moved buffer keeps its extraction, which misses the few micrometres that its sink moved.
+# A clock gate takes the smallest larger gate of its threshold voltage that brings its sinks under the target.
+set clock_target 55.0
+set group_span 40.0
+set candidates {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    lassign [clock_net_pins $net] driver sinks
+    if {$driver eq "" || [llength $sinks] == 0} continue
+    set worst 0.0
+    foreach sink $sinks {
+        set worst [expr {max($worst, [lindex $sink 3])}]
+    }
+    if {$worst <= $clock_target} continue
+    # Buffers are handled on leaves only: moving a buffer inside the tree would leave its routed input net, with all its other sinks, on the estimate
+    if {[[[$driver getInst] getMaster] getName] in $clock_buffers} {
+        set leaf 1
+        foreach sink $sinks {
+            set master [[[lindex $sink 0] getInst] getMaster]
+            if {![$master isSequential] && [$master getType] ne "BLOCK"} {
+                set leaf 0
+            }
+        }
+        if {!$leaf} continue
+    }
+    lappend candidates [list $net $driver $sinks $worst]
+}
+set clock_moves 0
+set clock_splits 0
+set clock_gates 0
+set clock_nets {}
+foreach candidate $candidates {
+    lassign $candidate net driver sinks worst
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^ICGx[0-9]+_ASAP7_75t_(\w+)$} $master -> vt]} {
+        set sta_inst [sta::find_instance [$inst getName]]
+        set kept $master
+        set best $worst
+        foreach size {2 3 4 5} {
+            set variant ICGx${size}_ASAP7_75t_$vt
+            if {$variant in $dont_use || [get_lib_cells -quiet */$variant] eq ""} continue
+            if {[string compare -length 6 $variant $master] == 0 && $variant eq $master} continue
+            replace_cell $sta_inst $variant
+            set after [worst_sink_slew $net]
+            if {$after < $best} {
+                set kept $variant
+                set best $after
+            }
+            if {$after <= $clock_target} break
+        }
+        replace_cell $sta_inst $kept
+        if {$kept ne $master} {
+            incr clock_gates
+        }
+        lappend clock_nets [$net getName]
+        puts [format "eco_plan: clock net %s at %.1f ps, gate %s from %s to %s, %.1f ps" [$net getName] $worst [$inst getName] $master $kept $best]
+        continue
+    }
+    if {$master ni $clock_buffers} {
+        puts [format "eco_plan: clock net %s at %.1f ps, driven by %s, left as it is" [$net getName] $worst $master]
+        continue
+    }
+    set input_net ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+            set input_net [$iterm getNet]
+        }
+    }
+    set count [expr {min(4, max(1, int(ceil([span_um $sinks] / $group_span))))}]
+    set groups [group_sinks $sinks $count]
+    foreach group [lrange $groups 1 end] {
+        set name clkbuf_eco_$clock_splits
+        set group_net clknet_eco_$clock_splits
+        [odb::dbNet_create $block $group_net] setSigType CLOCK
+        set new_inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+        lassign [centre $group] x y
+        $new_inst setLocation $x $y
+        $new_inst setPlacementStatus PLACED
+        foreach iterm [$new_inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            set pin [get_pins $name/[[$iterm getMTerm] getName]]
+            if {[$iterm isInputSignal]} {
+                connect_pin [get_nets [$input_net getName]] $pin
+            } elseif {[$iterm isOutputSignal]} {
+                connect_pin [get_nets $group_net] $pin
+            }
+        }
+        foreach sink $group {
+            set iterm [lindex $sink 0]
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            disconnect_pin [get_nets [$net getName]] $pin
+            connect_pin [get_nets $group_net] $pin
+        }
+        incr clock_splits
+        lappend clock_nets $group_net
+        puts [format "eco_plan: clock net %s: %d sinks over %.1f um to %s" [$net getName] [llength $group] [span_um $group] $name]
+    }
+    set near [lindex $groups 0]
+    lassign [centre $near] x y
+    puts [format "eco_plan: clock net %s at %.1f ps, %d sinks over %.1f um, buffer moved %.1f um" [$net getName] $worst [llength $near] [span_um $near] \
+        [expr {(abs($x - [lindex [$inst getLocation] 0]) + abs($y - [lindex [$inst getLocation] 1])) / 1000.0}]]
+    $inst setLocation $x $y
+    incr clock_moves
+    lappend clock_nets [[renew_net $net] getName]
+}
+puts "eco_plan: [llength $candidates] clock nets over $clock_target ps: $clock_moves buffers moved, $clock_splits buffers added, $clock_gates gates sized up"
+
+# Split the data nets whose routed wire takes their far loads over the slew limit, with a buffer halfway to those loads.
+# In r12, 416 pins were over 320 ps at SS in sign-off (570 ps at most), nearly all of them registers of staging banks 2 and 3 whose data nets start at a buffer beside bank 1
+# and reach them around the staging SRAMs (187 ps of wire delay on one). repair_design cannot see that detour, because it judges a net by its own estimate;
+# in the first ECO of r12 it reported these nets repaired, and sign-off found 213 pins still over, the worst at the same register.
+# Loads within 40 ps of the limit move to a new buffer placed halfway between the driver and their centre, which halves the wire on either side.
+set slew_limit 320.0
+set data_buffer BUFx4f_ASAP7_75t_L
+if {$data_buffer in $dont_use} {
+    error "eco_plan: $data_buffer is not allowed"
+}
+with_output_to_variable text {report_check_types -max_slew -violators}
+set data_nets {}
+foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+        set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
+        dict set data_nets [$net getName] $net
+    }
+}
+set data_splits 0
+dict for {net_name net} $data_nets {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set driver ""
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+            continue
+        }
+        set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+        if {$slew > $slew_limit - 40.0} {
+            lappend far [list $iterm {*}[pin_xy $iterm] $slew]
+        }
+    }
+    if {$driver eq "" || [llength $far] == 0} continue
+    lassign [pin_xy $driver] driver_x driver_y
+    lassign [centre $far] far_x far_y
+    set name databuf_eco_$data_splits
+    set far_net net_eco_data_$data_splits
+    [odb::dbNet_create $block $far_net] setSigType SIGNAL
+    set new_inst [odb::dbInst_create $block [[ord::get_db] findMaster $data_buffer] $name]
+    $new_inst setLocation [expr {($driver_x + $far_x) / 2}] [expr {($driver_y + $far_y) / 2}]
+    $new_inst setPlacementStatus PLACED
+    set old_name [$net getName]
+    connect_pin [get_nets $old_name] [get_pins $name/A]
+    connect_pin [get_nets $far_net] [get_pins $name/Y]
+    foreach sink $far {
+        set iterm [lindex $sink 0]
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        disconnect_pin [get_nets $old_name] $pin
+        connect_pin [get_nets $far_net] $pin
+    }
+    renew_net $net
+    incr data_splits
+}
+puts "eco_plan: [dict size $data_nets] data nets over $slew_limit ps on the extraction, $data_splits split with a buffer halfway to their far loads"
+
 # Repair slew and capacitance on the extracted parasitics.
 # In r12 the routed wires into the staging bank registers gave 416 pins over the 320 ps slew limit at SS (570 ps at most), which the global-route estimate had not shown.
 repair_design
+set over 0
+set worst 0.0
+foreach name [lsort -unique $clock_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+        set worst [expr {max($worst, $slew)}]
+        if {$slew > $clock_target} {
+            incr over
+            puts [format "eco_plan: clock pin %s/%s at %.1f ps" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $slew]
+        }
+    }
+}
+puts [format "eco_plan: on the repaired clock nets, worst pin slew %.1f ps, %d pins over %.0f ps" $worst $over $clock_target]
+
+report_check_types -max_slew -max_capacitance -violators
 
 # Speed up the hold cells on paths that miss setup, as far as hold at the fast corner allows.
 # In r12 global-route hold repair put HB4xp67 cells of up to 241 ps on the long branch of three endpoints that also had short paths, leaving setup -136 ps.
@@ -56,10 +392,18 @@ foreach size {1 2 3 4} {
         }
     }
 }
+# Worst core-clock hold slack at the fast corner on paths that do not start at a scan input, which hold repair serves below
+proc register_hold {} {
+    foreach path_end [find_timing_paths -path_group clk_core -path_delay min -scenes fast -group_path_count 50 -endpoint_path_count 1] {
+        if {![string match scan_in* [get_full_name [lindex [[$path_end path] pins] 0]]]} {
+            return [sta::time_sta_ui [$path_end slack]]
+        }
+    }
+    error "eco_plan: no core-clock hold path outside the scan inputs among the worst 50"
+}
 set relieved 0
 if {$::env(SETUP_REPAIR) ne "skip"} {
-    lassign [group_slack clk_core fast min] hold_floor
-    set hold_floor [expr {min(5.0, $hold_floor)}]
+    set hold_floor [expr {min(5.0, [register_hold])}]
 
     # Collect the cells first, because a path found before a swap is not valid after it
     set names {}
@@ -79,7 +423,7 @@ if {$::env(SETUP_REPAIR) ne "skip"} {
         foreach variant $hold_variants {
             if {$variant eq $original} break
             replace_cell $inst $variant
-            lassign [group_slack clk_core fast min] hold_after
+            set hold_after [register_hold]
             lassign [group_slack clk_core slow max] worst_after total_after
             if {$hold_after >= $hold_floor && $total_after > $total_before} {
                 set kept $variant
@@ -112,6 +456,7 @@ if {[info exists ::env(HOLD_REPAIR)] && $::env(HOLD_REPAIR) eq "skip"} {
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [dict get $places $name] eq [list {*}[$inst getLocation] [$inst getOrient]]
         && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
     }
@@ -123,6 +468,10 @@ foreach inst [$block getInsts] {
     }
 }
 check_placement -verbose
+foreach corner {slow fast} {
+    set paths [find_timing_paths -from [get_ports scan_in*] -path_delay min -scenes $corner -group_path_count 1]
+    puts [format "eco_plan: hold from the scan inputs %.1f ps at the %s corner" [sta::time_sta_ui [[lindex $paths 0] slack]] $corner]
+}
 report_stage 7_1_eco_plan
 
 # Return the pin boxes of a master, to tell a swap that keeps every pin
@@ -142,11 +491,12 @@ proc pin_boxes {master} {
 # Write the kept changes as commands for the replay
 set changes [open $out/7_1_eco.changes w]
 puts $changes "# ECO changes on 6_final.odb, written by flow/eco_plan.tcl"
-set counts [dict create swaps 0 repins 0 moves 0 adds 0 nets 0 connects 0]
+set counts [dict create swaps 0 repins 0 moves 0 adds 0 nets 0 connects 0 deleted_nets 0]
 set db [ord::get_db]
 foreach net [$block getNets] {
     if {![dict exists $old_nets [$net getName]]} {
-        puts $changes [list eco_net [$net getName]]
+        set rule [$net getNonDefaultRule]
+        puts $changes [list eco_net [$net getName] [$net getSigType] [expr {$rule eq "NULL" ? "" : [$rule getName]}]]
         dict incr counts nets
     }
 }
@@ -180,6 +530,18 @@ foreach inst [$block getInsts] {
             puts $changes [list eco_connect $name [[$iterm getMTerm] getName] $net_name]
             dict incr counts connects
         }
+    }
+}
+
+# Delete the nets that the plan emptied, after every connection has moved
+set present_nets {}
+foreach net [$block getNets] {
+    dict set present_nets [$net getName] 1
+}
+dict for {name unused} $old_nets {
+    if {![dict exists $present_nets $name]} {
+        puts $changes [list eco_net_delete $name]
+        dict incr counts deleted_nets
     }
 }
 
