@@ -127,7 +127,7 @@ After an unplanned core reset, the descriptors in DRAM can be behind the appends
 Edges and pins
 --------------
 
-Signal pins are on M4 and M6 on the east and west edges, and on M5 and M7 on the north and south edges. The counts and spans below are read from the abstract of run r10 (``zws_top.lef``, written by ``make handoff``), with x and y from the block's lower left corner.
+Signal pins are on M4 and M6 on the east and west edges, and on M5 and M7 on the north and south edges. The counts and spans below are read from the abstract of run r12 (``zws_top.lef``, written by ``make handoff HANDOFF_STEM=6_final``), with x and y from the block's lower left corner. They are the same as run r10's to within 0.1 um.
 
 .. list-table::
    :header-rows: 1
@@ -220,22 +220,22 @@ Scan
 
 The block has full scan in 24 chains between ``scan_in[n]`` and ``scan_out[n]``, stitched by location after placement. SDFH flops have only an inverted output, so a chain passes its data inverted or true depending on its length. Shift with ``scan_en`` and ``test_mode`` high and all three clocks in phase at 100 MHz.
 
-.. list-table:: Scan chains (run r10)
+.. list-table:: Scan chains (run r12, on r11's placement)
    :header-rows: 1
 
    * - Chains
      - Flops
      - Clock
      - Output
-   * - 0, 1, 2, 4, 7, 8, 9, 10, 13, 15, 16, 17, 20, 22, 23
+   * - 1, 6, 7, 14, 23
      - 1,057
      - ``clk_core``
      - inverted
-   * - 3, 5, 6, 11, 12, 18, 19
+   * - 0, 2, 3, 4, 5, 8, 9, 10, 11, 13, 15, 16, 17, 18, 19, 20, 22
      - 1,058
      - ``clk_core``
      - true
-   * - 14
+   * - 12
      - 1,104
      - ``clk_rrb``
      - true
@@ -244,14 +244,14 @@ The block has full scan in 24 chains between ``scan_in[n]`` and ``scan_out[n]``,
      - ``clk_core``, then ``clk_reg``
      - true
 
-Chain 21 passes from ``clk_core`` to ``clk_reg`` through the one lockup latch, ``scan_lockup_21_1`` (DLLx1_ASAP7_75t_L), which holds the last ``clk_core`` bit for half a cycle. The chains are 4.3% apart in length, within the 5% limit. Reset synchronizers and the first stage of every data synchronizer are not on a chain. Shift simulation on the routed netlist passes on all 24 chains (run r10), but shift-mode timing does not yet: hold misses by up to 408 ps on register-to-core capture paths at SS (``signoff/pending``).
+Chain 21 passes from ``clk_core`` to ``clk_reg`` through the one lockup latch, ``scan_lockup_21_1`` (DLLx1_ASAP7_75t_L), which holds the last ``clk_core`` bit for half a cycle. The chains are 4.3% apart in length, within the 5% limit. Reset synchronizers and the first stage of every data synchronizer are not on a chain. Shift simulation on the routed netlist of run r12 after its second ECO passes on all 24 chains. Shift-mode timing does not yet pass: hold misses by up to 82 ps at FF on register paths that also miss in func (``signoff/pending``).
 
 Power
 -----
 
 The supply pins ``VDD`` and ``VSS`` are on M8 and M9, and you can connect your grid on either layer. Plan no chip-level signal routing over the block, because it uses M8 and M9 for its own grid and blocks every layer from M1 to M9 in the abstract.
 
-.. list-table:: Supply pins (run r10)
+.. list-table:: Supply pins (run r12, the same as r10)
    :header-rows: 1
 
    * - Layer
@@ -272,7 +272,7 @@ The supply pins ``VDD`` and ``VSS`` are on M8 and M9, and you can connect your g
 
 Inside the block the cells are fed by M1 and M2 rails, and a mesh on M5 (0.12 um at 10.8 um), M6 (0.288 um at 10.8 um) and M7 (0.544 um at 21.6 um) joins the rails to the M8 and M9 straps. M5 straps over the SRAMs connect to their M4 supply pins.
 
-The static IR drop limit of 2.5% per rail (15.75 mV at SS) is measured from the block's M9 pins. Run r10 used 1.70% on VDD and 1.69% on VSS of it at 42.4 mW, of which 16.3 mW is in the SRAMs (sign-off ``ir`` and ``power``). The drop in your grid up to the block's pins adds to the block's own and must fit in your own budget.
+The static IR drop limit of 2.5% per rail (15.75 mV at SS) is measured from the block's M9 pins. Run r12 after its first ECO used 1.79% on VDD and 1.47% on VSS of it at 43.3 mW (sign-off ``ir`` and ``power``, run r12-eco1). The drop in your grid up to the block's pins adds to the block's own and must fit in your own budget.
 
 Hand-off views
 --------------
@@ -311,7 +311,7 @@ The Liberty models are written from the func constraints with the port drivers a
 * ``scripts/model_compare.tcl`` times up to six input and six output bits of every interface (``cmd_``, ``s_axis_``, ``cpl_``, ``m_axi_``, ``prog_``, ``prog_rel_``, ``rrb_in_``, ``rrb_out_``, ``reg_``) in the block itself on its extracted parasitics, then the same ports through the model in an empty top, and fails on any value more than 10 ps apart. It is run once on purpose on an SS model whose setup arcs of one port are moved by 40 ps, and that run must fail on exactly that value.
 * ``scripts/integrator_check.tcl`` reads the kit's LEFs, the abstract and the model of one corner into an empty top with one instance of the block placed in it, links it, and times it with the block's func constraints.
 
-.. list-table:: View checks (run r12, from its layout before the ECO)
+.. list-table:: View checks (run r12, from its layout before the ECOs)
    :header-rows: 1
 
    * - Corner
@@ -335,7 +335,7 @@ The Liberty models are written from the func constraints with the port drivers a
      - 335.0, 378.2, 5,563.4 ps
      - 93.3, 48.5, 44.9 ps
 
-r12's views were made with ``make handoff HANDOFF_STEM=6_final``, because its ECO has not been replayed. On r10 the largest gaps were 5.7 to 7.3 ps. The damaged SS model failed on exactly its moved value (``cmd_data[0]``, gap +40.00 ps).
+r12's views were made with ``make handoff HANDOFF_STEM=6_final`` before its ECOs were replayed, and were not made again from ``7_eco``. On r10 the largest gaps were 5.7 to 7.3 ps. The damaged SS model failed on exactly its moved value (``cmd_data[0]``, gap +40.00 ps).
 
 The comparison samples 71 ports at each corner and compares 109 setup, hold and late clock-to-output values. The empty top times the clocks ideally, and OpenSTA then removes the block's tree from each arc with the clock pin's clock-tree-path arcs (at SS, 411 to 621 ps for ``clk_core``) rather than with the mean arrival that the block's own constraints use. Its figures therefore show that the views link and time, and they are not the block's port slack, which sign-off reports on the block itself.
 

@@ -231,4 +231,23 @@ Each run below was made from the commit that its record names, with the project'
      - 0 (router and sign-off DRC)
      - 56.9% with macros after global route
 
+   * - r12-eco1
+     - first ECO replayed (40.4 min, 0 router violations) and signed off
+     - 123,447 cells
+     - +5.7 (sign-off)
+     - 0
+     - met at every corner (func), -49.3 at SS (shift, scan inputs)
+     - 0
+     - 0 (router and sign-off DRC)
+     - -
+   * - r12-eco2
+     - second ECO: scan-input hold, clock leaves and data net splits
+     - 123,576 cells
+     - met in sign-off (+5.7 in the ECO plan)
+     - 0
+     - -82.2 at FF on 357 endpoints (func, behind moved clock leaves); scan inputs met
+     - -
+     - 0 (router and sign-off DRC)
+     - -
+
 Records: :doc:`r01-r03-synthesis`, :doc:`r04-r05-placement`, :doc:`r06-placement`, :doc:`r07-placement`, :doc:`r08-clock-tree`, :doc:`r09-global-route`, :doc:`r10-first-full-run`, :doc:`rc11-density-estimate`, :doc:`e10-eco-on-r10`, :doc:`r11-closure-run`, :doc:`r12-closure-run`.

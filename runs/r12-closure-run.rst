@@ -178,10 +178,10 @@ The data slew misses are wires into the staging bank registers. One, from ``plac
 
 The own scripts on the same layout: scan shift simulation, SLVT share (4.5%), the four-state reset run, the latency proof and the floorplan check pass. SRAM hold cells are 98 on 1,411 pins, 0.07 a pin (r10: 1.58). RC correlation fails the capacitance bound with 69.2% of 13,551 nets within 10% and passes the WNS bound with a gap of 1.18% of the period (-129.6 ps estimated, -115.8 ps extracted). The margin check fails at every stage (+56.0, +6.9 and -135.2 ps).
 
-ECO plan
---------
+First ECO (e1)
+--------------
 
-The ECO plan ran on this layout with the flow's own extraction at SS and FF, and now repairs slew first. It buffered 132 nets with slew misses (72 buffers, 11 resized cells), made five ``HB4xp67_ASAP7_75t_R`` hold cells on failing paths into ``HB1xp67_ASAP7_75t_SL``, swapped 4 cells to a faster Vt and added 17 hold cells, and read:
+The ECO plan ran on this layout with the flow's own extraction at SS and FF, and repaired slew first. It buffered 132 nets with slew misses (72 buffers, 11 resized cells), made five ``HB4xp67_ASAP7_75t_R`` hold cells on failing paths into ``HB1xp67_ASAP7_75t_SL``, swapped 4 cells to a faster Vt and added 17 hold cells, and read:
 
 .. code-block:: text
 
@@ -191,6 +191,124 @@ The ECO plan ran on this layout with the flow's own extraction at SS and FF, and
    eco_plan: 89 adds
    eco_plan: 607 connects
 
-The plan times func only, so it does not see the shift-mode hold misses at the scan inputs, and it leaves clock nets alone.
+The replay (``make final``, alone on the machine) rerouted 220 nets in 40.4 minutes at a peak of 28.6 GB and left no router violation:
 
-Not run on r12: the ECO replay and its routing (about 50 minutes at 25 GB, which cannot share the machine with a sign-off run), the finish of ``7_eco``, the hand-off views, and a sign-off run of the ECO's layout. ``runs/signoff.csv`` was not recorded.
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 1850.
+   [INFO DRT-0199]   Number of violations = 68.
+   [INFO DRT-0199]   Number of violations = 27.
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: 0 router violations, 40.4 min from load
+
+The finish wrote ``7_eco`` with 123,447 cells. ``signoff run signoff/zws_top.toml`` on it (run r12-eco1, 2 hours 18 minutes with plan sessions beside it) gave:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 213 pins over; worst u_staging.g_bank[3].write_data[68]$_DFF_P_/D 0.5647 ns (at most 0.32)
+   FAIL  slack        36 of 43 items passed
+           fail pending/setup/func/SS: nothing fails under the pending row zws_top:slack:setup/func/SS: remove the row
+           fail pending/hold/func/FF: nothing fails under the pending row zws_top:slack:hold/func/FF: remove the row
+           fail hold/shift/SS: -0.049283 ns (at least 0), scan_in[0] to u_ingress.skid_data[155]$_DFF_P_/SI; 5 of 52738 endpoints miss
+   OPEN  clocks       20 of 22 items passed
+           fail slew/func/TT: 155.43 ps (at most 60), u_staging.g_bank[3].write_data[160]$_DFF_P_/CLK; 105 of 25451 pins over
+
+The verdict was ``SIGNOFF FAIL zws_top (not signed off): 25 passed; failed: slack; open: clocks, electrical, record``, with setup slack +5.7 ps. Func setup and hold are met at SS, TT and FF, as the plan read; slack failed on its shift hold and on four pending rows that no longer match a miss. Every other check that passed before the ECO passed again. Three classes stay open:
+
+- Shift hold at the scan inputs is unchanged (-49.3 ps at SS), because the plan read func constraints, which waive hold from ``scan_in``.
+- Data slew fell from 416 to 213 pins, but the worst pin is the same register at 565 ps. ``repair_design`` judges a net by its own estimate once it has looked at it, so it reported the staging bank nets repaired while their routed wires, which go around the staging SRAMs, were left as they were. In the plan session, the same pin reads 570 ps on the extraction before the repair, so the flow's extraction sees the miss; it is the repair that does not.
+- Clock slew is unchanged, because the plan left clock nets alone.
+
+Second ECO (e2)
+---------------
+
+The plan now has three more steps, each judged on the extraction of ``6_final``:
+
+- It times hold from the scan inputs. It reads the func constraints without the line that waives that hold, and it times scan inputs into the through-bus clock for hold only. Shift launches every chain from the core clock's tester edge and captures it in phase, and a hold check between two clocks is at its tightest where their edges coincide, so this is the shift check. On ``6_final`` the plan read -43.2 ps at SS and -31.2 ps at FF into ``clk_core`` and -27.9 ps at SS into ``clk_rrb``, against -48.3, -39.7 and (at FF) -17.0 ps in sign-off.
+- It repairs clock pin slew over 55 ps at SS. A clock gate takes the smallest larger gate that brings its sinks under the target (6 gates, for example ``u_drain.g_fifo[2]`` from ICGx1 to ICGx5, 199.6 to 56.5 ps). A leaf buffer, which drives only registers and SRAMs, moves to the centre of its sinks, and a leaf whose sinks span more than 40 um gets a buffer of the same cell for each further group (34 buffers moved by up to 31.5 um, 24 added). Buffers inside the tree are left alone, because moving one would leave its routed input net, with all its other sinks, on an estimate. The leaves of r12 had their buffer 20 to 40 um from their sinks; the leaf of zone 192's tag registers had swapped places with the leaf of zone 205.
+- It splits the data nets over 320 ps on the extraction: loads within 40 ps of the limit move to a new BUFx4f placed halfway between the driver and their centre, which halves the wire on either side (131 nets).
+
+A net keeps its extracted parasitics when its driver moves, and taking a pin off it and back does not drop them: the moved leaf of zone 192 still read 123 ps at its sinks with 34 ps of wire delay. So the plan moves every pin of a changed net onto a new net and deletes the old one, and the new net is estimated at once (``est::set_parasitics_src placement`` after the extraction is read; every untouched net keeps its extraction). The replay creates the new nets with their type and routing rule and deletes the emptied ones (165 nets).
+
+The plan ran in 8.1 minutes and read:
+
+.. code-block:: text
+
+   eco_plan: 40 clock nets over 55.0 ps: 34 buffers moved, 24 buffers added, 6 gates sized up
+   eco_plan: 131 data nets over 320.0 ps on the extraction, 131 split with a buffer halfway to their far loads
+   eco_plan: on the repaired clock nets, worst pin slew 56.5 ps, 1 pins over 55 ps
+   eco_plan: hold from the scan inputs 13.8 ps at the slow corner
+   eco_plan: hold from the scan inputs 12.8 ps at the fast corner
+   7_1_eco_plan: clk_core setup WNS 5.7 ps TNS 0.0 ps
+   7_1_eco_plan: clk_core hold WNS 5.0 ps TNS 0.0 ps at the fast corner
+   7_1_eco_plan: clk_rrb hold WNS 5.2 ps TNS 0.0 ps at the fast corner
+   eco_plan: 218 adds
+   eco_plan: 1939 connects
+   eco_plan: 165 deleted_nets
+
+The 218 added cells are 24 clock buffers, 133 BUFx4f (131 splits and 2 from ``repair_design``) and 61 hold cells, of which the repair's summary counted 9.
+
+The replay rerouted 505 nets in 51.3 minutes at a peak of 30.3 GB, with no router violation after six passes:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 6199.
+   [INFO DRT-0199]   Number of violations = 186.
+   [INFO DRT-0199]   Number of violations = 67.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: 0 router violations, 51.3 min from load
+
+The finish wrote ``7_eco`` with 123,576 cells.
+
+``signoff run signoff/zws_top.toml --record`` on it (run r12-eco2) had reported these lines when this record was written, after 80 minutes; its clocks, power, IR-drop, constraint and record checks had not reported:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 27 pins over; worst u_staging.g_bank[3].write_data[75]$_DFF_P_/D 0.5564 ns (at most 0.32)
+   FAIL  slack        33 of 40 items passed
+           fail pending/setup/func/SS: nothing fails under the pending row zws_top:slack:setup/func/SS: remove the row
+           fail hold/func/SS: -0.043045 ns (at least 0), u_drain.g_fifo[2].stored[164]$_DFF_P_/QN to u_drain.g_fifo[0].stored[118]$_DFF_P_/SI; 11 of 52718 endpoints miss
+           fail hold/func/FF: -0.082208 ns (at least 0), u_drain.g_fifo[2].stored[36]$_DFF_P_/QN to u_regs.cfg_desc_base[32]$_SDFFE_PN0P_/SI; 357 of 52718 endpoints miss
+
+.. list-table:: Sign-off figures of the two ECOs
+   :header-rows: 1
+
+   * - Item
+     - ``6_final``
+     - e1
+     - e2
+   * - Setup, func, SS
+     - -115.8 ps
+     - met (+5.7 ps)
+     - met
+   * - Hold, func, FF
+     - -4.1 ps, 5 endpoints
+     - met
+     - -82.2 ps, 357 endpoints
+   * - Hold, shift, SS
+     - -48.3 ps (scan inputs)
+     - -49.3 ps (scan inputs)
+     - -43.0 ps, the func misses; scan inputs met
+   * - Data slew, SS
+     - 570 ps at 416 pins
+     - 565 ps at 213 pins
+     - 556 ps at 27 pins
+   * - Clock slew, TT
+     - 155 ps at 105 pins
+     - 155 ps at 105 pins
+     - not yet reported
+   * - DRC, LVS
+     - clean
+     - clean
+     - clean
+
+The scan-input step worked: no scan input is among the hold misses. The data net splits took the slew misses from 213 to 27 pins; the worst is still a bank 3 register. Whether the pins left are on nets that the plan split was not measured.
+
+The new hold misses come from the clock step. A leaf that was split hangs its new buffer on the leaf's input net, and a moved leaf buffer moves that net's end, but the plan timed that input net on its old extraction. On the routed layout the capture leaf ``clkbuf_leaf_348_clk_core_regs``, whose input net gained a branch, is 144 ps from its input to its output at FF, so its registers capture late and paths into them from the earlier branches of ``u_drain.g_fifo`` miss hold by up to 82 ps. In the plan the same registers read hold met. The plan must estimate the input net of every moved or split leaf again too, or leave splits out and only move buffers within their input net's reach. A first version of the step estimated the input nets again, in a session that also sized up data drivers, and read -158.9 ps of setup and -37.6 ps of hold before the repairs; it was not taken further, and which of its two changes caused which loss was not measured.
+
+The own scripts on ``7_eco``: scan shift simulation passes on all 24 chains, SLVT share 4.5% of 123,576 cells, SRAM hold cells 98 on 1,411 pins (0.07 a pin).
+

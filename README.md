@@ -4,9 +4,9 @@
 
 ![Placed layout by unit](doc/img/layout.png)
 
-The picture is the routed layout of run r12 before its ECO (346.0 x 177.1 um), with the SRAMs outlined and named and each standard cell coloured by the unit it belongs to. No wires or power grid are drawn. The eight staging SRAMs form a row across the middle, with the descriptor, tag and zone SRAMs at the west end and the page-table and spill-map SRAMs at the east end. It is made by `make picture PICTURE_STEM=6_final` (`scripts/layout_picture.py`), from the DEF and netlist that the finish stage writes. Cells whose names carry no unit are given the unit of most of their netlist neighbours, which is an estimate.
+The picture is the routed layout of run r12 after its second ECO (346.0 x 177.1 um), with the SRAMs outlined and named and each standard cell coloured by the unit it belongs to. No wires or power grid are drawn. The eight staging SRAMs form a row across the middle, with the descriptor, tag and zone SRAMs at the west end and the page-table and spill-map SRAMs at the east end. It is made by `make picture` (`scripts/layout_picture.py`), from the DEF and netlist that the finish stage writes. Cells whose names carry no unit are given the unit of most of their netlist neighbours, which is an estimate.
 
-**The design is not signed off.** The last full sign-off run is r12, made on its finished layout before the scripted ECO (`signoff run` with `-D final=6_final`). It passes DRC, LVS, equivalence, the comparison with the RTL, gate simulation, mutants, crossings (after a configuration fix that was checked on the same layout), the power grid, IR drop, port-register skew and the constraint checks. It misses setup at SS by 115.8 ps on 12 endpoints, hold by up to 6.6 ps on one port input in func and 48.3 ps on scan inputs in shift, data slew at 416 pins (570 ps against 320 ps) and clock slew at 105 pins (155 ps against 60 ps at TT), all around the staging bank registers or in `u_drain`. The ECO plan on the same layout reads +5.6 ps of setup with hold met and the slew misses buffered; its replay, which reroutes the whole layout in about 50 minutes, has not run, so there is no `7_eco` layout and no sign-off of it. The hand-off views were built from the layout before the ECO (`make handoff HANDOFF_STEM=6_final`); the model is within 0.38 ps of the block at SS, TT and FF, and it links and times in an empty top. Every miss is listed with its figure and cause in `signoff/pending`, and r12 is recorded in `runs/`.
+**The design is not signed off.** The layout that `make final` builds from this commit's flow is r12 after its second scripted ECO (r12-eco2). Its sign-off run (`signoff run --record`) was still running when this commit was made. Of its checks, DRC, LVS, equivalence, the comparison with the RTL, gate simulation, mutants, coverage, crossings, the power grid, placement and parasitics pass, and setup is met at every corner. It misses hold by up to 82.2 ps at FF on 357 endpoints in both modes and data slew at 27 pins (556 ps against 320 ps, into staging bank registers). Its clocks, power, IR-drop, constraint and record checks had not reported. The hold misses are new in the second ECO: its clock step moved and split clock leaves, and timed their input nets on the old extraction. The last finished full sign-off run is r12-eco1, after the first ECO: it met setup (+5.7 ps) and func hold at every corner and passed every other check but the shift-mode hold at the scan inputs (-49.3 ps), data slew (213 pins, 565 ps) and clock slew (155 ps at TT on 105 pins). The second ECO fixed the scan-input hold and most of the data slew. The hand-off views were built from the layout before the ECOs (`make handoff HANDOFF_STEM=6_final`); the model is within 0.38 ps of the block at SS, TT and FF, and it links and times in an empty top. Every miss is listed with its figure and cause in `signoff/pending`, and r12 and its two ECOs are recorded in `runs/`.
 
 The RTL is frozen. An RTL change needs a reason from a report, a review or a failing test, and its commit names that reason. Two were made after r10: each edge's port handshakes got a reset synchronizer of their own (r10 output setup at `m_axi_rready`), and the assigner's invariants are checked only after a reset has been seen. The outline is fixed: die 346.032 x 177.120 um, core 341.712 x 172.800 um (`flow/floorplan.tcl`), which is 52.0% starting utilization on the r11 netlist.
 
@@ -14,29 +14,29 @@ The RTL is frozen. An RTL change needs a reason from a report, a review or a fai
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 850 MHz (1176 ps) at SS, 5% OCV, 35 ps uncertainty | setup WNS -115.8 ps on 12 endpoints; hold -6.6 ps at SS and -4.1 ps at FF on one through-bus input (open); the ECO plan reads +5.6 ps with hold met, not yet replayed | r12 sign-off `slack`, before the ECO |
+| Core clock | 850 MHz (1176 ps) at SS, 5% OCV, 35 ps uncertainty | setup met; hold -43.0 ps at SS, -51.8 ps at TT and -82.2 ps at FF on up to 357 endpoints behind moved clock leaves (open); the first ECO met setup (+5.7 ps) and hold at every corner | r12-eco2 sign-off `slack` (r12-eco1) |
 | Through-bus clock | 800 MHz | setup WNS +202.8 ps at SS after extraction | r12, `make views` |
 | Register clock | 100 MHz, 300 ps uncertainty | setup WNS +5,341 ps at SS after extraction | r12, `make views` |
-| Scan shift mode | 100 MHz, all checks | hold -48.3 ps at SS on 6 scan-input endpoints (open); no removal or output-hold miss (r10: -408 ps hold, -160 ps removal) | r12 sign-off `slack` |
-| Clocks | port registers within 5% of the period of the mean arrival; clock slew at most 60 ps at TT | port registers pass at every corner and in both modes; clock slew 155 ps at 105 staging-bank clock pins (open) | r12 sign-off `clocks` |
-| Electrical | Liberty's and the constraints' slew and capacitance, a buffer at every port | every port buffered; data slew 570 ps against 320 ps at 416 pins into the staging bank registers (open) | r12 sign-off `electrical` |
+| Scan shift mode | 100 MHz, all checks | scan-input hold met (r12-eco1: -49.3 ps); hold -43.0 ps at SS and -82.2 ps at FF on the same register paths as func (open); no removal or output-hold miss (r10: -408 ps hold, -160 ps removal) | r12-eco2 sign-off `slack` |
+| Clocks | port registers within 5% of the period of the mean arrival; clock slew at most 60 ps at TT | r12-eco1: port registers pass at every corner and in both modes; clock slew 155 ps at 105 staging-bank clock pins (open). The second ECO repairs clock leaves; its clocks check had not reported | r12-eco1 sign-off `clocks` |
+| Electrical | Liberty's and the constraints' slew and capacitance, a buffer at every port | every port buffered; data slew 556 ps against 320 ps at 27 pins into the staging bank registers (open; 416 pins before the ECOs) | r12-eco2 sign-off `electrical` |
 | Throughput | at most 128.5 cycles per 4 KiB | 128.07 | sign-off bench check, `test=workload` on the RTL |
 | Assigner rate | 1 append per cycle to one zone | 1.00 | sign-off bench check, `test=workload` on the RTL |
 | Append to tag SRAM | at most 5 cycles | 4 edges, proved by k-induction at `NUM_OPEN_ZONES` 4 | `make formal` (passes on r12) |
-| Size | about 48,000 cells planned, corrected in the specification | 103,665 cells after synthesis with every register kept; 123,358 in the r12 final layout | r11 synthesis, r12 |
+| Size | about 48,000 cells planned, corrected in the specification | 103,665 cells after synthesis with every register kept; 123,576 in the r12 final layout | r11 synthesis, r12-eco2 |
 | Starting utilization | 52% | 52.0% at the floorplan, 56.9% after global route | r11, r12 |
-| SLVT share | at most 32% of cells | 4.5% | r12, `make slvt-share` |
-| Scan | 24 chains balanced within 5% | 24 chains of 1,057 to 1,104 flops (4.3% apart), 1 lockup latch; shift simulation passes on the routed netlist | r11 placement, r12 `make scan-shift` |
-| IR drop | at most 2.5% per rail, 1.5 mW per staging SRAM, 0.8 mW per other SRAM | 1.79% on VDD, 1.50% on VSS, at 43.3 mW | r12, sign-off `power`, `ir` |
+| SLVT share | at most 32% of cells | 4.5% | r12-eco2, `make slvt-share` |
+| Scan | 24 chains balanced within 5% | 24 chains of 1,057 to 1,104 flops (4.3% apart), 1 lockup latch; shift simulation passes on the routed netlist | r11 placement, r12-eco2 `make scan-shift` |
+| IR drop | at most 2.5% per rail, 1.5 mW per staging SRAM, 0.8 mW per other SRAM | 1.79% on VDD, 1.47% on VSS, at 43.3 mW | r12-eco1, sign-off `power`, `ir` |
 | Setup margin table (requirement 4) | derived from r10: `clk_core` keeps 100, 250 and 35 ps after placement, the tree and global route | +56.0, +6.9 and -135.2 ps (open) | r12, `make margin-check` |
 | Layer RC correlation (requirement 3) | capacitance within 10% on 90% of nets over 20 um; WNS within 3% of the period | density-scaled estimate: 69.2% of nets (open); WNS 1.18% of the period on `clk_core` | r12, `make rc-correlation` |
-| SRAM hold cells | hold cells per SRAM input pin reported | 98 hold cells on 1,411 pins, 0.07 a pin (r10: 1.58) | r12, `make sram-hold` |
-| Testbench | every run passes | every run on the RTL, and on the synthesized and final netlists from four starts | r12, sign-off `bench`, `gatesim` |
-| Comparison with the RTL | the final netlist matches the RTL | passes; 2 of 79,005 compare points rest on random cycles | r12, sign-off `rtl` |
-| Coverage | 90% of lines and branches | lines 98.7%, branches 97.3% | r12, sign-off `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control logic | 26 of 30, 19 of 20 | r12, sign-off `mutants` |
+| SRAM hold cells | hold cells per SRAM input pin reported | 98 hold cells on 1,411 pins, 0.07 a pin (r10: 1.58) | r12-eco2, `make sram-hold` |
+| Testbench | every run passes | every run on the RTL, and on the synthesized and final netlists from four starts | r12-eco2, sign-off `bench`, `gatesim` |
+| Comparison with the RTL | the final netlist matches the RTL | passes; 2 of 79,005 compare points rest on random cycles | r12-eco2, sign-off `rtl` |
+| Coverage | 90% of lines and branches | lines 98.7%, branches 97.3% | r12-eco2, sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control logic | 26 of 30, 19 of 20 | r12-eco2, sign-off `mutants` |
 | Four-state reset | no control output unknown after reset | passes; fails when `rst_core_n` is left unknown; `test=resets` passes from eight random start states | `make reset-x` (passes on r12), `make -C tb random-resets` (tb11) |
-| DRC and LVS | clean | clean | r12, sign-off `drc`, `lvs` |
+| DRC and LVS | clean | clean | r12-eco2, sign-off `drc`, `lvs` |
 
 Figures that involve SRAM timing rest on the kit's typical-only SRAM views with a 10% derate, and are estimates.
 
@@ -48,7 +48,7 @@ The test command, which continuous integration runs through `.ci/run`, is:
 make ci
 ```
 
-It runs `signoff run signoff/zws_top.toml --only lock,design,bench,coverage,mutants`, the flow through placement with the floorplan and scan target check, and `signoff run --early` on the placed database. On a clean clone it last took 2,294 s (38 minutes), against the 20 minutes that CI aims at; most of it is timing-driven global placement, whose two rebuffering passes the flow needs (run r11), so the aim is not met. Other targets:
+It runs `signoff run signoff/zws_top.toml --only lock,design,bench,coverage,mutants`, the flow through placement with the floorplan and scan target check, and `signoff run --early` on the placed database. On a clean clone it last took 2,747 s (46 minutes), against the 20 minutes that CI aims at; most of it is timing-driven global placement, whose two rebuffering passes the flow needs (run r11), so the aim is not met. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -59,7 +59,7 @@ It runs `signoff run signoff/zws_top.toml --only lock,design,bench,coverage,muta
 | `make function` | the sign-off function checks (lock, design, bench, coverage, mutants) |
 | `make cts`, `groute`, `droute`, `finish` | the back-end stages, to `6_final.odb`, its DEF, netlist, abstract and GDS; the tree and global-route stages are each followed by a shift-mode hold repair in a session of its own |
 | `make views` | extraction, a timing report and a Liberty model of the finished layout at SS, TT and FF, each in a session of its own |
-| `make eco` | the scripted timing ECO: a change list planned on the extracted layout, replayed on a fresh load that rewires only the changed nets, then the same finish, to `7_eco.odb` (record e10); its routing loads the whole layout (25 GB), so run it alone. `7_eco` is the final layout that `make signoff`, the own checks (but the RC correlation and margin check, which compare the stages before it) and the hand-off take; `FINAL_STEM=6_final` names the layout before the ECO |
+| `make eco` | the scripted timing ECO: a change list planned on the extracted layout (slew, clock leaves and gates, data net splits, hold cells made faster on setup paths, Vt swaps, hold repair including the scan inputs), replayed on a fresh load that rewires only the changed nets, then the same finish, to `7_eco.odb` (records e10 and r12); its routing loads the whole layout (25 GB), so run it alone. `7_eco` is the final layout that `make signoff`, the own checks (but the RC correlation and margin check, which compare the stages before it) and the hand-off take; `FINAL_STEM=6_final` names the layout before the ECO |
 | `make handoff` | the hand-off views from the finished layout: abstract, Liberty model and SPEF at SS, TT and FF, netlist, GDS and SDC copies, with the model compared against the block and linked in an empty top |
 | `make flow-release` | the flow's first version from one run: technology set-up, cell lists, layer RC and margin table, in `build/flow_v1` |
 | `make signoff` | the layout to GDS and the ECO, `signoff run` with every check, then every own script below; about six hours at 8 threads |
