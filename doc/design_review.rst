@@ -91,7 +91,7 @@ The plan was reviewed before design work by working concrete cases through it, a
      - Serious
      - The tree targets are stated in :doc:`spec` (Clock trees). After the tree builder, the flow delays each early clock gate, taps each SRAM clock from the branch of its input registers, delays the ``clk_reg`` and ``clk_rrb`` roots to the core tree's mean, and puts the trunks that span 25 um or more on a double spacing rule (``flow/cts.tcl``, ``scripts/clock_balance.tcl``).
      - ``scripts/clock_tree_report.tcl`` at SS, TT and FF after the tree, and sign-off ``clocks``
-     - r12-eco1 sign-off: port registers within their limit at every corner in both modes; clock slew 155 ps at TT on 105 staging-bank clock pins (open). The clocks check of r12-eco2 had not reported. Before the ECOs clock slew was 155 ps at TT on 105 staging-bank clock pins, against 49.6 ps on the placement estimate after the tree, because leaf buffers sat 20 to 40 um from their registers across the staging SRAMs. The second ECO moves and splits such leaves, which left hold misses of up to 82.2 ps at FF behind leaves whose input nets it timed on their old extraction (open). After the tree: ``clk_core`` mean 482, 367 and 303 ps at SS, TT and FF, ``clk_reg`` and ``clk_rrb`` within 10 ps of the core mean at SS and TT and 16 ps at FF. Open: ``clk_core`` skew 152 ps at SS against 117 ps, mostly from late SRAM clocks (a tap change tried at the tree stage gave 117.2 ps, not yet routed), and 11,285 hold cells after the tree (r10: 12,374), about 9,200 of them on scan-input paths between flops on different branches.
+     - r12-eco2 sign-off: port registers within their limit at every corner in both modes; clock slew 108.5 ps at TT on 7 clock pins (open). Before the ECOs clock slew was 155 ps at TT on 105 staging-bank clock pins, against 49.6 ps on the placement estimate after the tree, because leaf buffers sat 20 to 40 um from their registers across the staging SRAMs. The second ECO moves and splits such leaves, which left hold misses of up to 82.2 ps at FF behind leaves whose input nets it timed on their old extraction (open). After the tree: ``clk_core`` mean 482, 367 and 303 ps at SS, TT and FF, ``clk_reg`` and ``clk_rrb`` within 10 ps of the core mean at SS and TT and 16 ps at FF. Open: ``clk_core`` skew 152 ps at SS against 117 ps, mostly from late SRAM clocks (a tap change tried at the tree stage gave 117.2 ps, not yet routed), and 11,285 hold cells after the tree (r10: 12,374), about 9,200 of them on scan-input paths between flops on different branches.
    * - C2. The flow timed func only, so no shift-mode hold miss was repaired (-408 ps from ``clk_reg`` to ``clk_core`` in r10), and test mode put the raw core reset on the port reset synchronizers (removal -160 ps).
      - Serious
      - Shift hold is repaired after the tree and after global routing in sessions of their own with the shift constraints, and func is timed again after each (``flow/shift_repair.tcl``). The tester holds every reset inactive during shift, which the test protocol states and the shift constraints hold by case analysis.
@@ -131,7 +131,7 @@ The plan was reviewed before design work by working concrete cases through it, a
      - Minor
      - Recorded with ``--record`` on the closing run.
      - Sign-off ``record``
-     - Open. The sign-off run of r12-eco2 was started with ``--record`` and had not finished.
+     - Recorded by the r12-eco2 sign-off run (``runs/signoff.csv``), which is not signed off.
    * - C10. ``.ci/run`` installed tcl without ``apt-get update``, which fails on a fresh machine.
      - Minor
      - ``apt-get update`` runs first.

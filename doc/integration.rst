@@ -272,7 +272,7 @@ The supply pins ``VDD`` and ``VSS`` are on M8 and M9, and you can connect your g
 
 Inside the block the cells are fed by M1 and M2 rails, and a mesh on M5 (0.12 um at 10.8 um), M6 (0.288 um at 10.8 um) and M7 (0.544 um at 21.6 um) joins the rails to the M8 and M9 straps. M5 straps over the SRAMs connect to their M4 supply pins.
 
-The static IR drop limit of 2.5% per rail (15.75 mV at SS) is measured from the block's M9 pins. Run r12 after its first ECO used 1.79% on VDD and 1.47% on VSS of it at 43.3 mW (sign-off ``ir`` and ``power``, run r12-eco1). The drop in your grid up to the block's pins adds to the block's own and must fit in your own budget.
+The static IR drop limit of 2.5% per rail (15.75 mV at SS) is measured from the block's M9 pins. Run r12 after its second ECO used 1.79% on VDD and 1.46% on VSS of it at 43.4 mW (sign-off ``ir`` and ``power``, run r12-eco2). The drop in your grid up to the block's pins adds to the block's own and must fit in your own budget.
 
 Hand-off views
 --------------

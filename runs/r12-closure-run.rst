@@ -263,7 +263,7 @@ The replay rerouted 505 nets in 51.3 minutes at a peak of 30.3 GB, with no route
 
 The finish wrote ``7_eco`` with 123,576 cells.
 
-``signoff run signoff/zws_top.toml --record`` on it (run r12-eco2) had reported these lines when this record was written, after 80 minutes; its clocks, power, IR-drop, constraint and record checks had not reported:
+``signoff run signoff/zws_top.toml --record`` on it (run r12-eco2, 2 hours 20 minutes) gave ``SIGNOFF FAIL zws_top (not signed off): 25 passed; failed: slack, record; open: clocks, electrical``, with setup slack +4.8 ps, 43.4 mW and 1.79% IR drop on VDD. The record failed only on its pending row, because the run wrote ``runs/signoff.csv``:
 
 .. code-block:: text
 
@@ -273,6 +273,8 @@ The finish wrote ``7_eco`` with 123,576 cells.
            fail pending/setup/func/SS: nothing fails under the pending row zws_top:slack:setup/func/SS: remove the row
            fail hold/func/SS: -0.043045 ns (at least 0), u_drain.g_fifo[2].stored[164]$_DFF_P_/QN to u_drain.g_fifo[0].stored[118]$_DFF_P_/SI; 11 of 52718 endpoints miss
            fail hold/func/FF: -0.082208 ns (at least 0), u_drain.g_fifo[2].stored[36]$_DFF_P_/QN to u_regs.cfg_desc_base[32]$_SDFFE_PN0P_/SI; 357 of 52718 endpoints miss
+   OPEN  clocks       20 of 22 items passed
+           fail slew/func/TT: 108.5 ps (at most 60), u_desc_cache.g_zone[200].zone_tag[6]$_DFF_P_/CLK; 7 of 25451 pins over
 
 .. list-table:: Sign-off figures of the two ECOs
    :header-rows: 1
@@ -300,13 +302,13 @@ The finish wrote ``7_eco`` with 123,576 cells.
    * - Clock slew, TT
      - 155 ps at 105 pins
      - 155 ps at 105 pins
-     - not yet reported
+     - 108.5 ps at 7 pins
    * - DRC, LVS
      - clean
      - clean
      - clean
 
-The scan-input step worked: no scan input is among the hold misses. The data net splits took the slew misses from 213 to 27 pins; the worst is still a bank 3 register. Whether the pins left are on nets that the plan split was not measured.
+The scan-input step worked: no scan input is among the hold misses. The clock step took the clock slew misses from 105 pins to 7, the worst now on the leaf of zone 200's tag registers, which read 65.0 ps at SS on the extraction, had its buffer moved 4.4 um, and read under 55 ps on the plan's estimate afterwards. The data net splits took the slew misses from 213 to 27 pins; the worst is still a bank 3 register. Whether the pins left are on nets that the plan split was not measured.
 
 The new hold misses come from the clock step. A leaf that was split hangs its new buffer on the leaf's input net, and a moved leaf buffer moves that net's end, but the plan timed that input net on its old extraction. On the routed layout the capture leaf ``clkbuf_leaf_348_clk_core_regs``, whose input net gained a branch, is 144 ps from its input to its output at FF, so its registers capture late and paths into them from the earlier branches of ``u_drain.g_fifo`` miss hold by up to 82 ps. In the plan the same registers read hold met. The plan must estimate the input net of every moved or split leaf again too, or leave splits out and only move buffers within their input net's reach. A first version of the step estimated the input nets again, in a session that also sized up data drivers, and read -158.9 ps of setup and -37.6 ps of hold before the repairs; it was not taken further, and which of its two changes caused which loss was not measured.
 
