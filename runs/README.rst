@@ -243,7 +243,7 @@ Each run below was made from the commit that its record names, with the project'
    * - r12-eco2
      - second ECO: scan-input hold, clock leaves and data net splits
      - 123,576 cells
-     - met in sign-off (+5.7 in the ECO plan)
+     - +4.8 in sign-off (+5.7 in the ECO plan)
      - 0
      - -82.2 at FF on 357 endpoints (func, behind moved clock leaves); scan inputs met
      - -
