@@ -193,11 +193,32 @@ proc worst_sink_slew {net} {
 # The specification allows 60 ps at TT, which its SS ratio of 1.15 makes 69 ps; the target keeps 55 ps at SS, because a routed net comes out slower than its estimate.
 # In r12, 105 register clock pins were over 60 ps at TT (155 ps at most). The tree stage had left buffers 20 to 40 um from their sinks, across a staging SRAM
 # or swapped with the buffer of a neighbouring leaf, some nets spread over groups on either side of an SRAM, and single-drive clock gates drove their first buffer 23 um away.
-# A leaf buffer moves to the centre of its sinks, and a leaf whose sinks span more than 40 um (half-perimeter) gets a buffer of the same cell for each further group of at most 40 um.
-# The input net of a moved buffer keeps its extraction, which misses the few micrometres that its sink moved.
+# A leaf's sinks fall into groups of about 40 um (half-perimeter) and at least 4 sinks. The group nearest the leaf buffer stays on it if its centre is within 15 um;
+# every other group gets a buffer of the leaf's cell at its centre, driven by the leaf. The leaf buffer and its input net stay as routed.
 # A clock gate takes the smallest larger gate of its threshold voltage that brings its sinks under the target.
 set clock_target 55.0
 set group_span 40.0
+set group_least 4
+set near_reach 15.0
+
+# Sinks of one leaf in groups of at most group_span um, each of at least group_least sinks where there is more than one group
+proc leaf_groups {sinks} {
+    global group_span group_least
+    set count [expr {min(4, max(1, int(ceil([span_um $sinks] / $group_span))))}]
+    while {1} {
+        set groups [group_sinks $sinks $count]
+        set small 0
+        foreach group $groups {
+            if {[llength $group] < $group_least} {
+                set small 1
+            }
+        }
+        if {$count == 1 || !$small} {
+            return $groups
+        }
+        incr count -1
+    }
+}
 set candidates {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -208,7 +229,7 @@ foreach net [$block getNets] {
         set worst [expr {max($worst, [lindex $sink 3])}]
     }
     if {$worst <= $clock_target} continue
-    # Buffers are handled on leaves only: moving a buffer inside the tree would leave its routed input net, with all its other sinks, on the estimate
+    # Buffers are handled on leaves only, whose sinks are registers, clock gates and SRAMs
     if {[[[$driver getInst] getMaster] getName] in $clock_buffers} {
         set leaf 1
         foreach sink $sinks {
@@ -221,7 +242,7 @@ foreach net [$block getNets] {
     }
     lappend candidates [list $net $driver $sinks $worst]
 }
-set clock_moves 0
+set clock_leaves 0
 set clock_splits 0
 set clock_gates 0
 set clock_nets {}
@@ -257,27 +278,47 @@ foreach candidate $candidates {
         puts [format "eco_plan: clock net %s at %.1f ps, driven by %s, left as it is" [$net getName] $worst $master]
         continue
     }
-    set input_net ""
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
-            set input_net [$iterm getNet]
+    # The buffer stays where it is, so that its input net, a branch of the tree on the clock trunk rule, keeps its routed wire.
+    # In the second ECO of r12, moving leaf buffers to their sinks and hanging split buffers on their input nets lengthened those routed nets
+    # (clknet_6_37 from 179 to 299 um), which put up to 113 ps more latency on the leaves at the fast corner and 430 ps of slew at their inputs;
+    # the placement estimate of the same nets read 113 ps less than their extraction, so the plan could not have seen it.
+    # Each group of sinks far from the buffer gets a buffer of its own at its centre, driven from the leaf's own net:
+    # one buffer delay more for that group, in place of the long wire that it had.
+    set groups [leaf_groups $sinks]
+    lassign [pin_xy $driver] driver_x driver_y
+    set near_index -1
+    set near_distance ""
+    set index 0
+    foreach group $groups {
+        lassign [centre $group] x y
+        set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0}]
+        if {$near_distance eq "" || $distance < $near_distance} {
+            set near_distance $distance
+            set near_index $index
         }
+        incr index
     }
-    set count [expr {min(4, max(1, int(ceil([span_um $sinks] / $group_span))))}]
-    set groups [group_sinks $sinks $count]
-    foreach group [lrange $groups 1 end] {
+    set index 0
+    set added 0
+    foreach group $groups {
+        lassign [centre $group] x y
+        set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0}]
+        if {$index == $near_index && $distance <= $near_reach} {
+            incr index
+            continue
+        }
+        incr index
         set name clkbuf_eco_$clock_splits
         set group_net clknet_eco_$clock_splits
         [odb::dbNet_create $block $group_net] setSigType CLOCK
         set new_inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-        lassign [centre $group] x y
         $new_inst setLocation $x $y
         $new_inst setPlacementStatus PLACED
         foreach iterm [$new_inst getITerms] {
             if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
             set pin [get_pins $name/[[$iterm getMTerm] getName]]
             if {[$iterm isInputSignal]} {
-                connect_pin [get_nets [$input_net getName]] $pin
+                connect_pin [get_nets [$net getName]] $pin
             } elseif {[$iterm isOutputSignal]} {
                 connect_pin [get_nets $group_net] $pin
             }
@@ -289,24 +330,23 @@ foreach candidate $candidates {
             connect_pin [get_nets $group_net] $pin
         }
         incr clock_splits
+        incr added
         lappend clock_nets $group_net
-        puts [format "eco_plan: clock net %s: %d sinks over %.1f um to %s" [$net getName] [llength $group] [span_um $group] $name]
+        puts [format "eco_plan: clock net %s: %d sinks over %.1f um, %.1f um from its buffer, to %s" [$net getName] [llength $group] [span_um $group] $distance $name]
     }
-    set near [lindex $groups 0]
-    lassign [centre $near] x y
-    puts [format "eco_plan: clock net %s at %.1f ps, %d sinks over %.1f um, buffer moved %.1f um" [$net getName] $worst [llength $near] [span_um $near] \
-        [expr {(abs($x - [lindex [$inst getLocation] 0]) + abs($y - [lindex [$inst getLocation] 1])) / 1000.0}]]
-    $inst setLocation $x $y
-    incr clock_moves
+    puts [format "eco_plan: clock net %s at %.1f ps, %d sinks in %d groups, %d buffers added" [$net getName] $worst [llength $sinks] [llength $groups] $added]
+    incr clock_leaves
+    # Route the leaf's own net again in either case, since its routed wire is what failed
     lappend clock_nets [[renew_net $net] getName]
 }
-puts "eco_plan: [llength $candidates] clock nets over $clock_target ps: $clock_moves buffers moved, $clock_splits buffers added, $clock_gates gates sized up"
+puts "eco_plan: [llength $candidates] clock nets over $clock_target ps: $clock_leaves leaves rerouted, $clock_splits buffers added under them, $clock_gates gates sized up"
 
 # Split the data nets whose routed wire takes their far loads over the slew limit, with a buffer halfway to those loads.
 # In r12, 416 pins were over 320 ps at SS in sign-off (570 ps at most), nearly all of them registers of staging banks 2 and 3 whose data nets start at a buffer beside bank 1
 # and reach them around the staging SRAMs (187 ps of wire delay on one). repair_design cannot see that detour, because it judges a net by its own estimate;
 # in the first ECO of r12 it reported these nets repaired, and sign-off found 213 pins still over, the worst at the same register.
-# Loads within 40 ps of the limit move to a new buffer placed halfway between the driver and their centre, which halves the wire on either side.
+# Loads within 40 ps of the limit fall into groups of about 40 um, and each group moves to a new buffer placed halfway between the driver and its centre, which halves the wire on either side.
+# In the second ECO of r12 one buffer served the far loads of three staging banks, and 27 pins stayed over the limit, the worst (524 ps at TT) on such a net.
 set slew_limit 320.0
 set data_buffer BUFx4f_ASAP7_75t_L
 if {$data_buffer in $dont_use} {
@@ -321,6 +361,7 @@ foreach line [split $text \n] {
     }
 }
 set data_splits 0
+set data_buffers 0
 dict for {net_name net} $data_nets {
     if {[$net getSigType] ne "SIGNAL"} continue
     set driver ""
@@ -338,26 +379,30 @@ dict for {net_name net} $data_nets {
     }
     if {$driver eq "" || [llength $far] == 0} continue
     lassign [pin_xy $driver] driver_x driver_y
-    lassign [centre $far] far_x far_y
-    set name databuf_eco_$data_splits
-    set far_net net_eco_data_$data_splits
-    [odb::dbNet_create $block $far_net] setSigType SIGNAL
-    set new_inst [odb::dbInst_create $block [[ord::get_db] findMaster $data_buffer] $name]
-    $new_inst setLocation [expr {($driver_x + $far_x) / 2}] [expr {($driver_y + $far_y) / 2}]
-    $new_inst setPlacementStatus PLACED
     set old_name [$net getName]
-    connect_pin [get_nets $old_name] [get_pins $name/A]
-    connect_pin [get_nets $far_net] [get_pins $name/Y]
-    foreach sink $far {
-        set iterm [lindex $sink 0]
-        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        disconnect_pin [get_nets $old_name] $pin
-        connect_pin [get_nets $far_net] $pin
+    set count [expr {min(4, max(1, int(ceil([span_um $far] / $group_span))))}]
+    foreach group [group_sinks $far $count] {
+        lassign [centre $group] far_x far_y
+        set name databuf_eco_$data_buffers
+        set far_net net_eco_data_$data_buffers
+        [odb::dbNet_create $block $far_net] setSigType SIGNAL
+        set new_inst [odb::dbInst_create $block [[ord::get_db] findMaster $data_buffer] $name]
+        $new_inst setLocation [expr {($driver_x + $far_x) / 2}] [expr {($driver_y + $far_y) / 2}]
+        $new_inst setPlacementStatus PLACED
+        connect_pin [get_nets $old_name] [get_pins $name/A]
+        connect_pin [get_nets $far_net] [get_pins $name/Y]
+        foreach sink $group {
+            set iterm [lindex $sink 0]
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            disconnect_pin [get_nets $old_name] $pin
+            connect_pin [get_nets $far_net] $pin
+        }
+        incr data_buffers
     }
     renew_net $net
     incr data_splits
 }
-puts "eco_plan: [dict size $data_nets] data nets over $slew_limit ps on the extraction, $data_splits split with a buffer halfway to their far loads"
+puts "eco_plan: [dict size $data_nets] data nets over $slew_limit ps on the extraction, $data_splits split with $data_buffers buffers halfway to their far loads"
 
 # Repair slew and capacitance on the extracted parasitics.
 # In r12 the routed wires into the staging bank registers gave 416 pins over the 320 ps slew limit at SS (570 ps at most), which the global-route estimate had not shown.
