@@ -249,5 +249,14 @@ Each run below was made from the commit that its record names, with the project'
      - -
      - 0 (router and sign-off DRC)
      - -
+   * - r12-eco3
+     - third ECO: leaf buffers and their input nets kept as routed, far sink groups buffered from the leaf, data splits by group
+     - 123,629 cells
+     - +7.4 in sign-off (+5.7 in the ECO plan)
+     - 0
+     - -8.2 at FF on 3 clk_rrb endpoints, -1.0 at TT on 1 (func and shift); met at SS
+     - -
+     - 0 (router and sign-off DRC)
+     - -
 
 Records: :doc:`r01-r03-synthesis`, :doc:`r04-r05-placement`, :doc:`r06-placement`, :doc:`r07-placement`, :doc:`r08-clock-tree`, :doc:`r09-global-route`, :doc:`r10-first-full-run`, :doc:`rc11-density-estimate`, :doc:`e10-eco-on-r10`, :doc:`r11-closure-run`, :doc:`r12-closure-run`.

@@ -314,3 +314,88 @@ The new hold misses come from the clock step. A leaf that was split hangs its ne
 
 The own scripts on ``7_eco``: scan shift simulation passes on all 24 chains, SLVT share 4.5% of 123,576 cells, SRAM hold cells 98 on 1,411 pins (0.07 a pin).
 
+
+Third ECO (e3)
+--------------
+
+Why e2's leaves arrived late was measured on ``7_eco`` of e2 before the plan was changed. Its extraction gives the input net of the split leaf, ``clknet_6_37__leaf_clk_core_regs``, 299 um of wire (179 um in ``6_final``, which had no branch to ``clkbuf_eco_3``), with 20 um of it on M3 outside the clock layers, and an Elmore delay of 103 to 118 ps to its far leaves (31 ps in ``6_final``). A probe session loaded e2's ``7_eco`` with sign-off's extraction, moved the pins of each such input net onto a new net so that it was estimated, and compared the arrival at the 55 leaf inputs: the estimate was up to 113 ps earlier at FF (``clkbuf_eco_5``, 382.8 against 269.8 ps). So estimating those input nets again, one of the two fixes named above, would not have shown the loss either. The replay routes a changed tree net again from the start, and it came out much longer than the placement estimate.
+
+The clock step now leaves every leaf buffer and its input net as routed. A leaf's registers fall into groups of about 40 um with at least 4 registers each; the group nearest the leaf buffer stays on it if its centre is within 15 um, and every other group gets a buffer of the leaf's cell at its centre, driven by the leaf's own net. The leaf's net is routed again in either case. Clock gates are sized up as in e2. The data step now groups a net's far loads in the same way and gives each group its own BUFx4f halfway to it: in e2 one buffer served the far loads of three staging banks (``net_eco_data_23`` drove ``write_data[75]`` of banks 1, 2 and 3), and the worst pin left (524 ps at TT) was on such a net.
+
+The plan ran in 8.5 minutes (6.0 GB) and read:
+
+.. code-block:: text
+
+   eco_plan: 40 clock nets over 55.0 ps: 34 leaves rerouted, 25 buffers added under them, 6 gates sized up
+   eco_plan: 131 data nets over 320.0 ps on the extraction, 131 split with 203 buffers halfway to their far loads
+   eco_plan: on the repaired clock nets, worst pin slew 56.5 ps, 1 pins over 55 ps
+   eco_plan: hold from the scan inputs 13.8 ps at the slow corner
+   eco_plan: hold from the scan inputs 12.8 ps at the fast corner
+   7_1_eco_plan: clk_core setup WNS 5.7 ps TNS 0.0 ps
+   7_1_eco_plan: clk_core hold WNS 5.5 ps TNS 0.0 ps at the fast corner
+   7_1_eco_plan: clk_rrb hold WNS 5.2 ps TNS 0.0 ps at the fast corner
+   eco_plan: 271 adds
+   eco_plan: 2023 connects
+   eco_plan: 165 deleted_nets
+
+The 271 added cells are 25 clock buffers, 205 BUFx4f (203 splits and 2 from ``repair_design``) and 41 hold cells. The only moved cells are the five resized clock gates, which legalization shifted.
+
+The replay rerouted 504 nets in 50.7 minutes at a peak of 31.6 GB, with no router violation after six passes (4,352, 120, 73, 1, 1 and 0). The finish wrote ``7_eco`` with 123,629 cells.
+
+``signoff run signoff/zws_top.toml --record`` on it (run r12-eco3, 3 hours 5 minutes, beside the own scripts and ``make handoff``) gave ``SIGNOFF FAIL zws_top (not signed off): 25 passed; failed: slack, clocks, electrical``, with setup slack +7.4 ps, 43.3 mW and 1.79% IR drop on VDD (1.39% on VSS); ``runs/signoff.csv`` holds its figures. The clocks check failed only on its pending rows, which the run found nothing under and which are now removed, as are the pending rows of data slew at TT and FF and of hold at SS:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 17 items passed
+           fail slew/func/SS: 6 pins over; worst _114036_/B 0.3304 ns (at most 0.32), u_staging.g_bank[3].write_data[120]$_DFF_P_/D 0.3287 ns (at most 0.32)
+   FAIL  slack        35 of 41 items passed
+           fail hold/func/TT: -0.000963 ns (at least 0), rrb_in_data[171] to u_rrb_pipe.first_data[171]$_DFF_P_/D; 1 of 52718 endpoints miss
+           fail hold/func/FF: -0.008229 ns (at least 0), rrb_in_data[171] to u_rrb_pipe.first_data[171]$_DFF_P_/D; 3 of 52718 endpoints miss, by 0.009572 ns in all
+   FAIL  clocks       22 of 24 items passed
+           fail pending/slew/func/TT: nothing fails under the pending row zws_top:clocks:slew/func/TT: remove the row
+   (clocks: slew/func/TT pass 50.53 ps (at most 60), u_assigner.g_context[10].remaining[5]$_DFF_P_/CLK; 0 of 25451 pins over)
+
+.. list-table:: Sign-off figures of the three ECOs
+   :header-rows: 1
+
+   * - Item
+     - ``6_final``
+     - e1
+     - e2
+     - e3
+   * - Setup, func, SS
+     - -115.8 ps
+     - met (+5.7 ps)
+     - met (+4.8 ps)
+     - met (+7.4 ps)
+   * - Hold, func, FF
+     - -4.1 ps, 5 endpoints
+     - met
+     - -82.2 ps, 357 endpoints
+     - -8.2 ps, 3 endpoints (clk_rrb)
+   * - Hold, shift, SS
+     - -48.3 ps (scan inputs)
+     - -49.3 ps (scan inputs)
+     - -43.0 ps, the func misses
+     - met
+   * - Data slew, SS
+     - 570 ps at 416 pins
+     - 565 ps at 213 pins
+     - 556 ps at 27 pins
+     - 330 ps at 6 pins (TT and FF met)
+   * - Clock slew, TT
+     - 155 ps at 105 pins
+     - 155 ps at 105 pins
+     - 108.5 ps at 7 pins
+     - met (50.5 ps)
+   * - DRC, LVS
+     - clean
+     - clean
+     - clean
+     - clean
+
+Leaving the leaf buffers and their input nets as routed removed e2's hold misses, and the clock slew at every clock pin is now within 60 ps at TT (50.5 ps at most). The grouped data splits took the data slew misses from 27 pins to 6, all within 10.4 ps of the limit at SS and none at TT or FF; ``_114036_/B`` and ``u_staging.u_read_gate.u_icg/ENA`` among them were not over the limit before the ECO, and why they are over now was not traced.
+
+What is left is 3 hold endpoints at FF, all in ``clk_rrb``. The worst is a port path, ``rrb_in_data[171]`` to ``u_rrb_pipe.first_data[171]``, whose register is now clocked through ``clkbuf_eco_21``, the buffer that the plan gave a far group of the through-bus first stage's leaf ``clkbuf_leaf_4``: 21.3 ps of it at FF in the flow's own extraction of ``7_eco``, while the plan read every ``clk_rrb`` hold path at +5.2 ps or more on the placement estimate of the new nets. The other two are scan paths from ``rrb_out_data`` into ``first_data`` under the unchanged leaf ``clkbuf_leaf_11`` (-1.2 and -0.2 ps). The next plan should keep more hold margin on the registers that a new clock buffer drives, or leave port registers off such buffers, since they also carry the port skew budget, and should repair data slew with a margin; neither has been run.
+
+The own scripts on ``7_eco`` (e3): scan shift simulation passes on all 24 chains, SLVT share 4.5% of 123,629 cells, SRAM hold cells 98 on 1,411 pins (0.07 a pin). ``make handoff`` built the views from it (see the integration notes).
