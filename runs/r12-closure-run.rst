@@ -318,7 +318,7 @@ The own scripts on ``7_eco``: scan shift simulation passes on all 24 chains, SLV
 Third ECO (e3)
 --------------
 
-Why e2's leaves arrived late was measured on ``7_eco`` of e2 before the plan was changed. Its extraction gives the input net of the split leaf, ``clknet_6_37__leaf_clk_core_regs``, 299 um of wire (179 um in ``6_final``, which had no branch to ``clkbuf_eco_3``), with 20 um of it on M3 outside the clock layers, and an Elmore delay of 103 to 118 ps to its far leaves (31 ps in ``6_final``). A probe session loaded e2's ``7_eco`` with sign-off's extraction, moved the pins of each such input net onto a new net so that it was estimated, and compared the arrival at the 55 leaf inputs: the estimate was up to 113 ps earlier at FF (``clkbuf_eco_5``, 382.8 against 269.8 ps). So estimating those input nets again, one of the two fixes named above, would not have shown the loss either. The replay routes a changed tree net again from the start, and it came out much longer than the placement estimate.
+Why e2's leaves arrived late was measured on ``7_eco`` of e2 before the plan was changed. Its extraction gives the input net of the split leaf, ``clknet_6_37__leaf_clk_core_regs``, 299 um of wire (179 um in ``6_final``, which had no branch to ``clkbuf_eco_3``), with 22 um of it on M3, below the clock layers, and an Elmore delay of 103 to 118 ps to its far leaves (31 ps in ``6_final``). A probe session, which is not kept in the repository, loaded e2's ``7_eco`` with sign-off's extraction, moved the pins of each such input net onto a new net so that it was estimated, and compared the arrival at the 55 leaf inputs: the estimate was up to 113 ps earlier at FF (``clkbuf_eco_5``, 382.8 against 269.8 ps). So estimating those input nets again, one of the two fixes named above, would not have shown the loss either. The replay routes a changed tree net again from the start, and it came out much longer than the placement estimate.
 
 The clock step now leaves every leaf buffer and its input net as routed. A leaf's registers fall into groups of about 40 um with at least 4 registers each; the group nearest the leaf buffer stays on it if its centre is within 15 um, and every other group gets a buffer of the leaf's cell at its centre, driven by the leaf's own net. The leaf's net is routed again in either case. Clock gates are sized up as in e2. The data step now groups a net's far loads in the same way and gives each group its own BUFx4f halfway to it: in e2 one buffer served the far loads of three staging banks (``net_eco_data_23`` drove ``write_data[75]`` of banks 1, 2 and 3), and the worst pin left (524 ps at TT) was on such a net.
 

@@ -4,9 +4,9 @@
 
 ![Placed layout by unit](doc/img/layout.png)
 
-The picture is the routed layout of run r12 after its second ECO (346.0 x 177.1 um), with the SRAMs outlined and named and each standard cell coloured by the unit it belongs to. No wires or power grid are drawn. The eight staging SRAMs form a row across the middle, with the descriptor, tag and zone SRAMs at the west end and the page-table and spill-map SRAMs at the east end. It is made by `make picture` (`scripts/layout_picture.py`), from the DEF and netlist that the finish stage writes. Cells whose names carry no unit are given the unit of most of their netlist neighbours, which is an estimate.
+The picture is the routed layout of run r12 after its third ECO (346.0 x 177.1 um), with the SRAMs outlined and named and each standard cell coloured by the unit it belongs to. No wires or power grid are drawn. The eight staging SRAMs form a row across the middle, with the descriptor, tag and zone SRAMs at the west end and the page-table and spill-map SRAMs at the east end. It is made by `make picture` (`scripts/layout_picture.py`), from the DEF and netlist that the finish stage writes. Cells whose names carry no unit are given the unit of most of their netlist neighbours, which is an estimate.
 
-**The design is not signed off.** The last full sign-off run is r12-eco2, on the layout that `make final` builds from this commit's flow (r12 after its second scripted ECO), recorded with `--record` in `runs/signoff.csv`. It passes DRC, LVS, equivalence, the comparison with the RTL, gate simulation, mutants, coverage, crossings, the power grid, IR drop, port-register skew and the constraint checks, and setup is met at every corner (+4.8 ps). It misses hold by up to 82.2 ps at FF on 357 endpoints in both modes, data slew at 27 pins (556 ps against 320 ps, into staging bank registers) and clock slew at 7 pins (108.5 ps against 60 ps at TT). The hold misses are new in the second ECO: its clock step moved and split clock leaves, and timed their input nets on the old extraction. The first ECO (r12-eco1) met hold and setup in func at every corner but left the shift-mode hold misses at the scan inputs (-49.3 ps), data slew at 213 pins and clock slew at 105 pins; the second ECO met the first and cut the other two to 27 and 7 pins. The hand-off views were built from the layout before the ECOs (`make handoff HANDOFF_STEM=6_final`); the model is within 0.38 ps of the block at SS, TT and FF, and it links and times in an empty top. Every miss is listed with its figure and cause in `signoff/pending`, and r12 and its two ECOs are recorded in `runs/`.
+**The design is not signed off.** The last full sign-off run is r12-eco3, on the layout that `make final` builds from this commit's flow (r12 after its third scripted ECO), recorded with `--record` in `runs/signoff.csv`. It passes DRC, LVS, equivalence, the comparison with the RTL, gate simulation, mutants, coverage, crossings, the power grid, IR drop and the constraint checks; setup is met at every corner (+7.4 ps), and every clock pin is within the clock slew limit (50.5 ps against 60 ps at TT) with the port registers within their skew limit. It misses hold by up to 8.2 ps at FF on 3 through-bus endpoints (1.0 ps at TT on one) in both modes, and data slew at 6 pins at SS (330 ps against 320 ps; TT and FF pass). The worst hold miss is at a port register that the third ECO's clock repair put behind a new leaf buffer. The earlier ECOs are recorded too: the first met hold but left clock slew at 105 pins, and the second moved clock leaves and missed hold by 82 ps. The hand-off views were built with `make handoff` from the same layout; the model is within 0.37 ps of the block at SS, TT and FF, and it links and times in an empty top. Every miss is listed with its figure and cause in `signoff/pending`, and r12 and its three ECOs are recorded in `runs/`.
 
 The RTL is frozen. An RTL change needs a reason from a report, a review or a failing test, and its commit names that reason. Two were made after r10: each edge's port handshakes got a reset synchronizer of their own (r10 output setup at `m_axi_rready`), and the assigner's invariants are checked only after a reset has been seen. The outline is fixed: die 346.032 x 177.120 um, core 341.712 x 172.800 um (`flow/floorplan.tcl`), which is 52.0% starting utilization on the r11 netlist.
 
@@ -14,29 +14,29 @@ The RTL is frozen. An RTL change needs a reason from a report, a review or a fai
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 850 MHz (1176 ps) at SS, 5% OCV, 35 ps uncertainty | setup met (+4.8 ps); hold -43.0 ps at SS, -51.8 ps at TT and -82.2 ps at FF on up to 357 endpoints behind moved clock leaves (open); the first ECO met setup (+5.7 ps) and hold at every corner | r12-eco2 sign-off `slack` (r12-eco1) |
-| Through-bus clock | 800 MHz | setup WNS +202.8 ps at SS after extraction | r12, `make views` |
-| Register clock | 100 MHz, 300 ps uncertainty | setup WNS +5,341 ps at SS after extraction | r12, `make views` |
-| Scan shift mode | 100 MHz, all checks | scan-input hold met (r12-eco1: -49.3 ps); hold -43.0 ps at SS and -82.2 ps at FF on the same register paths as func (open); no removal or output-hold miss (r10: -408 ps hold, -160 ps removal) | r12-eco2 sign-off `slack` |
-| Clocks | port registers within 5% of the period of the mean arrival; clock slew at most 60 ps at TT | port registers pass at every corner and in both modes; clock slew 108.5 ps at TT on 7 clock pins (open; 155 ps on 105 pins before the second ECO) | r12-eco2 sign-off `clocks` |
-| Electrical | Liberty's and the constraints' slew and capacitance, a buffer at every port | every port buffered; data slew 556 ps against 320 ps at 27 pins into the staging bank registers (open; 416 pins before the ECOs) | r12-eco2 sign-off `electrical` |
+| Core clock | 850 MHz (1176 ps) at SS, 5% OCV, 35 ps uncertainty | setup met (+7.4 ps); hold met in `clk_core` at every corner | r12-eco3 sign-off `slack` |
+| Through-bus clock | 800 MHz | setup WNS +163.9 ps at SS after extraction; hold -8.2 ps at FF on 3 endpoints and -1.0 ps at TT on 1 (open), met at SS | r12-eco3 `make handoff` (setup), sign-off `slack` (hold) |
+| Register clock | 100 MHz, 300 ps uncertainty | setup WNS +5,341 ps at SS after extraction | r12-eco3, `make handoff` |
+| Scan shift mode | 100 MHz, all checks | hold met at SS and from the scan inputs; -8.2 ps at FF and -1.0 ps at TT on the same through-bus paths as func (open); no removal or output-hold miss (r10: -408 ps hold, -160 ps removal) | r12-eco3 sign-off `slack` |
+| Clocks | port registers within 5% of the period of the mean arrival; clock slew at most 60 ps at TT | port registers pass at every corner and in both modes; clock slew 50.5 ps at most at TT (r12 before its ECOs: 155 ps on 105 pins) | r12-eco3 sign-off `clocks` |
+| Electrical | Liberty's and the constraints' slew and capacitance, a buffer at every port | every port buffered; data slew 330 ps against 320 ps at 6 pins at SS (open; TT and FF pass; 416 pins at 570 ps before the ECOs) | r12-eco3 sign-off `electrical` |
 | Throughput | at most 128.5 cycles per 4 KiB | 128.07 | sign-off bench check, `test=workload` on the RTL |
 | Assigner rate | 1 append per cycle to one zone | 1.00 | sign-off bench check, `test=workload` on the RTL |
 | Append to tag SRAM | at most 5 cycles | 4 edges, proved by k-induction at `NUM_OPEN_ZONES` 4 | `make formal` (passes on r12) |
-| Size | about 48,000 cells planned, corrected in the specification | 103,665 cells after synthesis with every register kept; 123,576 in the r12 final layout | r11 synthesis, r12-eco2 |
+| Size | about 48,000 cells planned, corrected in the specification | 103,665 cells after synthesis with every register kept; 123,629 in the r12 final layout | r11 synthesis, r12-eco3 |
 | Starting utilization | 52% | 52.0% at the floorplan, 56.9% after global route | r11, r12 |
-| SLVT share | at most 32% of cells | 4.5% | r12-eco2, `make slvt-share` |
-| Scan | 24 chains balanced within 5% | 24 chains of 1,057 to 1,104 flops (4.3% apart), 1 lockup latch; shift simulation passes on the routed netlist | r11 placement, r12-eco2 `make scan-shift` |
-| IR drop | at most 2.5% per rail, 1.5 mW per staging SRAM, 0.8 mW per other SRAM | 1.79% on VDD, 1.46% on VSS, at 43.4 mW | r12-eco2, sign-off `power`, `ir` |
+| SLVT share | at most 32% of cells | 4.5% | r12-eco3, `make slvt-share` |
+| Scan | 24 chains balanced within 5% | 24 chains of 1,057 to 1,104 flops (4.3% apart), 1 lockup latch; shift simulation passes on the routed netlist | r11 placement, r12-eco3 `make scan-shift` |
+| IR drop | at most 2.5% per rail, 1.5 mW per staging SRAM, 0.8 mW per other SRAM | 1.79% on VDD, 1.39% on VSS, at 43.3 mW | r12-eco3, sign-off `power`, `ir` |
 | Setup margin table (requirement 4) | derived from r10: `clk_core` keeps 100, 250 and 35 ps after placement, the tree and global route | +56.0, +6.9 and -135.2 ps (open) | r12, `make margin-check` |
 | Layer RC correlation (requirement 3) | capacitance within 10% on 90% of nets over 20 um; WNS within 3% of the period | density-scaled estimate: 69.2% of nets (open); WNS 1.18% of the period on `clk_core` | r12, `make rc-correlation` |
-| SRAM hold cells | hold cells per SRAM input pin reported | 98 hold cells on 1,411 pins, 0.07 a pin (r10: 1.58) | r12-eco2, `make sram-hold` |
-| Testbench | every run passes | every run on the RTL, and on the synthesized and final netlists from four starts | r12-eco2, sign-off `bench`, `gatesim` |
-| Comparison with the RTL | the final netlist matches the RTL | passes; 2 of 79,005 compare points rest on random cycles | r12-eco2, sign-off `rtl` |
-| Coverage | 90% of lines and branches | lines 98.7%, branches 97.3% | r12-eco2, sign-off `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control logic | 26 of 30, 19 of 20 | r12-eco2, sign-off `mutants` |
+| SRAM hold cells | hold cells per SRAM input pin reported | 98 hold cells on 1,411 pins, 0.07 a pin (r10: 1.58) | r12-eco3, `make sram-hold` |
+| Testbench | every run passes | every run on the RTL, and on the synthesized and final netlists from four starts | r12-eco3, sign-off `bench`, `gatesim` |
+| Comparison with the RTL | the final netlist matches the RTL | passes; 2 of 79,005 compare points rest on random cycles | r12-eco3, sign-off `rtl` |
+| Coverage | 90% of lines and branches | lines 98.7%, branches 97.3% | r12-eco3, sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control logic | 26 of 30, 19 of 20 | r12-eco3, sign-off `mutants` |
 | Four-state reset | no control output unknown after reset | passes; fails when `rst_core_n` is left unknown; `test=resets` passes from eight random start states | `make reset-x` (passes on r12), `make -C tb random-resets` (tb11) |
-| DRC and LVS | clean | clean | r12-eco2, sign-off `drc`, `lvs` |
+| DRC and LVS | clean | clean | r12-eco3, sign-off `drc`, `lvs` |
 
 Figures that involve SRAM timing rest on the kit's typical-only SRAM views with a 10% derate, and are estimates.
 
