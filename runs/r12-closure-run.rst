@@ -396,6 +396,6 @@ The replay rerouted 504 nets in 50.7 minutes at a peak of 31.6 GB, with no route
 
 Leaving the leaf buffers and their input nets as routed removed e2's hold misses, and the clock slew at every clock pin is now within 60 ps at TT (50.5 ps at most). The grouped data splits took the data slew misses from 27 pins to 6, all within 10.4 ps of the limit at SS and none at TT or FF; ``_114036_/B`` and ``u_staging.u_read_gate.u_icg/ENA`` among them were not over the limit before the ECO, and why they are over now was not traced.
 
-What is left is 3 hold endpoints at FF, all in ``clk_rrb``. The worst is a port path, ``rrb_in_data[171]`` to ``u_rrb_pipe.first_data[171]``, whose register is now clocked through ``clkbuf_eco_21``, the buffer that the plan gave a far group of the through-bus first stage's leaf ``clkbuf_leaf_4``: 21.3 ps of it at FF in the flow's own extraction of ``7_eco``, while the plan read every ``clk_rrb`` hold path at +5.2 ps or more on the placement estimate of the new nets. The other two are scan paths from ``rrb_out_data`` into ``first_data`` under the unchanged leaf ``clkbuf_leaf_11`` (-1.2 and -0.2 ps). The next plan should keep more hold margin on the registers that a new clock buffer drives, or leave port registers off such buffers, since they also carry the port skew budget, and should repair data slew with a margin. One plan-only trial of the first and last of these, whose script is not committed, timed the 174 clock pins behind new buffers with 21 ps of hold uncertainty (8 ps for the clock) and ran ``repair_design -slew_margin 5``. It added 355 cells (78 hold cells, against 41), but no hold cell in front of ``u_rrb_pipe.first_data[171]``, and it still read ``clk_rrb`` hold at +5.2 ps at FF, so on the estimate that path already had more than 13 ps to spare; the estimate of ``clknet_eco_21`` is the error to look at first. It was not replayed.
+What is left is 3 hold endpoints at FF, all in ``clk_rrb``. The worst is a port path, ``rrb_in_data[171]`` to ``u_rrb_pipe.first_data[171]``, whose register is now clocked through ``clkbuf_eco_21``, the buffer that the plan gave a far group of the through-bus first stage's leaf ``clkbuf_leaf_4``: 21.3 ps of it at FF in the flow's own extraction of ``7_eco``, while the plan read every ``clk_rrb`` hold path at +5.2 ps or more on the placement estimate of the new nets. The other two are scan paths from ``rrb_out_data`` into ``first_data`` under the unchanged leaf ``clkbuf_leaf_11`` (-1.2 and -0.2 ps). The next plan should keep more hold margin on the registers that a new clock buffer drives, or leave port registers off such buffers, since they also carry the port skew budget, and should repair data slew with a margin. One plan-only trial of the first and last of these, whose script is not committed, timed the 174 clock pins behind new buffers with 21 ps of hold uncertainty (8 ps for the clock) and ran ``repair_design -slew_margin 5``. It added 355 cells (78 hold cells, against 41), but no hold cell in front of ``u_rrb_pipe.first_data[171]``, and it still read ``clk_rrb`` hold at +5.2 ps at FF, so either that path had more than 13 ps to spare on the estimate or the pin's uncertainty did not reach its check; which of the two was not checked. It was not replayed.
 
 The own scripts on ``7_eco`` (e3): scan shift simulation passes on all 24 chains, SLVT share 4.5% of 123,629 cells, SRAM hold cells 98 on 1,411 pins (0.07 a pin). ``make handoff`` built the views from it (see the integration notes).
