@@ -22,16 +22,20 @@ set handle [open $plan_sdc w]
 puts $handle "# Written by flow/eco_plan.tcl from $::env(SDC_FUNC), with hold from the scan inputs timed"
 puts -nonewline $handle [string map [list $waiver "# $waiver"] $func_sdc]
 close $handle
+
+# Time on the finished layout's own extraction at each corner.
+# Read it before the constraints: their port delays refer to the register nearest the mean clock arrival,
+# which the constraints pick from the timing that is loaded when they are read, as sign-off does after its extraction.
+# Read before any parasitics, the plan took u_rrb_pipe.first_data[0] at 265.9 ps at FF for the through-bus inputs,
+# where sign-off took rrb_out_data[484] at 255.3 ps, so the plan timed their hold 10.6 ps better than sign-off (r12-eco3).
+set_estimates
+read_spef -corner slow $out/6_final.SS.spef
+read_spef -corner fast $out/6_final.FF.spef
 read_constraints $plan_sdc
 check_constrained
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_in*] -to [get_clocks clk_rrb]
-set_estimates
-
-# Time on the finished layout's own extraction at each corner
-read_spef -corner slow $out/6_final.SS.spef
-read_spef -corner fast $out/6_final.FF.spef
 
 set block [ord::get_db_block]
 report_stage 7_1_eco_start
@@ -404,9 +408,10 @@ dict for {net_name net} $data_nets {
 }
 puts "eco_plan: [dict size $data_nets] data nets over $slew_limit ps on the extraction, $data_splits split with $data_buffers buffers halfway to their far loads"
 
-# Repair slew and capacitance on the extracted parasitics.
+# Repair slew and capacitance on the extracted parasitics, to 5% under the limit.
 # In r12 the routed wires into the staging bank registers gave 416 pins over the 320 ps slew limit at SS (570 ps at most), which the global-route estimate had not shown.
-repair_design
+# In r12-eco3 sign-off found 6 pins up to 330.4 ps at SS, 3.3% over the limit, on nets that this repair had passed at the limit.
+repair_design -slew_margin 5
 set over 0
 set worst 0.0
 foreach name [lsort -unique $clock_nets] {
@@ -496,7 +501,28 @@ if {$::env(SETUP_REPAIR) eq "skip"} {
 if {[info exists ::env(HOLD_REPAIR)] && $::env(HOLD_REPAIR) eq "skip"} {
     puts "WARNING: hold repair skipped, as HOLD_REPAIR asks"
 } else {
-    repair_hold 5
+    # The session's net-by-net estimate gives a new or renewed clock net no wire at all: in r12-eco3 it timed clknet_eco_21 with 0 fF of wire,
+    # where extraction found about 10.5 fF, and so its registers 12.4 ps early at FF. Over the 449 register clock pins behind the new and renewed
+    # clock nets of r12-eco3, it timed them 1.4 to 26.1 ps early at FF (7.1 ps on average), and sign-off found hold -8.2 ps at FF at
+    # u_rrb_pipe.first_data[171] behind clknet_eco_21. A placement estimate of every net does give them their wire (11.3 fF on that net),
+    # but a first plan of r12-eco4 that estimated every net and then read the extraction again gave every hold figure of e3's plan,
+    # so the second read dropped the estimate. Time hold at those pins with 26 ps more uncertainty than the clock's 8 ps instead.
+    set extra_pins 0
+    foreach name [lsort -unique $clock_nets] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || !([string match clknet_eco_* $name] || [string match net_eco_renew_* $name])} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+            set_clock_uncertainty -hold 34 [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            incr extra_pins
+        }
+    }
+    puts "eco_plan: $extra_pins register clock pins behind new and renewed clock nets timed for hold with 34 ps of uncertainty"
+
+    # Repair to 10 ps. In r12-eco3 two scan paths into u_rrb_pipe.first_data under the unchanged leaf clkbuf_leaf_11, whose nets the plan
+    # did not touch, came out of the replay at -1.2 and -0.2 ps at FF in sign-off, where the plan had them at +5.2 ps or more; why was not traced.
+    repair_hold 10
 }
 foreach inst [$block getInsts] {
     set name [$inst getName]
