@@ -119,10 +119,12 @@ formal:
 # Whole sign-off: every check of the command on the final layout, then the project's own scripts.
 # The RC correlation and the margin check stay on the layout before the ECO, whose global route and extraction they compare.
 # Every part runs even after a failure, and the target fails if any part failed.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, as a closing run needs.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+SIGNOFF_FLAGS ?=
 signoff: final
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -D final=$(FINAL_STEM) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(DESIGN).toml -D final=$(FINAL_STEM) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k backend-checks || status=1; \
 	exit $$status
 

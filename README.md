@@ -62,7 +62,7 @@ It runs `signoff run signoff/zws_top.toml --only lock,design,bench,coverage,muta
 | `make eco` | the scripted timing ECO: a change list planned on the extracted layout (slew, clock leaves and gates, data net splits, hold cells made faster on setup paths, Vt swaps, hold repair including the scan inputs), replayed on a fresh load that rewires only the changed nets, then the same finish, to `7_eco.odb` (records e10 and r12); its routing loads the whole layout (25 GB), so run it alone. `7_eco` is the final layout that `make signoff`, the own checks (but the RC correlation and margin check, which compare the stages before it) and the hand-off take; `FINAL_STEM=6_final` names the layout before the ECO |
 | `make handoff` | the hand-off views from the finished layout: abstract, Liberty model and SPEF at SS, TT and FF, netlist, GDS and SDC copies, with the model compared against the block and linked in an empty top |
 | `make flow-release` | the flow's first version from one run: technology set-up, cell lists, layer RC and margin table, in `build/flow_v1` |
-| `make signoff` | the layout to GDS and the ECO, `signoff run` with every check, then every own script below; about six hours at 8 threads |
+| `make signoff` | the layout to GDS and the ECO, `signoff run` with every check, then every own script below; about six hours at 8 threads from an empty `build/`. `SIGNOFF_FLAGS=--record` records the run's figures in `runs/signoff.csv` |
 | `make backend-checks` | the own scripts: scan shift simulation, RC correlation, margin table, SLVT share, SRAM hold cells, four-state reset run, latency proof and the floorplan check |
 | `make picture` | the layout picture for this page |
 | `make model` | the Murphi protocol models (needs the Debian package rumur; not part of CI) |
