@@ -23,7 +23,7 @@ Clocks and resets
 
 You supply three clocks that may be asynchronous to each other: ``clk_core`` at 850 MHz, ``clk_rrb`` at 800 MHz and ``clk_reg`` at 100 MHz. Each clock drives a tree of its own inside the block, and the timing model's arcs include that tree. The table gives the clock arrival at the block's registers after each clock pin, averaged over all registers of the clock, without OCV derate.
 
-.. list-table:: Insertion delay from the clock pin to the registers (ps, run r12 after its third ECO, extracted)
+.. list-table:: Insertion delay from the clock pin to the registers (ps, run r12 after its fourth ECO, extracted)
    :header-rows: 1
 
    * - Clock
@@ -33,21 +33,21 @@ You supply three clocks that may be asynchronous to each other: ``clk_core`` at 
      - FF mean
    * - ``clk_core``
      - 24,182
-     - 481.5 (410.0 to 590.3)
-     - 368.8
-     - 305.6
+     - 481.4 (410.0 to 589.9)
+     - 368.7
+     - 305.5
    * - ``clk_rrb``
      - 1,106
-     - 457.5 (440.5 to 482.8)
-     - 341.2
-     - 274.7
+     - 457.6 (440.5 to 482.8)
+     - 341.3
+     - 274.8
    * - ``clk_reg``
      - 176
      - 471.9 (465.8 to 480.5)
      - 348.6
      - 276.3
 
-The ``clk_rrb`` and ``clk_reg`` roots are delayed to the core tree's mean, so that shift, which clocks all three from one tester edge, sees one insertion delay. r10's trees were 527.7, 222.8 and 109.7 ps at SS. The figures come from ``scripts/clock_tree_report.tcl`` on r12's ``7_eco`` after its third ECO with the hand-off SPEF of each corner, one corner a session; before the ECOs the means were within 1.5 ps of these.
+The ``clk_rrb`` and ``clk_reg`` roots are delayed to the core tree's mean, so that shift, which clocks all three from one tester edge, sees one insertion delay. r10's trees were 527.7, 222.8 and 109.7 ps at SS. The figures come from ``scripts/clock_tree_report.tcl`` on r12's ``7_eco`` after its fourth ECO with the hand-off SPEF of each corner, one corner a session; after the third ECO the means were within 0.1 ps of these, and before the ECOs within 1.5 ps.
 
 The port budgets below assume that your registers which talk to the block are clocked at the block's mean arrival. When you build your clock tree, balance those registers to the arrival at the block's clock pin plus the mean insertion delay of the table. The block's own constraints refer each port delay to the register nearest that mean, so the budgets hold only with that balance.
 
@@ -127,7 +127,7 @@ After an unplanned core reset, the descriptors in DRAM can be behind the appends
 Edges and pins
 --------------
 
-Signal pins are on M4 and M6 on the east and west edges, and on M5 and M7 on the north and south edges. The counts and spans below are read from the abstract of run r12 (``zws_top.lef``, written by ``make handoff HANDOFF_STEM=6_final``), with x and y from the block's lower left corner. They are the same as run r10's to within 0.1 um. The abstract written from r12's layout after its third ECO has the same pin counts by layer (M4 578, M5 619, M6 577, M7 618, and the supply pins on M8 and M9); its spans were not compared again.
+Signal pins are on M4 and M6 on the east and west edges, and on M5 and M7 on the north and south edges. The counts and spans below are read from the abstract of run r12 (``zws_top.lef``, written by ``make handoff HANDOFF_STEM=6_final``), with x and y from the block's lower left corner. They are the same as run r10's to within 0.1 um. The abstracts written from r12's layout after its third and fourth ECOs have the same pin counts by layer (M4 578, M5 619, M6 577, M7 618, and the supply pins on M8 and M9); their spans were not compared again.
 
 .. list-table::
    :header-rows: 1
@@ -311,7 +311,7 @@ The Liberty models are written from the func constraints with the port drivers a
 * ``scripts/model_compare.tcl`` times up to six input and six output bits of every interface (``cmd_``, ``s_axis_``, ``cpl_``, ``m_axi_``, ``prog_``, ``prog_rel_``, ``rrb_in_``, ``rrb_out_``, ``reg_``) in the block itself on its extracted parasitics, then the same ports through the model in an empty top, and fails on any value more than 10 ps apart. It is run once on purpose on an SS model whose setup arcs of one port are moved by 40 ps, and that run must fail on exactly that value.
 * ``scripts/integrator_check.tcl`` reads the kit's LEFs, the abstract and the model of one corner into an empty top with one instance of the block placed in it, links it, and times it with the block's func constraints.
 
-.. list-table:: View checks (run r12-eco3, ``make handoff`` on ``7_eco`` after r12's third ECO)
+.. list-table:: View checks (run r12-eco4, ``make handoff`` on ``7_eco`` after r12's fourth ECO)
    :header-rows: 1
 
    * - Corner
@@ -321,21 +321,21 @@ The Liberty models are written from the func constraints with the port drivers a
      - Empty top, hold WNS
    * - SS
      - 0.37 ps
-     - 317.1 ps
-     - 183.5, 206.0, 5,421.1 ps
-     - 163.2, 99.8, 95.9 ps
+     - 317.0 ps
+     - 182.8, 205.5, 5,421.1 ps
+     - 162.5, 102.1, 95.9 ps
    * - TT
      - 0.36 ps
-     - 239.2 ps
-     - 286.2, 311.8, 5,510.5 ps
-     - 117.4, 66.7, 64.0 ps
+     - 239.1 ps
+     - 285.8, 311.7, 5,510.5 ps
+     - 117.0, 68.5, 64.0 ps
    * - FF
      - 0.34 ps
      - 191.9 ps
-     - 334.5, 379.0, 5,563.6 ps
-     - 92.8, 48.5, 44.9 ps
+     - 334.2, 378.9, 5,563.6 ps
+     - 92.5, 48.6, 44.9 ps
 
-The views were made with ``make handoff`` from the layout after r12's third ECO, the one that sign-off run r12-eco3 judged. The views of r12 before its ECOs (``make handoff HANDOFF_STEM=6_final``) had gaps of 0.34 to 0.38 ps; on r10 the largest gaps were 5.7 to 7.3 ps. The damaged SS model failed on exactly its moved value (``cmd_data[0]``, gap +40.00 ps).
+The views were made with ``make handoff`` from the layout after r12's fourth ECO, the one that sign-off run r12-eco4 judged. After the third ECO (run r12-eco3) the gaps were the same to 0.01 ps. The views of r12 before its ECOs (``make handoff HANDOFF_STEM=6_final``) had gaps of 0.34 to 0.38 ps; on r10 the largest gaps were 5.7 to 7.3 ps. The damaged SS model failed on exactly its moved value (``cmd_data[0]``, gap +40.00 ps).
 
 The comparison samples 71 ports at each corner and compares 109 setup, hold and late clock-to-output values. The empty top times the clocks ideally, and OpenSTA then removes the block's tree from each arc with the clock pin's clock-tree-path arcs (at SS, 411 to 621 ps for ``clk_core``) rather than with the mean arrival that the block's own constraints use. Its figures therefore show that the views link and time, and they are not the block's port slack, which sign-off reports on the block itself.
 
