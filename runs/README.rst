@@ -258,5 +258,14 @@ Each run below was made from the commit that its record names, with the project'
      - -
      - 0 (router and sign-off DRC)
      - -
+   * - r12-eco4
+     - fourth ECO: extraction read before the constraints, 26 ps more hold uncertainty behind new clock nets, hold repaired to 10 ps and slew to 5% under the limit; ``make signoff`` on a clean clone
+     - 124,010 cells
+     - +6.9 in sign-off (+5.7 in the ECO plan)
+     - 0
+     - -0.1 at FF on 1 clk_rrb scan path (func and shift); met at SS and TT
+     - -
+     - 0 (router and sign-off DRC)
+     - -
 
 Records: :doc:`r01-r03-synthesis`, :doc:`r04-r05-placement`, :doc:`r06-placement`, :doc:`r07-placement`, :doc:`r08-clock-tree`, :doc:`r09-global-route`, :doc:`r10-first-full-run`, :doc:`rc11-density-estimate`, :doc:`e10-eco-on-r10`, :doc:`r11-closure-run`, :doc:`r12-closure-run`.

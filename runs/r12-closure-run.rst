@@ -355,7 +355,7 @@ The replay rerouted 504 nets in 50.7 minutes at a peak of 31.6 GB, with no route
            fail pending/slew/func/TT: nothing fails under the pending row zws_top:clocks:slew/func/TT: remove the row
    (clocks: slew/func/TT pass 50.53 ps (at most 60), u_assigner.g_context[10].remaining[5]$_DFF_P_/CLK; 0 of 25451 pins over)
 
-.. list-table:: Sign-off figures of the three ECOs
+.. list-table:: Sign-off figures of the ECOs
    :header-rows: 1
 
    * - Item
@@ -363,32 +363,39 @@ The replay rerouted 504 nets in 50.7 minutes at a peak of 31.6 GB, with no route
      - e1
      - e2
      - e3
+     - e4
    * - Setup, func, SS
      - -115.8 ps
      - met (+5.7 ps)
      - met (+4.8 ps)
      - met (+7.4 ps)
+     - met (+6.9 ps)
    * - Hold, func, FF
      - -4.1 ps, 5 endpoints
      - met
      - -82.2 ps, 357 endpoints
      - -8.2 ps, 3 endpoints (clk_rrb)
+     - -0.1 ps, 1 endpoint (clk_rrb scan path)
    * - Hold, shift, SS
      - -48.3 ps (scan inputs)
      - -49.3 ps (scan inputs)
      - -43.0 ps, the func misses
+     - met
      - met
    * - Data slew, SS
      - 570 ps at 416 pins
      - 565 ps at 213 pins
      - 556 ps at 27 pins
      - 330 ps at 6 pins (TT and FF met)
+     - 323 ps at 2 pins (TT and FF met)
    * - Clock slew, TT
      - 155 ps at 105 pins
      - 155 ps at 105 pins
      - 108.5 ps at 7 pins
      - met (50.5 ps)
+     - met (50.5 ps)
    * - DRC, LVS
+     - clean
      - clean
      - clean
      - clean
@@ -399,3 +406,63 @@ Leaving the leaf buffers and their input nets as routed removed e2's hold misses
 What is left is 3 hold endpoints at FF, all in ``clk_rrb``. The worst is a port path, ``rrb_in_data[171]`` to ``u_rrb_pipe.first_data[171]``, whose register is now clocked through ``clkbuf_eco_21``, the buffer that the plan gave a far group of the through-bus first stage's leaf ``clkbuf_leaf_4``: 21.3 ps of it at FF in the flow's own extraction of ``7_eco``, while the plan read every ``clk_rrb`` hold path at +5.2 ps or more on the placement estimate of the new nets. The other two are scan paths from ``rrb_out_data`` into ``first_data`` under the unchanged leaf ``clkbuf_leaf_11`` (-1.2 and -0.2 ps). The next plan should keep more hold margin on the registers that a new clock buffer drives, or leave port registers off such buffers, since they also carry the port skew budget, and should repair data slew with a margin. One plan-only trial of the first and last of these, whose script is not committed, timed the 174 clock pins behind new buffers with 21 ps of hold uncertainty (8 ps for the clock) and ran ``repair_design -slew_margin 5``. It added 355 cells (78 hold cells, against 41), but no hold cell in front of ``u_rrb_pipe.first_data[171]``, and it still read ``clk_rrb`` hold at +5.2 ps at FF, so either that path had more than 13 ps to spare on the estimate or the pin's uncertainty did not reach its check; which of the two was not checked. It was not replayed.
 
 The own scripts on ``7_eco`` (e3): scan shift simulation passes on all 24 chains, SLVT share 4.5% of 123,629 cells, SRAM hold cells 98 on 1,411 pins (0.07 a pin). ``make handoff`` built the views from it (see the integration notes).
+
+Fourth ECO (e4)
+---------------
+
+Three probe sessions, which are not kept in the repository, loaded e3's ``7_eco`` with sign-off's extraction of it (run r12-eco3) and timed the worst hold path, ``rrb_in_data[171]`` to ``u_rrb_pipe.first_data[171]``, at FF. They found two causes, which together account for the 24.7 ps between the plan's figure and sign-off's:
+
+- **Port delays refer to another register in the plan.** The constraints give each port delay the register nearest the mean clock arrival as its reference pin, and they pick it from the timing that is loaded when they are read. Sign-off reads its extraction first; the plan read the constraints first, with no parasitics, and took ``u_rrb_pipe.first_data[0]`` (clock at 265.9 ps at FF) where sign-off took ``rrb_out_data[484]`` (255.3 ps). So the plan timed the through-bus input hold 10.6 ps better than sign-off. With the extraction read first, the probe gave -8.0 ps on the path, against sign-off's -8.2 ps; with the constraints read first, +2.4 ps.
+- **New clock nets have no wire in the plan.** The session's net-by-net estimate gives a new or renewed clock net no wire at all: ``clknet_eco_21`` (11 registers over 61 um) was timed with 0 fF of wire, where extraction finds about 10.5 fF, so its registers arrived 12.4 ps early at FF. Over all 449 register clock pins behind e3's new and renewed clock nets, the estimate put the clock 1.4 to 26.1 ps early at FF (7.1 ps on average, 14.5 ps at the 90th percentile). A placement estimate of the whole design does give the net its wire (11.3 fF).
+
+The other two misses, scan paths into ``first_data[492]`` and ``first_data[479]`` under the leaf ``clkbuf_leaf_11``, have no net that the plan changed; the plan had them at +5.2 ps or more and sign-off at -1.2 and -0.2 ps. Their cause was not traced.
+
+The plan now reads the extraction before the constraints. A first plan also estimated every net after the clock and data steps and then read the extraction again, for the unchanged nets to take it back: it gave every hold figure of e3's plan (``clk_rrb`` +5.2 ps at FF, 8 hold buffers), so the second read of the extraction had dropped the estimate, and that plan was not replayed. The plan that was replayed instead times hold at the 449 register clock pins behind new and renewed clock nets with 34 ps of uncertainty, 26 ps more than the clock's 8 ps, which is the largest early error measured above. A probe showed that such a pin uncertainty reaches the check (-8.0 ps became -34.0 ps), which answers the question left by e3's plan-only trial: the pin's uncertainty did reach its check there, and the path had more than 13 ps to spare on that plan's estimate. Hold is repaired to 10 ps instead of 5, for the two scan paths, and ``repair_design`` repairs slew to 5% under the limit, since the six slew pins were up to 3.3% over it in sign-off.
+
+The global-route stage also reads the constraints before its estimate, so its port delays refer to a register picked on timing with no wire. It was left as it is, because changing it would rebuild the layout from global route.
+
+The plan ran in 8.9 minutes (6.0 GB) and read:
+
+.. code-block:: text
+
+   7_1_eco_start: clk_rrb hold WNS -17.2 ps TNS -23.2 ps at the fast corner
+   eco_plan: 40 clock nets over 55.0 ps: 34 leaves rerouted, 25 buffers added under them, 6 gates sized up
+   eco_plan: 131 data nets over 320.0 ps on the extraction, 131 split with 203 buffers halfway to their far loads
+   [INFO RSZ-0034] Found 64 slew violations.
+   [INFO RSZ-0038] Inserted 49 buffers in 64 nets.
+   eco_plan: 449 register clock pins behind new and renewed clock nets timed for hold with 34 ps of uncertainty
+   [INFO RSZ-0046] Found 402 endpoints with hold violations.
+   eco_plan: hold from the scan inputs 14.3 ps at the fast corner
+   7_1_eco_plan: clk_core setup WNS 5.7 ps TNS 0.0 ps
+   7_1_eco_plan: clk_core hold WNS 10.0 ps TNS 0.0 ps at the fast corner
+   7_1_eco_plan: clk_rrb hold WNS 10.0 ps TNS 0.0 ps at the fast corner
+   eco_plan: 652 adds
+   eco_plan: 3311 connects
+
+The start figure shows the first fix: with the extraction read first, the plan's start reads ``clk_rrb`` hold at -17.2 ps at FF, where e3's plan read -8.4 ps. The 652 added cells are 25 clock buffers, 203 data-split BUFx4f, 49 buffers from ``repair_design`` and 375 hold cells (41 in e3), most of them behind the new clock nets, where the 26 ps of extra uncertainty asks for them whatever each net's own error. Setup holds at +5.7 ps in the plan, as in e3.
+
+The replay rerouted 1,270 changed nets (1,232 without wires after the replay's edits) in 54.1 minutes at a peak of 26.5 GB, with no router violation after four passes (5,875, 208, 101 and 0). The finish wrote ``7_eco`` with 124,010 cells.
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean clone of commit 8061b1e, whose ``build/`` was a link to the build folder of these runs, so every stage was found up to date and only the sign-off command and the own scripts ran (run r12-eco4; the command took 2 hours 24 minutes). ``make handoff`` ran beside it at 4 threads. The command failed, with setup slack +6.9 ps, 43.3 mW and 1.79% IR drop on VDD (1.38% on VSS); ``runs/signoff.csv`` holds its figures:
+
+.. code-block:: text
+
+   SIGNOFF FAIL zws_top (not signed off): 26 passed; failed: slack; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   FAIL  slack        37 of 41 items passed
+           fail pending/hold/func/TT: nothing fails under the pending row zws_top:slack:hold/func/TT: remove the row
+           fail pending/hold/shift/TT: nothing fails under the pending row zws_top:slack:hold/shift/TT: remove the row
+           fail hold/func/FF: -0.000109 ns (at least 0), rrb_out_data[503]$_DFF_P_/QN to u_rrb_pipe.first_data[507]$_DFF_P_/SI; 1 of 52718 endpoints miss, by 0.000109 ns in all [open: ...]
+           fail hold/shift/FF: -0.000109 ns (at least 0), rrb_out_data[503]$_DFF_P_/QN to u_rrb_pipe.first_data[507]$_DFF_P_/SI; 1 of 52738 endpoints miss, by 0.000109 ns in all [open: ...]
+   OPEN  electrical   11 of 13 items passed
+           fail slew/func/SS: 2 pins over; worst _114081_/B 0.3232 ns (at most 0.32), u_staging.g_bank[3].write_data[120]$_DFF_P_/D 0.3211 ns (at most 0.32) [open: ...]
+   PASS  clocks       22 of 22 items passed
+
+The slack check failed on the two TT hold rows of ``signoff/pending``, under which nothing fails now (they are removed), and found the FF hold miss and the slew misses open under their rows, which now carry e4's figures. Clock slew is 50.5 ps at most at TT, and the port registers are within their skew limit.
+
+Hold is met at SS and TT, and at FF it misses on one endpoint by 0.1 ps, in func and shift: the scan path from ``rrb_out_data[503]`` (QN) to ``u_rrb_pipe.first_data[507]`` (SI), again under the leaf ``clkbuf_leaf_11``. A probe on ``6_final`` with the flow's own extraction reads this path at -0.24 ps at FF, the same as sign-off, so the flow's extraction is not what differs. A probe rerun of the plan, at 4 threads with reports added around its hold repair, read the path at -0.24 ps before ``repair_hold`` and at +12.5 ps after it, with no change to any of its cells or pins: after the repair the launch register's QN net (``_009245_``, to ``place15493`` and the SI pin) was timed at 13.7 fF, where the extraction has 8.4 fF, which made the clock-to-output 10.5 ps slower. So the repair timed this net on a parasitic other than its extraction, most likely the placement estimate left behind by a trial change that it undid, and then took the path as repaired. Which trial change did it was not traced. e3's two scan-path misses under the same leaf (``first_data[492]`` and ``[479]``) are likely the same effect; ``[492]`` got a hold cell this time, and ``[479]`` read +10.7 ps after the repair.
+
+Data slew misses at 2 pins at SS, ``_114081_/B`` (323.2 ps) and ``u_staging.g_bank[3].write_data[120]$_DFF_P_/D`` (321.1 ps), in func and shift; TT and FF pass. Neither net was changed by the ECO. On ``6_final`` with the flow's extraction they read 301.4 and 317.8 ps at SS. The first was under the 304 ps that the repair works to. The flow's own extraction of e4's ``7_eco`` (the hand-off SPEF) reads it at 323.2 ps too, with 19.8 fF of wire on its net against 18.4 fF before the ECO, so it rose in the replay: the net kept its pins, and its wire or its neighbours changed. The second was over it: its net (``net13083``) runs from one BUFx3 to ``write_data[120]`` of staging banks 1, 2 and 3, the detour case that the data step splits, but at 317.8 ps it was under the 320 ps from which the data step takes a net, and ``repair_design -slew_margin 5`` left it; why the repair left it was not traced. The data step should take every net over the repair's 304 ps.
+
+The own scripts on e4's ``7_eco``, run from the working tree while sign-off ran: scan shift simulation passes on all 24 chains, SLVT share 4.5% of 124,010 cells, SRAM hold cells 98 on 1,411 pins (0.07 a pin). ``make handoff`` built the views from it (see the integration notes): the model is within 0.37 ps of the block at every corner, and the damaged model fails on its moved value.
+
+What is left is one hold path at FF (0.1 ps) and two slew pins at SS (3.2 and 1.1 ps over). Every hold miss of e3 and e4 that was traced came from the plan's own timing, not from the replay: the port delays' reference register, the new clock nets without wire, and a net that the hold repair timed on a parasitic other than its extraction. A check of the plan in a session of its own, which loads ``6_final`` with the extraction, applies the change list without routing and times it, would have read this path at -0.24 ps; it is the next step, with a second repair round in that session if it finds misses.
