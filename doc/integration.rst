@@ -244,7 +244,7 @@ The block has full scan in 24 chains between ``scan_in[n]`` and ``scan_out[n]``,
      - ``clk_core``, then ``clk_reg``
      - true
 
-Chain 21 passes from ``clk_core`` to ``clk_reg`` through the one lockup latch, ``scan_lockup_21_1`` (DLLx1_ASAP7_75t_L), which holds the last ``clk_core`` bit for half a cycle. The chains are 4.3% apart in length, within the 5% limit. Reset synchronizers and the first stage of every data synchronizer are not on a chain. Shift simulation on the routed netlist of run r12 after its third ECO passes on all 24 chains. Shift-mode timing does not yet pass: hold misses by up to 8.2 ps at FF on 3 through-bus paths that also miss in func (``signoff/pending``).
+Chain 21 passes from ``clk_core`` to ``clk_reg`` through the one lockup latch, ``scan_lockup_21_1`` (DLLx1_ASAP7_75t_L), which holds the last ``clk_core`` bit for half a cycle. The chains are 4.3% apart in length, within the 5% limit. Reset synchronizers and the first stage of every data synchronizer are not on a chain. Shift simulation on the routed netlist of run r12 after its fourth ECO passes on all 24 chains. Shift-mode timing does not yet pass: hold misses by 0.1 ps at FF on one through-bus scan path that also misses in func (``signoff/pending``).
 
 Power
 -----
@@ -272,7 +272,7 @@ The supply pins ``VDD`` and ``VSS`` are on M8 and M9, and you can connect your g
 
 Inside the block the cells are fed by M1 and M2 rails, and a mesh on M5 (0.12 um at 10.8 um), M6 (0.288 um at 10.8 um) and M7 (0.544 um at 21.6 um) joins the rails to the M8 and M9 straps. M5 straps over the SRAMs connect to their M4 supply pins.
 
-The static IR drop limit of 2.5% per rail (15.75 mV at SS) is measured from the block's M9 pins. Run r12 after its third ECO used 1.79% on VDD and 1.39% on VSS of it at 43.3 mW (sign-off ``ir`` and ``power``, run r12-eco3). The drop in your grid up to the block's pins adds to the block's own and must fit in your own budget.
+The static IR drop limit of 2.5% per rail (15.75 mV at SS) is measured from the block's M9 pins. Run r12 after its fourth ECO used 1.79% on VDD and 1.38% on VSS of it at 43.3 mW (sign-off ``ir`` and ``power``, run r12-eco4). The drop in your grid up to the block's pins adds to the block's own and must fit in your own budget.
 
 Hand-off views
 --------------
