@@ -80,6 +80,9 @@ $(OUT)/7_1_eco.changes: $(OUT)/.eco.stamp
 	$(call run_openroad,flow/eco_plan.tcl,7_1_eco_plan)
 $(OUT)/7_1_eco.odb: $(OUT)/7_1_eco.changes
 	$(call run_openroad,flow/eco.tcl,7_1_eco)
+# Check of the change list on a fresh load of 6_final with its extraction, without routing; not yet a stage of its own, so run it by hand before a replay
+eco-check: $(OUT)/7_1_eco.changes
+	$(OPENROAD) -threads $(THREADS) scripts/eco_check.tcl 2>&1 | tee $(OUT)/logs/eco_check.log
 $(OUT)/.eco_final.stamp: flow/finish.tcl flow/load.tcl $(OUT)/7_1_eco.odb FORCE
 	$(call stamp,)
 $(OUT)/7_eco.odb: $(OUT)/.eco_final.stamp
@@ -128,7 +131,7 @@ signoff: final
 	$(MAKE) -k backend-checks || status=1; \
 	exit $$status
 
-.PHONY: cts groute droute finish final views eco backend backend-checks scan-shift rc-correlation margin-check slvt-share sram-hold reset-x formal signoff
+.PHONY: cts groute droute finish final views eco eco-check backend backend-checks scan-shift rc-correlation margin-check slvt-share sram-hold reset-x formal signoff
 finish: $(OUT)/6_final.odb $(OUT)/6_final.gds
 views: finish $(foreach corner,$(VIEW_CORNERS),$(OUT)/6_final.$(corner).lib)
 final: $(OUT)/$(FINAL_STEM).odb $(OUT)/$(FINAL_STEM).gds

@@ -443,7 +443,7 @@ The start figure shows the first fix: with the extraction read first, the plan's
 
 The replay rerouted 1,270 changed nets (1,232 without wires after the replay's edits) in 54.1 minutes at a peak of 26.5 GB, with no router violation after four passes (5,875, 208, 101 and 0). The finish wrote ``7_eco`` with 124,010 cells.
 
-``make signoff SIGNOFF_FLAGS=--record`` ran on a clean clone of commit 8061b1e, whose ``build/`` was a link to the build folder of these runs, so every stage was found up to date and only the sign-off command and the own scripts ran (run r12-eco4; the command took 2 hours 24 minutes). ``make handoff`` ran beside it at 4 threads. The command failed, with setup slack +6.9 ps, 43.3 mW and 1.79% IR drop on VDD (1.38% on VSS); ``runs/signoff.csv`` holds its figures:
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean clone of commit 8061b1e, whose ``build/`` was a link to the build folder of these runs, so every stage was found up to date and only the sign-off command and the own scripts ran (run r12-eco4; the command took 2 hours 24 minutes). The clone's files were first given the date of their last commit: a first try on the checkout's dates began to extract ``6_final`` again, because the views and the GDS depend on their scripts by date, and a new SPEF would have changed its date line and with it the content stamp of the ECO stage. It was stopped before it wrote a new SPEF. Those date dependencies are still in the Makefile. ``make handoff`` ran beside it at 4 threads. The command failed, with setup slack +6.9 ps, 43.3 mW and 1.79% IR drop on VDD (1.38% on VSS); ``runs/signoff.csv`` holds its figures:
 
 .. code-block:: text
 
@@ -463,6 +463,17 @@ Hold is met at SS and TT, and at FF it misses on one endpoint by 0.1 ps, in func
 
 Data slew misses at 2 pins at SS, ``_114081_/B`` (323.2 ps) and ``u_staging.g_bank[3].write_data[120]$_DFF_P_/D`` (321.1 ps), in func and shift; TT and FF pass. Neither net was changed by the ECO. On ``6_final`` with the flow's extraction they read 301.4 and 317.8 ps at SS. The first was under the 304 ps that the repair works to. The flow's own extraction of e4's ``7_eco`` (the hand-off SPEF) reads it at 323.2 ps too, with 19.8 fF of wire on its net against 18.4 fF before the ECO, so it rose in the replay: the net kept its pins, and its wire or its neighbours changed. The second was over it: its net (``net13083``) runs from one BUFx3 to ``write_data[120]`` of staging banks 1, 2 and 3, the detour case that the data step splits, but at 317.8 ps it was under the 320 ps from which the data step takes a net, and ``repair_design -slew_margin 5`` left it; why the repair left it was not traced. The data step should take every net over the repair's 304 ps.
 
-The own scripts on e4's ``7_eco``, run from the working tree while sign-off ran: scan shift simulation passes on all 24 chains, SLVT share 4.5% of 124,010 cells, SRAM hold cells 98 on 1,411 pins (0.07 a pin). ``make handoff`` built the views from it (see the integration notes): the model is within 0.37 ps of the block at every corner, and the damaged model fails on its moved value.
+The own scripts on e4's ``7_eco``, run from the working tree while sign-off ran: scan shift simulation passes on all 24 chains, SLVT share 4.5% of 124,010 cells, SRAM hold cells 98 on 1,411 pins (0.07 a pin). ``make signoff`` then ran every own script in the clone, with the same results for these three; the four-state reset run, the latency proof and the floorplan check pass, and the RC correlation (69.2% of nets within 10%) and the margin table (+56.0, +6.9 and -135.2 ps) fail as before, since they judge the stages before the ECO. So ``make signoff`` failed. ``make handoff`` built the views from it (see the integration notes): the model is within 0.37 ps of the block at every corner, and the damaged model fails on its moved value.
 
-What is left is one hold path at FF (0.1 ps) and two slew pins at SS (3.2 and 1.1 ps over). Every hold miss of e3 and e4 that was traced came from the plan's own timing, not from the replay: the port delays' reference register, the new clock nets without wire, and a net that the hold repair timed on a parasitic other than its extraction. A check of the plan in a session of its own, which loads ``6_final`` with the extraction, applies the change list without routing and times it, would have read this path at -0.24 ps; it is the next step, with a second repair round in that session if it finds misses.
+What is left is one hold path at FF (0.1 ps) and two slew pins at SS (3.2 and 1.1 ps over). Every hold miss of e3 and e4 that was traced came from the plan's own timing, not from the replay: the port delays' reference register, the new clock nets without wire, and a net that the hold repair timed on a parasitic other than its extraction. After the run, a check of the plan in a session of its own was written (``scripts/eco_check.tcl``, ``make eco-check``). It loads ``6_final`` with the extraction, applies the change list without routing, so that only the nets that the list changes lose their extraction, and times hold at both corners (with the plan's 34 ps at the clock pins behind new clock nets) and slew. On e4's change list it read:
+
+.. code-block:: text
+
+   eco_check: hold at the fast corner, 3 endpoints under 0 ps, worst -1.89 ps
+   eco_check:   -1.89 ps at u_drain.g_fifo[0].stored[71]$_DFF_P_/D
+   eco_check:   -0.24 ps at u_rrb_pipe.first_data[507]$_DFF_P_/SI
+   eco_check:   -0.19 ps at u_rrb_pipe.first_data[479]$_DFF_P_/SI
+   eco_check: 0 slew violations
+   eco_check: FAIL
+
+So it finds the path that sign-off failed, which the plan had read at +12.5 ps, and fails on this list. Sign-off finds ``first_data[479]`` met by 0.08 ps and ``u_drain.g_fifo[0].stored[71]`` by 34.8 ps; the latter's launch register, ``u_staging.stg_rd_data[71]``, is clocked from a renewed clock net, which the estimate gives no wire, so the check launches it early, and its QN net is estimated as well. It does not see the two slew misses, whose causes are the replay and the data step's threshold. It is not yet a stage of the flow: the next ECO should run it between the plan and the replay, with a second hold repair where it finds misses, and its data step should take every net over 304 ps.

@@ -60,6 +60,7 @@ It runs `signoff run signoff/zws_top.toml --only lock,design,bench,coverage,muta
 | `make cts`, `groute`, `droute`, `finish` | the back-end stages, to `6_final.odb`, its DEF, netlist, abstract and GDS; the tree and global-route stages are each followed by a shift-mode hold repair in a session of its own |
 | `make views` | extraction, a timing report and a Liberty model of the finished layout at SS, TT and FF, each in a session of its own |
 | `make eco` | the scripted timing ECO: a change list planned on the extracted layout (slew, clock leaves and gates, data net splits, hold cells made faster on setup paths, Vt swaps, hold repair including the scan inputs), replayed on a fresh load that rewires only the changed nets, then the same finish, to `7_eco.odb` (records e10 and r12); its routing loads the whole layout (25 GB), so run it alone. `7_eco` is the final layout that `make signoff`, the own checks (but the RC correlation and margin check, which compare the stages before it) and the hand-off take; `FINAL_STEM=6_final` names the layout before the ECO |
+| `make eco-check` | the ECO change list applied without routing to a fresh load of `6_final` with its extraction, and timed for hold at SS and FF and for slew; it fails on a miss. Not yet a stage: run it by hand between the plan and the replay |
 | `make handoff` | the hand-off views from the finished layout: abstract, Liberty model and SPEF at SS, TT and FF, netlist, GDS and SDC copies, with the model compared against the block and linked in an empty top |
 | `make flow-release` | the flow's first version from one run: technology set-up, cell lists, layer RC and margin table, in `build/flow_v1` |
 | `make signoff` | the layout to GDS and the ECO, `signoff run` with every check, then every own script below; about six hours at 8 threads from an empty `build/`. `SIGNOFF_FLAGS=--record` records the run's figures in `runs/signoff.csv` |
