@@ -70,19 +70,25 @@ $(OUT)/.final.stamp: flow/finish.tcl flow/load.tcl $(OUT)/6_2_drt.odb FORCE
 $(OUT)/6_final.odb: $(OUT)/.final.stamp
 	$(call run_openroad,flow/finish.tcl,6_final,FINISH_INPUT=6_2_drt FINISH_OUTPUT=6_final)
 
-# Scripted ECO: a change list from the extracted layout, then its replay and routing on a fresh load.
+# Scripted ECO: a change list from the extracted layout, a second hold and slew repair with that list applied to a fresh load,
+# a check of the whole list on another fresh load, then its replay and routing on a fresh load.
 # Its detailed routing loads the whole layout (25 GB), so run make eco alone or under the heavy lock.
 HOLD_REPAIR ?=
 export HOLD_REPAIR
-$(OUT)/.eco.stamp: flow/eco_plan.tcl flow/eco.tcl $(BACKEND_COMMON) $(OUT)/6_final.odb $(OUT)/6_final.SS.spef $(OUT)/6_final.FF.spef FORCE
+ECO_SCRIPTS := flow/eco_plan.tcl flow/eco_fix.tcl flow/eco_lib.tcl flow/eco_apply.tcl scripts/eco_check.tcl flow/eco.tcl
+$(OUT)/.eco.stamp: $(ECO_SCRIPTS) $(BACKEND_COMMON) $(OUT)/6_final.odb $(OUT)/6_final.SS.spef $(OUT)/6_final.FF.spef FORCE
 	$(call stamp,$(SETUP_REPAIR) $(HOLD_REPAIR))
-$(OUT)/7_1_eco.changes: $(OUT)/.eco.stamp
+$(OUT)/7_1_eco_plan.changes: $(OUT)/.eco.stamp
 	$(call run_openroad,flow/eco_plan.tcl,7_1_eco_plan)
-$(OUT)/7_1_eco.odb: $(OUT)/7_1_eco.changes
+$(OUT)/7_1_eco.changes: $(OUT)/7_1_eco_plan.changes
+	$(call run_openroad,flow/eco_fix.tcl,7_1_eco_fix)
+# The check fails on any hold miss or slew violation, and the replay waits for it
+$(OUT)/7_1_eco.checked: $(OUT)/7_1_eco.changes
+	$(call run_openroad,scripts/eco_check.tcl,eco_check)
+	touch $@
+eco-check: $(OUT)/7_1_eco.checked
+$(OUT)/7_1_eco.odb: $(OUT)/7_1_eco.checked
 	$(call run_openroad,flow/eco.tcl,7_1_eco)
-# Check of the change list on a fresh load of 6_final with its extraction, without routing; not yet a stage of its own, so run it by hand before a replay
-eco-check: $(OUT)/7_1_eco.changes
-	$(OPENROAD) -threads $(THREADS) scripts/eco_check.tcl 2>&1 | tee $(OUT)/logs/eco_check.log
 $(OUT)/.eco_final.stamp: flow/finish.tcl flow/load.tcl $(OUT)/7_1_eco.odb FORCE
 	$(call stamp,)
 $(OUT)/7_eco.odb: $(OUT)/.eco_final.stamp

@@ -1,6 +1,7 @@
 # Timing ECO on the routed database
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] eco_lib.tcl]
 read_db $out/6_final.odb
 
 set block [ord::get_db_block]
@@ -21,14 +22,6 @@ proc note_nets {inst} {
             dict set changed_nets [$net getName] 1
         }
     }
-}
-
-proc find_inst {name} {
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} {
-        error "eco: no cell $name in 6_final.odb"
-    }
-    return $inst
 }
 
 proc eco_net {name {type SIGNAL} {rule ""}} {

@@ -1,41 +1,13 @@
 # Timing ECO plan
 
 source [file join [file dirname [info script]] stages.tcl]
+source [file join [file dirname [info script]] eco_lib.tcl]
 read_db $out/6_final.odb
 set ::clock_tree_built 1
 read_timing_views
 
-# Read func as the other stages do, but time hold from the scan inputs, which the func constraints waive.
-# Shift launches the chains from the core clock's tester edge and captures them in phase, also in the through-bus clock,
-# and a hold check between two clocks is at its tightest where their edges coincide, which is the shift relation.
-# In r12 sign-off found shift hold -48.3 ps at SS from scan_in[0] and -17.0 ps at FF from scan_in[12] to a through-bus register, which no stage had timed.
-set handle [open $::env(SDC_FUNC)]
-set func_sdc [read $handle]
-close $handle
-set waiver {set_false_path -hold -from [get_ports scan_in*]}
-if {[string first $waiver $func_sdc] < 0} {
-    error "eco_plan: $::env(SDC_FUNC) no longer holds the line '$waiver'"
-}
-file mkdir $::env(SCRATCH_DIR)
-set plan_sdc $::env(SCRATCH_DIR)/eco_plan.func.sdc
-set handle [open $plan_sdc w]
-puts $handle "# Written by flow/eco_plan.tcl from $::env(SDC_FUNC), with hold from the scan inputs timed"
-puts -nonewline $handle [string map [list $waiver "# $waiver"] $func_sdc]
-close $handle
-
-# Time on the finished layout's own extraction at each corner.
-# Read it before the constraints: their port delays refer to the register nearest the mean clock arrival,
-# which the constraints pick from the timing that is loaded when they are read, as sign-off does after its extraction.
-# Read before any parasitics, the plan took u_rrb_pipe.first_data[0] at 265.9 ps at FF for the through-bus inputs,
-# where sign-off took rrb_out_data[484] at 255.3 ps, so the plan timed their hold 10.6 ps better than sign-off (r12-eco3).
-set_estimates
-read_spef -corner slow $out/6_final.SS.spef
-read_spef -corner fast $out/6_final.FF.spef
-read_constraints $plan_sdc
-check_constrained
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_in*] -to [get_clocks clk_rrb]
+# Time on the finished layout's own extraction, with hold from the scan inputs timed
+read_eco_timing
 
 set block [ord::get_db_block]
 report_stage 7_1_eco_start
@@ -44,24 +16,7 @@ report_stage 7_1_eco_start
 # The repairs strip the wires of the nets that they touch, so this session only finds the changes,
 # and their replay on a fresh load keeps every other wire.
 remove_fillers
-set masters {}
-set places {}
-set pin_nets {}
-set old_nets {}
-foreach net [$block getNets] {
-    dict set old_nets [$net getName] 1
-}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    dict set masters $name [[$inst getMaster] getName]
-    dict set places $name [list {*}[$inst getLocation] [$inst getOrient]]
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-        set net [$iterm getNet]
-        dict set pin_nets $name/[[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
-    }
-}
-puts "eco_plan: [dict size $masters] cells noted"
+eco_snapshot base
 
 # Start the router's change tracking, without which a swap on the routed database crashes in the router's callback
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -70,16 +25,6 @@ global_route -start_incremental
 # From here on, a net that a change touches gets the placement estimate again, while every other net keeps its extraction.
 # Without this, a new net had no wire at all in this session.
 est::set_parasitics_src placement
-
-# Return the location of a pin, in DBU
-proc pin_xy {iterm} {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-        set box [[$iterm getInst] getBBox]
-        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-    return [list $x $y]
-}
 
 # Move every pin of a net onto a new net, and delete the old one, so that the net is estimated again.
 # A net keeps its extracted parasitics through a move of its driver, and taking a pin off and back does not drop them,
@@ -351,12 +296,20 @@ puts "eco_plan: [llength $candidates] clock nets over $clock_target ps: $clock_l
 # in the first ECO of r12 it reported these nets repaired, and sign-off found 213 pins still over, the worst at the same register.
 # Loads within 40 ps of the limit fall into groups of about 40 um, and each group moves to a new buffer placed halfway between the driver and its centre, which halves the wire on either side.
 # In the second ECO of r12 one buffer served the far loads of three staging banks, and 27 pins stayed over the limit, the worst (524 ps at TT) on such a net.
+# The step takes every net with a pin over the slew repair's target, 10% under the limit: in r12-eco4 it took nets from the limit up,
+# and u_staging.g_bank[3].write_data[120]/D, at 317.8 ps on 6_final on a net of this kind, was left by repair_design and was over the limit in sign-off (321.1 ps);
+# on a fresh load with e4's list applied, 28 pins stayed between 304 and 320 ps and 357 over 288 ps, so repair_design does not bring them to its target.
 set slew_limit 320.0
+set data_threshold [expr {$slew_limit * (1.0 - $eco_slew_margin / 100.0)}]
 set data_buffer BUFx4f_ASAP7_75t_L
 if {$data_buffer in $dont_use} {
     error "eco_plan: $data_buffer is not allowed"
 }
+# The limit comes from the cell libraries; a design limit at the threshold lists the pins over it, and one at the limit restores the check,
+# since the tighter of the library and design limits applies
+set_max_transition $data_threshold [current_design]
 with_output_to_variable text {report_check_types -max_slew -violators}
+set_max_transition $slew_limit [current_design]
 set data_nets {}
 foreach line [split $text \n] {
     if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
@@ -377,7 +330,7 @@ dict for {net_name net} $data_nets {
             continue
         }
         set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
-        if {$slew > $slew_limit - 40.0} {
+        if {$slew > $data_threshold - 40.0} {
             lappend far [list $iterm {*}[pin_xy $iterm] $slew]
         }
     }
@@ -406,12 +359,12 @@ dict for {net_name net} $data_nets {
     renew_net $net
     incr data_splits
 }
-puts "eco_plan: [dict size $data_nets] data nets over $slew_limit ps on the extraction, $data_splits split with $data_buffers buffers halfway to their far loads"
+puts "eco_plan: [dict size $data_nets] data nets over $data_threshold ps on the extraction, $data_splits split with $data_buffers buffers halfway to their far loads"
 
-# Repair slew and capacitance on the extracted parasitics, to 5% under the limit.
+# Repair slew and capacitance on the extracted parasitics, under the limit by the margin of flow/eco_lib.tcl.
 # In r12 the routed wires into the staging bank registers gave 416 pins over the 320 ps slew limit at SS (570 ps at most), which the global-route estimate had not shown.
 # In r12-eco3 sign-off found 6 pins up to 330.4 ps at SS, 3.3% over the limit, on nets that this repair had passed at the limit.
-repair_design -slew_margin 5
+repair_design -slew_margin $eco_slew_margin
 set over 0
 set worst 0.0
 foreach name [lsort -unique $clock_nets] {
@@ -501,134 +454,20 @@ if {$::env(SETUP_REPAIR) eq "skip"} {
 if {[info exists ::env(HOLD_REPAIR)] && $::env(HOLD_REPAIR) eq "skip"} {
     puts "WARNING: hold repair skipped, as HOLD_REPAIR asks"
 } else {
-    # The session's net-by-net estimate gives a new or renewed clock net no wire at all: in r12-eco3 it timed clknet_eco_21 with 0 fF of wire,
-    # where extraction found about 10.5 fF, and so its registers 12.4 ps early at FF. Over the 449 register clock pins behind the new and renewed
-    # clock nets of r12-eco3, it timed them 1.4 to 26.1 ps early at FF (7.1 ps on average), and sign-off found hold -8.2 ps at FF at
-    # u_rrb_pipe.first_data[171] behind clknet_eco_21. A placement estimate of every net does give them their wire (11.3 fF on that net),
-    # but a first plan of r12-eco4 that estimated every net and then read the extraction again gave every hold figure of e3's plan,
-    # so the second read dropped the estimate. Time hold at those pins with 26 ps more uncertainty than the clock's 8 ps instead.
-    set extra_pins 0
-    foreach name [lsort -unique $clock_nets] {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || !([string match clknet_eco_* $name] || [string match net_eco_renew_* $name])} continue
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-            if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
-            set_clock_uncertainty -hold 34 [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-            incr extra_pins
-        }
-    }
-    puts "eco_plan: $extra_pins register clock pins behind new and renewed clock nets timed for hold with 34 ps of uncertainty"
+    # New and renewed clock nets have no wire on the session's estimate; see hold_allowance in flow/eco_lib.tcl
+    hold_allowance
 
     # Repair to 10 ps. In r12-eco3 two scan paths into u_rrb_pipe.first_data under the unchanged leaf clkbuf_leaf_11, whose nets the plan
-    # did not touch, came out of the replay at -1.2 and -0.2 ps at FF in sign-off, where the plan had them at +5.2 ps or more; why was not traced.
+    # did not touch, came out of the replay at -1.2 and -0.2 ps at FF in sign-off, where the plan had them at +5.2 ps or more.
+    # In r12-eco4 one of them read +12.5 ps here and -0.1 ps in sign-off; flow/eco_fix.tcl repairs hold again on a fresh load.
     repair_hold 10
 }
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-        && [dict get $places $name] eq [list {*}[$inst getLocation] [$inst getOrient]]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-check_placement -verbose
+place_changed base
 foreach corner {slow fast} {
     set paths [find_timing_paths -from [get_ports scan_in*] -path_delay min -scenes $corner -group_path_count 1]
     puts [format "eco_plan: hold from the scan inputs %.1f ps at the %s corner" [sta::time_sta_ui [[lindex $paths 0] slack]] $corner]
 }
 report_stage 7_1_eco_plan
 
-# Return the pin boxes of a master, to tell a swap that keeps every pin
-proc pin_boxes {master} {
-    set boxes {}
-    foreach mterm [$master getMTerms] {
-        foreach mpin [$mterm getMPins] {
-            foreach box [$mpin getGeometry] {
-                lappend boxes [list [$mterm getName] [[$box getTechLayer] getName] \
-                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-    }
-    return [lsort $boxes]
-}
-
-# Write the kept changes as commands for the replay
-set changes [open $out/7_1_eco.changes w]
-puts $changes "# ECO changes on 6_final.odb, written by flow/eco_plan.tcl"
-set counts [dict create swaps 0 repins 0 moves 0 adds 0 nets 0 connects 0 deleted_nets 0]
-set db [ord::get_db]
-foreach net [$block getNets] {
-    if {![dict exists $old_nets [$net getName]]} {
-        set rule [$net getNonDefaultRule]
-        puts $changes [list eco_net [$net getName] [$net getSigType] [expr {$rule eq "NULL" ? "" : [$rule getName]}]]
-        dict incr counts nets
-    }
-}
-set present {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set master [$inst getMaster]
-    dict set present $name 1
-    set place [list {*}[$inst getLocation] [$inst getOrient]]
-    if {![dict exists $masters $name]} {
-        puts $changes [list eco_add $name [$master getName] {*}$place]
-        dict incr counts adds
-    } else {
-        set old_master [dict get $masters $name]
-        if {$old_master ne [$master getName]} {
-            set same_pins [expr {[pin_boxes [$db findMaster $old_master]] eq [pin_boxes $master]}]
-            puts $changes [list eco_swap $name [$master getName] $same_pins]
-            dict incr counts [expr {$same_pins ? "swaps" : "repins"}]
-        }
-        if {[dict get $places $name] ne $place} {
-            puts $changes [list eco_move $name {*}$place]
-            dict incr counts moves
-        }
-    }
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-        set key $name/[[$iterm getMTerm] getName]
-        set net [$iterm getNet]
-        set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
-        if {![dict exists $pin_nets $key] || [dict get $pin_nets $key] ne $net_name} {
-            puts $changes [list eco_connect $name [[$iterm getMTerm] getName] $net_name]
-            dict incr counts connects
-        }
-    }
-}
-
-# Delete the nets that the plan emptied, after every connection has moved
-set present_nets {}
-foreach net [$block getNets] {
-    dict set present_nets [$net getName] 1
-}
-dict for {name unused} $old_nets {
-    if {![dict exists $present_nets $name]} {
-        puts $changes [list eco_net_delete $name]
-        dict incr counts deleted_nets
-    }
-}
-
-# Stop on a removed cell, which the replay does not carry
-set removed 0
-dict for {name master} $masters {
-    if {![dict exists $present $name]} {
-        puts "eco_plan: $name ($master) was removed"
-        incr removed
-    }
-}
-close $changes
-dict for {kind count} $counts {
-    puts "eco_plan: $count $kind"
-}
-if {$removed > 0} {
-    error "eco_plan: $removed cells removed, which the replay cannot carry"
-}
-puts "eco_plan: wrote $out/7_1_eco.changes"
+# Write the kept changes for the repair on a fresh load (flow/eco_fix.tcl), which adds its own and writes the list that the replay reads
+write_changes base $out/7_1_eco_plan.changes flow/eco_plan.tcl
