@@ -6,7 +6,7 @@
 
 The picture is the routed layout of run r12 after its fourth ECO (346.0 x 177.1 um), with the SRAMs outlined and named and each standard cell coloured by the unit it belongs to. No wires or power grid are drawn. The eight staging SRAMs form a row across the middle, with the descriptor, tag and zone SRAMs at the west end and the page-table and spill-map SRAMs at the east end. It is made by `make picture` (`scripts/layout_picture.py`), from the DEF and netlist that the finish stage writes. Cells whose names carry no unit are given the unit of most of their netlist neighbours, which is an estimate.
 
-**The design is not signed off.** The last full sign-off run is r12-eco4: `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 8061b1e, whose build folder held the layout that `make final` builds from that commit's flow (r12 after its fourth scripted ECO), recorded in `runs/signoff.csv`. It passes DRC, LVS, equivalence, the comparison with the RTL, gate simulation, mutants, coverage, crossings, the power grid, IR drop and the constraint checks; setup is met at every corner (+6.9 ps), and every clock pin is within the clock slew limit (50.5 ps against 60 ps at TT) with the port registers within their skew limit. It misses hold by 0.1 ps at FF on one through-bus scan path in both modes (met at SS and TT), and data slew at 2 pins at SS (323 ps against 320 ps; TT and FF pass). The hold miss is on a path that the ECO plan's hold repair took as repaired after it had timed the launch register's net on a parasitic other than its extraction. The earlier ECOs are recorded too: the first met hold but left clock slew at 105 pins, the second moved clock leaves and missed hold by 82 ps, and the third missed hold by 8.2 ps at a port register behind a new leaf buffer, because the plan timed new clock nets with no wire and its port delays against another register than sign-off's. The hand-off views were built with `make handoff` from the same layout; the model is within 0.37 ps of the block at SS, TT and FF, and it links and times in an empty top. Every miss is listed with its figure and cause in `signoff/pending`, and r12 and its four ECOs are recorded in `runs/`. Release 1.0 is not made, because it needs a clean `make signoff` that passes.
+**The design is not signed off.** The last full sign-off run is r12-eco4: `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 8061b1e, whose build folder held the layout that `make final` builds from that commit's flow (r12 after its fourth scripted ECO), recorded in `runs/signoff.csv`. It passes DRC, LVS, equivalence, the comparison with the RTL, gate simulation, mutants, coverage, crossings, the power grid, IR drop and the constraint checks; setup is met at every corner (+6.9 ps), and every clock pin is within the clock slew limit (50.5 ps against 60 ps at TT) with the port registers within their skew limit. It misses hold by 0.1 ps at FF on one through-bus scan path in both modes (met at SS and TT), and data slew at 2 pins at SS (323 ps against 320 ps; TT and FF pass). The hold miss is on a path that the ECO plan's hold repair took as repaired after it had timed the launch register's net on a parasitic other than its extraction. The earlier ECOs are recorded too: the first met hold but left clock slew at 105 pins, the second moved clock leaves and missed hold by 82 ps, and the third missed hold by 8.2 ps at a port register behind a new leaf buffer, because the plan timed new clock nets with no wire and its port delays against another register than sign-off's. The hand-off views were built with `make handoff` from the same layout; the model is within 0.37 ps of the block at SS, TT and FF, and it links and times in an empty top. Every miss is listed with its figure and cause in `signoff/pending`, and r12 and its four ECOs are recorded in `runs/`. A fifth ECO adds a repair and a check on a fresh load of the layout between the plan and the replay; its check finds no hold miss and no slew violation, so the pending rows of the hold and slew misses above are taken out for the sign-off run on its layout, which decides them. Release 1.0 is not made, because it needs a clean `make signoff` that passes.
 
 The RTL is frozen. An RTL change needs a reason from a report, a review or a failing test, and its commit names that reason. Two were made after r10: each edge's port handshakes got a reset synchronizer of their own (r10 output setup at `m_axi_rready`), and the assigner's invariants are checked only after a reset has been seen. The outline is fixed: die 346.032 x 177.120 um, core 341.712 x 172.800 um (`flow/floorplan.tcl`), which is 52.0% starting utilization on the r11 netlist.
 
@@ -59,8 +59,8 @@ It runs `signoff run signoff/zws_top.toml --only lock,design,bench,coverage,muta
 | `make function` | the sign-off function checks (lock, design, bench, coverage, mutants) |
 | `make cts`, `groute`, `droute`, `finish` | the back-end stages, to `6_final.odb`, its DEF, netlist, abstract and GDS; the tree and global-route stages are each followed by a shift-mode hold repair in a session of its own |
 | `make views` | extraction, a timing report and a Liberty model of the finished layout at SS, TT and FF, each in a session of its own |
-| `make eco` | the scripted timing ECO: a change list planned on the extracted layout (slew, clock leaves and gates, data net splits, hold cells made faster on setup paths, Vt swaps, hold repair including the scan inputs), replayed on a fresh load that rewires only the changed nets, then the same finish, to `7_eco.odb` (records e10 and r12); its routing loads the whole layout (25 GB), so run it alone. `7_eco` is the final layout that `make signoff`, the own checks (but the RC correlation and margin check, which compare the stages before it) and the hand-off take; `FINAL_STEM=6_final` names the layout before the ECO |
-| `make eco-check` | the ECO change list applied without routing to a fresh load of `6_final` with its extraction, and timed for hold at SS and FF and for slew; it fails on a miss. Not yet a stage: run it by hand between the plan and the replay |
+| `make eco` | the scripted timing ECO in four stages: a change list planned on the extracted layout (slew, clock leaves and gates, data net splits, hold cells made faster on setup paths, Vt swaps, hold repair including the scan inputs); the list applied to a fresh load of `6_final` with its extraction, where only the changed nets are estimated, slew repaired again and a sized delay cell put in front of each endpoint under 5 ps of hold; a check of the whole list (`make eco-check`); then its replay on a fresh load that rewires only the changed nets, and the same finish, to `7_eco.odb` (records e10 and r12); its routing loads the whole layout (25 GB), so run it alone. `7_eco` is the final layout that `make signoff`, the own checks (but the RC correlation and margin check, which compare the stages before it) and the hand-off take; `FINAL_STEM=6_final` names the layout before the ECO |
+| `make eco-check` | the ECO stage before the replay: the change list applied without routing to a fresh load of `6_final` with its extraction, every changed net estimated (clock nets too), and timed for hold at SS and FF and for slew; it fails on any hold miss or slew violation, and the replay waits for it |
 | `make handoff` | the hand-off views from the finished layout: abstract, Liberty model and SPEF at SS, TT and FF, netlist, GDS and SDC copies, with the model compared against the block and linked in an empty top |
 | `make flow-release` | the flow's first version from one run: technology set-up, cell lists, layer RC and margin table, in `build/flow_v1` |
 | `make signoff` | the layout to GDS and the ECO, `signoff run` with every check, then every own script below; about six hours at 8 threads from an empty `build/`. `SIGNOFF_FLAGS=--record` records the run's figures in `runs/signoff.csv` |
