@@ -76,6 +76,30 @@ proc eco_connect {name pin net_name} {
     }
 }
 
+# Note the nets of every cell that is new, moved or rewired against the snapshot prefix, as a repair in the session leaves them
+proc touch_changed {prefix} {
+    upvar #0 ${prefix}_masters masters ${prefix}_places places ${prefix}_pin_nets pin_nets
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        set changed [expr {![dict exists $masters $name] || [dict get $places $name] ne [list {*}[$inst getLocation] [$inst getOrient]]}]
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            set net [$iterm getNet]
+            set key $name/[[$iterm getMTerm] getName]
+            set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
+            if {![dict exists $pin_nets $key] || [dict get $pin_nets $key] ne $net_name} {
+                set changed 1
+                if {[dict exists $pin_nets $key] && [dict get $pin_nets $key] ne ""} {
+                    touch_net [dict get $pin_nets $key]
+                }
+            }
+        }
+        if {$changed} {
+            touch_inst_nets $inst
+        }
+    }
+}
+
 # Give every touched net that still exists the placement estimate, clock nets included.
 # A net that a command creates or rewires has no parasitics until a repair command estimates it, so a session that only applies a list
 # times it with no wire: in r12's fifth ECO, a check that only applied the list timed the data nets that the plan split with no wire

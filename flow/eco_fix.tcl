@@ -28,6 +28,7 @@ eco_snapshot planned
 
 # Slew to the plan's margin; the repair also estimates the data nets that the list changed
 repair_design -slew_margin $eco_slew_margin
+touch_changed planned
 estimate_touched
 report_stage 7_1_eco_fix_start
 
@@ -42,8 +43,12 @@ foreach size {1 2 3 4} {
         }
     }
 }
-proc pin_slack {pin side} {
-    set paths [find_timing_paths -to $pin -path_delay $side -group_path_count 1]
+proc pin_slack {pin side {scenes ""}} {
+    if {$scenes eq ""} {
+        set paths [find_timing_paths -to $pin -path_delay $side -group_path_count 1]
+    } else {
+        set paths [find_timing_paths -to $pin -path_delay $side -scenes $scenes -group_path_count 1]
+    }
     if {[llength $paths] == 0} {
         return 1e9
     }
@@ -70,46 +75,140 @@ proc insert_hold_cell {pin master} {
     connect_pin [get_nets $new_net] $pin
     est::estimate_parasitic_net [get_nets [$net getName]]
     est::estimate_parasitic_net [get_nets $new_net]
+    touch_net [$net getName]
+    touch_net $new_net
     return $name
+}
+
+# Faster threshold-voltage variants of a cell, in the order tried
+proc faster_variants {master} {
+    global dont_use
+    if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $master -> base vt]} {
+        return {}
+    }
+    set order {R L SL}
+    set variants {}
+    foreach faster [lrange $order [expr {[lsearch $order $vt] + 1}] end] {
+        set cell ${base}_ASAP7_75t_$faster
+        if {$cell in $dont_use || [get_lib_cells -quiet */$cell] eq ""} continue
+        lappend variants $cell
+    }
+    return $variants
+}
+
+# Repair setup at the slow corner to the target by threshold-voltage swaps on the worst path of each endpoint under it.
+# A swap keeps the cell's footprint and pins, so the replay keeps every wire; combinational cells only, and no hold cell,
+# which the plan has already made as fast as hold allows.
+proc fix_setup {target} {
+    global hold_cells
+    set swaps 0
+    set endpoints {}
+    foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max $target -sort_by_slack -group_path_count 1000 -endpoint_path_count 1] {
+        set insts {}
+        foreach pin [[$path_end path] pins] {
+            set inst [$pin instance]
+            set cell [$inst liberty_cell]
+            if {$cell eq "NULL"} continue
+            set master [[sta::sta_to_db_inst $inst] getMaster]
+            if {[$master isSequential] || [get_name $cell] in $hold_cells || [string match ICG* [get_name $cell]]} continue
+            if {$inst ni $insts} {
+                lappend insts $inst
+            }
+        }
+        lappend endpoints [list [$path_end pin] [sta::time_sta_ui [$path_end slack]] $insts]
+    }
+    foreach endpoint $endpoints {
+        lassign $endpoint pin before insts
+        set slack [pin_slack $pin max slow]
+        foreach inst $insts {
+            if {$slack >= $target} break
+            set name [get_full_name $inst]
+            set original [get_name [$inst liberty_cell]]
+            set kept $original
+            foreach variant [faster_variants $original] {
+                replace_cell $inst $variant
+                set after [pin_slack $pin max slow]
+                if {$after > $slack + 0.1} {
+                    set kept $variant
+                    set slack $after
+                    break
+                }
+            }
+            replace_cell $inst $kept
+            if {$kept ne $original} {
+                incr swaps
+                puts [format "eco_fix: %s from %s to %s, setup at %s %.2f ps" $name $original $kept [get_full_name $pin] $slack]
+            }
+        }
+        puts [format "eco_fix: setup at %s from %.2f to %.2f ps" [get_full_name $pin] $before $slack]
+    }
+    return $swaps
 }
 
 # Each endpoint under the target at either corner takes the first delay cell, from the fastest, that brings it to the target
 # while its setup slack stays at 0 ps or more; where none does, the slowest that keeps setup, and a later pass adds another.
 set hold_cells_added {}
-for {set pass 1} {$pass <= 3} {incr pass} {
-    set endpoints {}
-    foreach path_end [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 100000 -endpoint_path_count 1] {
-        set pin [$path_end pin]
-        if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL"} {
-            puts [format "eco_fix: hold %.2f ps at port %s, left" [sta::time_sta_ui [$path_end slack]] [get_full_name $pin]]
-            continue
+proc fix_hold {target} {
+    global hold_variants hold_cells_added
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set endpoints {}
+        foreach path_end [find_timing_paths -path_delay min -slack_max $target -group_path_count 100000 -endpoint_path_count 1] {
+            set pin [$path_end pin]
+            if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL"} {
+                puts [format "eco_fix: hold %.2f ps at port %s, left" [sta::time_sta_ui [$path_end slack]] [get_full_name $pin]]
+                continue
+            }
+            lappend endpoints [list $pin [sta::time_sta_ui [$path_end slack]]]
         }
-        lappend endpoints [list $pin [sta::time_sta_ui [$path_end slack]]]
+        puts "eco_fix: pass $pass, [llength $endpoints] endpoints under $target ps of hold slack"
+        if {[llength $endpoints] == 0} break
+        foreach endpoint $endpoints {
+            lassign $endpoint pin before
+            set setup_before [pin_slack $pin max]
+            set name [insert_hold_cell $pin [lindex $hold_variants 0]]
+            set sta_inst [sta::find_instance $name]
+            set kept ""
+            foreach variant $hold_variants {
+                replace_cell $sta_inst $variant
+                set hold [pin_slack $pin min]
+                set setup [pin_slack $pin max]
+                if {$setup < 0.0} break
+                set kept $variant
+                if {$hold >= $target} break
+            }
+            if {$kept eq ""} {
+                error "eco_fix: a delay cell in front of [get_full_name $pin] breaks its setup ($setup_before ps before)"
+            }
+            replace_cell $sta_inst $kept
+            lappend hold_cells_added $name
+            puts [format "eco_fix: %s in front of %s, hold %.2f to %.2f ps, setup %.2f to %.2f ps" $kept [get_full_name $pin] \
+                $before [pin_slack $pin min] $setup_before [pin_slack $pin max]]
+        }
     }
-    puts "eco_fix: pass $pass, [llength $endpoints] endpoints under $hold_target ps of hold slack"
-    if {[llength $endpoints] == 0} break
-    foreach endpoint $endpoints {
-        lassign $endpoint pin before
-        set setup_before [pin_slack $pin max]
-        set name [insert_hold_cell $pin [lindex $hold_variants 0]]
-        set sta_inst [sta::find_instance $name]
-        set kept ""
-        foreach variant $hold_variants {
-            replace_cell $sta_inst $variant
-            set hold [pin_slack $pin min]
-            set setup [pin_slack $pin max]
-            if {$setup < 0.0} break
-            set kept $variant
-            if {$hold >= $hold_target} break
-        }
-        if {$kept eq ""} {
-            error "eco_fix: a delay cell in front of [get_full_name $pin] breaks its setup ($setup_before ps before)"
-        }
-        replace_cell $sta_inst $kept
-        lappend hold_cells_added $name
-        puts [format "eco_fix: %s in front of %s, hold %.2f to %.2f ps, setup %.2f to %.2f ps" $kept [get_full_name $pin] \
-            $before [pin_slack $pin min] $setup_before [pin_slack $pin max]]
-    }
+}
+
+# Read the extraction again and estimate every changed net, so that no net keeps an estimate that a swap or a repair left on it
+proc refresh_parasitics {} {
+    global out
+    read_spef -corner slow $out/6_final.SS.spef
+    read_spef -corner fast $out/6_final.FF.spef
+    estimate_touched
+}
+
+# Setup to 10 ps at SS: in r12-eco5 the plan read +5.8 ps, and one path through a data net that its data step had split
+# came out of the replay at -0.88 ps in sign-off (u_spill.slot_has_group[103] to u_desc_cache.candidates_held[243]).
+# Then hold, then the parasitics again, in up to three rounds.
+set setup_target 10.0
+for {set round 1} {$round <= 3} {incr round} {
+    set swaps [fix_setup $setup_target]
+    set added_before [llength $hold_cells_added]
+    fix_hold $hold_target
+    refresh_parasitics
+    set setup [sta::time_sta_ui [[lindex [find_timing_paths -path_delay max -scenes slow -sort_by_slack -group_path_count 1] 0] slack]]
+    set hold [sta::time_sta_ui [[lindex [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1] 0] slack]]
+    puts [format "eco_fix: round %d, %d swaps, %d delay cells, then setup %.2f ps at SS and hold %.2f ps" $round $swaps \
+        [expr {[llength $hold_cells_added] - $added_before}] $setup $hold]
+    if {$setup >= $setup_target - 0.5 && $hold >= $hold_target - 0.5} break
 }
 puts "eco_fix: [llength $hold_cells_added] delay cells added"
 

@@ -319,10 +319,17 @@ foreach line [split $text \n] {
 }
 set data_splits 0
 set data_buffers 0
+# A net under the limit whose driver has less than 50 ps of setup slack at SS is not split, and is left to repair_design:
+# in r12-eco5 a split net on the path from u_spill.slot_has_group[103] to u_desc_cache.candidates_held[243] put its new buffer
+# (databuf_eco_419, 74 ps) on a path that the repair stage read at more than 10 ps on the placement estimate of the split nets
+# and sign-off at -0.88 ps, the one miss of that run.
+set setup_guard 50.0
+set data_kept 0
 dict for {net_name net} $data_nets {
     if {[$net getSigType] ne "SIGNAL"} continue
     set driver ""
     set far {}
+    set worst 0.0
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
         if {[$iterm isOutputSignal]} {
@@ -330,11 +337,18 @@ dict for {net_name net} $data_nets {
             continue
         }
         set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+        set worst [expr {max($worst, $slew)}]
         if {$slew > $data_threshold - 40.0} {
             lappend far [list $iterm {*}[pin_xy $iterm] $slew]
         }
     }
     if {$driver eq "" || [llength $far] == 0} continue
+    set driver_slack [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slack_max]
+    if {$worst <= $slew_limit && $driver_slack ne "" && $driver_slack < $setup_guard} {
+        puts [format "eco_plan: data net %s at %.1f ps kept whole, its driver at %.1f ps of setup slack" $net_name $worst $driver_slack]
+        incr data_kept
+        continue
+    }
     lassign [pin_xy $driver] driver_x driver_y
     set old_name [$net getName]
     set count [expr {min(4, max(1, int(ceil([span_um $far] / $group_span))))}]
@@ -359,7 +373,7 @@ dict for {net_name net} $data_nets {
     renew_net $net
     incr data_splits
 }
-puts "eco_plan: [dict size $data_nets] data nets over $data_threshold ps on the extraction, $data_splits split with $data_buffers buffers halfway to their far loads"
+puts "eco_plan: [dict size $data_nets] data nets over $data_threshold ps on the extraction, $data_splits split with $data_buffers buffers halfway to their far loads, $data_kept kept whole for setup"
 
 # Repair slew and capacitance on the extracted parasitics, under the limit by the margin of flow/eco_lib.tcl.
 # In r12 the routed wires into the staging bank registers gave 416 pins over the 320 ps slew limit at SS (570 ps at most), which the global-route estimate had not shown.

@@ -1,7 +1,7 @@
 # Check of an ECO change list before its replay: load 6_final with its extraction, apply the list without routing, and time it.
 # The plan's own session times the nets that its repairs touched on other parasitics than their extraction, even where a repair was undone;
 # this session touches only the nets that the list changes, so every other net keeps its extraction.
-# Fails when hold misses at either corner or a pin is over the slew limit. Every changed net, clock nets included, is timed on its placement estimate.
+# Fails when setup misses at SS, hold misses at either corner or a pin is over the slew limit. Every changed net, clock nets included, is timed on its placement estimate.
 # Environment as for flow/eco_plan.tcl; ECO_CHANGES names the list (default $OUT_DIR/7_1_eco.changes).
 
 set flow_dir [file join [file dirname [info script]] .. flow]
@@ -47,8 +47,12 @@ foreach corner {slow fast} {
         set failed 1
     }
 }
-set setup [find_timing_paths -path_delay max -scenes slow -group_path_count 1]
-puts [format "eco_check: setup at the slow corner, worst %.2f ps" [sta::time_sta_ui [[lindex $setup 0] slack]]]
+# Setup at SS, over every path group (r12-eco5's check read the first group only, and printed 233.38 ps where the worst was +5.8 ps)
+set setup [sta::time_sta_ui [[lindex [find_timing_paths -path_delay max -scenes slow -sort_by_slack -group_path_count 1] 0] slack]]
+puts [format "eco_check: setup at the slow corner, worst %.2f ps" $setup]
+if {$setup < 0.0} {
+    set failed 1
+}
 file mkdir $::env(SCRATCH_DIR)
 report_check_types -max_slew -violators > $::env(SCRATCH_DIR)/eco_check.slew
 set handle [open $::env(SCRATCH_DIR)/eco_check.slew]
