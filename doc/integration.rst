@@ -23,7 +23,7 @@ Clocks and resets
 
 You supply three clocks that may be asynchronous to each other: ``clk_core`` at 850 MHz, ``clk_rrb`` at 800 MHz and ``clk_reg`` at 100 MHz. Each clock drives a tree of its own inside the block, and the timing model's arcs include that tree. The table gives the clock arrival at the block's registers after each clock pin, averaged over all registers of the clock, without OCV derate.
 
-.. list-table:: Insertion delay from the clock pin to the registers (ps, run r12 after its fourth ECO, extracted)
+.. list-table:: Insertion delay from the clock pin to the registers (ps, run r12 after its fifth ECO, extracted)
    :header-rows: 1
 
    * - Clock
@@ -33,21 +33,21 @@ You supply three clocks that may be asynchronous to each other: ``clk_core`` at 
      - FF mean
    * - ``clk_core``
      - 24,182
-     - 481.4 (410.0 to 589.9)
-     - 368.7
-     - 305.5
+     - 482.2 (411.3 to 588.0)
+     - 369.3
+     - 306.0
    * - ``clk_rrb``
      - 1,106
-     - 457.6 (440.5 to 482.8)
-     - 341.3
-     - 274.8
+     - 457.5 (440.4 to 482.8)
+     - 341.2
+     - 274.7
    * - ``clk_reg``
      - 176
-     - 471.9 (465.8 to 480.5)
-     - 348.6
-     - 276.3
+     - 472.6 (466.6 to 481.1)
+     - 349.1
+     - 276.7
 
-The ``clk_rrb`` and ``clk_reg`` roots are delayed to the core tree's mean, so that shift, which clocks all three from one tester edge, sees one insertion delay. r10's trees were 527.7, 222.8 and 109.7 ps at SS. The figures come from ``scripts/clock_tree_report.tcl`` on r12's ``7_eco`` after its fourth ECO with the hand-off SPEF of each corner, one corner a session; after the third ECO the means were within 0.1 ps of these, and before the ECOs within 1.5 ps.
+The ``clk_rrb`` and ``clk_reg`` roots are delayed to the core tree's mean, so that shift, which clocks all three from one tester edge, sees one insertion delay. r10's trees were 527.7, 222.8 and 109.7 ps at SS. The figures come from ``scripts/clock_tree_report.tcl`` on r12's ``7_eco`` after its fifth ECO with the hand-off SPEF of each corner, one corner a session; after the fourth ECO the means were within 0.8 ps of these, and before the ECOs within 1.5 ps.
 
 The port budgets below assume that your registers which talk to the block are clocked at the block's mean arrival. When you build your clock tree, balance those registers to the arrival at the block's clock pin plus the mean insertion delay of the table. The block's own constraints refer each port delay to the register nearest that mean, so the budgets hold only with that balance.
 
@@ -127,7 +127,7 @@ After an unplanned core reset, the descriptors in DRAM can be behind the appends
 Edges and pins
 --------------
 
-Signal pins are on M4 and M6 on the east and west edges, and on M5 and M7 on the north and south edges. The counts and spans below are read from the abstract of run r12 (``zws_top.lef``, written by ``make handoff HANDOFF_STEM=6_final``), with x and y from the block's lower left corner. They are the same as run r10's to within 0.1 um. The abstracts written from r12's layout after its third and fourth ECOs have the same pin counts by layer (M4 578, M5 619, M6 577, M7 618, and the supply pins on M8 and M9); their spans were not compared again.
+Signal pins are on M4 and M6 on the east and west edges, and on M5 and M7 on the north and south edges. The counts and spans below are read from the abstract of run r12 (``zws_top.lef``, written by ``make handoff HANDOFF_STEM=6_final``), with x and y from the block's lower left corner. They are the same as run r10's to within 0.1 um. The abstracts written from r12's layout after its third, fourth and fifth ECOs have the same pin counts by layer (M4 578, M5 619, M6 577, M7 618, and the supply pins on M8 and M9); their spans were not compared again.
 
 .. list-table::
    :header-rows: 1
@@ -244,7 +244,7 @@ The block has full scan in 24 chains between ``scan_in[n]`` and ``scan_out[n]``,
      - ``clk_core``, then ``clk_reg``
      - true
 
-Chain 21 passes from ``clk_core`` to ``clk_reg`` through the one lockup latch, ``scan_lockup_21_1`` (DLLx1_ASAP7_75t_L), which holds the last ``clk_core`` bit for half a cycle. The chains are 4.3% apart in length, within the 5% limit. Reset synchronizers and the first stage of every data synchronizer are not on a chain. Shift simulation on the routed netlist of run r12 after its fourth ECO passes on all 24 chains. Shift-mode timing does not yet pass: hold misses by 0.1 ps at FF on one through-bus scan path that also misses in func (``signoff/pending``).
+Chain 21 passes from ``clk_core`` to ``clk_reg`` through the one lockup latch, ``scan_lockup_21_1`` (DLLx1_ASAP7_75t_L), which holds the last ``clk_core`` bit for half a cycle. The chains are 4.3% apart in length, within the 5% limit. Reset synchronizers and the first stage of every data synchronizer are not on a chain. Shift simulation on the routed netlist of run r12 after its fifth ECO passes on all 24 chains, and every shift-mode timing check passes at SS, TT and FF (run r12-eco5).
 
 Power
 -----
@@ -272,7 +272,7 @@ The supply pins ``VDD`` and ``VSS`` are on M8 and M9, and you can connect your g
 
 Inside the block the cells are fed by M1 and M2 rails, and a mesh on M5 (0.12 um at 10.8 um), M6 (0.288 um at 10.8 um) and M7 (0.544 um at 21.6 um) joins the rails to the M8 and M9 straps. M5 straps over the SRAMs connect to their M4 supply pins.
 
-The static IR drop limit of 2.5% per rail (15.75 mV at SS) is measured from the block's M9 pins. Run r12 after its fourth ECO used 1.79% on VDD and 1.38% on VSS of it at 43.3 mW (sign-off ``ir`` and ``power``, run r12-eco4). The drop in your grid up to the block's pins adds to the block's own and must fit in your own budget.
+The static IR drop limit of 2.5% per rail (15.75 mV at SS) is measured from the block's M9 pins. Run r12 after its fifth ECO used 1.79% on VDD and 1.39% on VSS of it at 43.4 mW (sign-off ``ir`` and ``power``, run r12-eco5). The drop in your grid up to the block's pins adds to the block's own and must fit in your own budget.
 
 Hand-off views
 --------------
@@ -311,7 +311,7 @@ The Liberty models are written from the func constraints with the port drivers a
 * ``scripts/model_compare.tcl`` times up to six input and six output bits of every interface (``cmd_``, ``s_axis_``, ``cpl_``, ``m_axi_``, ``prog_``, ``prog_rel_``, ``rrb_in_``, ``rrb_out_``, ``reg_``) in the block itself on its extracted parasitics, then the same ports through the model in an empty top, and fails on any value more than 10 ps apart. It is run once on purpose on an SS model whose setup arcs of one port are moved by 40 ps, and that run must fail on exactly that value.
 * ``scripts/integrator_check.tcl`` reads the kit's LEFs, the abstract and the model of one corner into an empty top with one instance of the block placed in it, links it, and times it with the block's func constraints.
 
-.. list-table:: View checks (run r12-eco4, ``make handoff`` on ``7_eco`` after r12's fourth ECO)
+.. list-table:: View checks (run r12-eco5, ``make handoff`` on ``7_eco`` after r12's fifth ECO)
    :header-rows: 1
 
    * - Corner
@@ -322,20 +322,20 @@ The Liberty models are written from the func constraints with the port drivers a
    * - SS
      - 0.37 ps
      - 317.0 ps
-     - 182.8, 205.5, 5,421.1 ps
-     - 162.5, 102.1, 95.9 ps
+     - 182.3, 205.4, 5,420.9 ps
+     - 161.8, 102.1, 95.9 ps
    * - TT
      - 0.36 ps
-     - 239.1 ps
-     - 285.8, 311.7, 5,510.5 ps
-     - 117.0, 68.5, 64.0 ps
+     - 239.2 ps
+     - 285.7, 311.8, 5,510.3 ps
+     - 116.9, 68.5, 64.0 ps
    * - FF
-     - 0.34 ps
+     - 0.33 ps
      - 191.9 ps
-     - 334.2, 378.9, 5,563.6 ps
-     - 92.5, 48.6, 44.9 ps
+     - 334.1, 379.0, 5,563.4 ps
+     - 92.4, 48.6, 44.9 ps
 
-The views were made with ``make handoff`` from the layout after r12's fourth ECO, the one that sign-off run r12-eco4 judged. After the third ECO (run r12-eco3) the gaps were the same to 0.01 ps. The views of r12 before its ECOs (``make handoff HANDOFF_STEM=6_final``) had gaps of 0.34 to 0.38 ps; on r10 the largest gaps were 5.7 to 7.3 ps. The damaged SS model failed on exactly its moved value (``cmd_data[0]``, gap +40.00 ps).
+The views were made with ``make handoff`` from the layout after r12's fifth ECO, the one that sign-off run r12-eco5 judged. After the fourth ECO (run r12-eco4) the gaps were the same to 0.01 ps. The views of r12 before its ECOs (``make handoff HANDOFF_STEM=6_final``) had gaps of 0.34 to 0.38 ps; on r10 the largest gaps were 5.7 to 7.3 ps. The damaged SS model failed on exactly its moved value (``cmd_data[0]``, gap +40.00 ps).
 
 The comparison samples 71 ports at each corner and compares 109 setup, hold and late clock-to-output values. The empty top times the clocks ideally, and OpenSTA then removes the block's tree from each arc with the clock pin's clock-tree-path arcs (at SS, 411 to 621 ps for ``clk_core``) rather than with the mean arrival that the block's own constraints use. Its figures therefore show that the views link and time, and they are not the block's port slack, which sign-off reports on the block itself.
 

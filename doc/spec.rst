@@ -132,7 +132,7 @@ Skew is limited to 10% of the period, which is the port register rule below appl
 
 An SRAM must not arrive after the registers that drive its inputs, so that skew never adds to the 55 ps of hold at the SRAM inputs (each of the 1,411 input pins already needs a small delay). It may arrive up to 40 ps earlier, which the write path (1,086 ps budget) and the read path (871 ps budget) both absorb. The SRAM buffer taps the branch ahead of the clock gate or leaf buffer of its input registers, so it arrives one buffer after that point and the registers one gate and one subtree after it.
 
-Sign-off allows 60 ps of clock pin slew at TT. The tree stage keeps 40 ps there, because in run r10 the worst clock pin slew at TT rose from 85 ps on the placement estimate to 172 ps after extraction. The SS and FF limits apply the ratio of the worst clock pin slew at SS and FF to that at TT in the tree of run r10 (1.15 and 0.93). On the extracted layout, the ECO plan takes every clock pin over 55 ps at SS (80% of the 69 ps that the SS ratio makes of the sign-off limit) back to its cause. A clock gate takes the smallest larger gate that brings its sinks under 55 ps. A leaf buffer and its input net stay as routed, because that net is a branch of the tree on the trunk rule, and routing it again after a change at its end lengthened it (in run r12's second ECO, one such net from 179 to 299 um, with up to 113 ps more latency at FF, which the placement estimate did not show). The leaf's registers fall into groups of about 40 um and at least 4 registers; the group nearest the leaf buffer stays on it if its centre is within 15 um, and every other group gets a buffer of the leaf's cell at its centre, driven by the leaf. That group then arrives one buffer later, in place of the long wire that it had, and the plan times the change. In run r12 the worst leaves had their buffer 20 to 40 um from their registers, on the far side of a staging SRAM. The plan's session estimates a new or renewed clock net with no wire at all, which put the registers behind them 1.4 to 26.1 ps early at FF in run r12's third ECO, so the plan times hold at those registers' clock pins with 34 ps of uncertainty (the clock's 8 ps and the largest error measured), and it repairs hold to 10 ps. It reads the extraction before the constraints, so that each port delay refers to the register that sign-off picks as the one nearest the mean clock arrival. Data nets with a pin over 288 ps at SS (10% under the 320 ps limit) are split by a buffer halfway to their far loads, and slew is repaired to the same 288 ps, because in run r12's fourth ECO a pin at 301.4 ps on the extraction came out of the replay at 323.2 ps. The plan's own hold figures are not used as they stand: its hold repair's trial changes leave a placement estimate on nets that they touched and undid, and in that ECO it read a scan path at +12.5 ps that sign-off found at -0.1 ps. So the plan's change list is applied to a fresh load of the finished layout with its extraction, where only the nets that the list changes take the placement estimate, clock nets included. There slew is repaired again, and each endpoint under 5 ps of hold at SS or FF gets a delay cell in front of it, the first cell from the fastest that brings it to 5 ps while its setup stays met. A third fresh load checks the whole list the same way, and the replay starts only when it finds no hold miss and no slew violation.
+Sign-off allows 60 ps of clock pin slew at TT. The tree stage keeps 40 ps there, because in run r10 the worst clock pin slew at TT rose from 85 ps on the placement estimate to 172 ps after extraction. The SS and FF limits apply the ratio of the worst clock pin slew at SS and FF to that at TT in the tree of run r10 (1.15 and 0.93). On the extracted layout, the ECO plan takes every clock pin over 55 ps at SS (80% of the 69 ps that the SS ratio makes of the sign-off limit) back to its cause. A clock gate takes the smallest larger gate that brings its sinks under 55 ps. A leaf buffer and its input net stay as routed, because that net is a branch of the tree on the trunk rule, and routing it again after a change at its end lengthened it (in run r12's second ECO, one such net from 179 to 299 um, with up to 113 ps more latency at FF, which the placement estimate did not show). The leaf's registers fall into groups of about 40 um and at least 4 registers; the group nearest the leaf buffer stays on it if its centre is within 15 um, and every other group gets a buffer of the leaf's cell at its centre, driven by the leaf. That group then arrives one buffer later, in place of the long wire that it had, and the plan times the change. In run r12 the worst leaves had their buffer 20 to 40 um from their registers, on the far side of a staging SRAM. The plan's session estimates a new or renewed clock net with no wire at all, which put the registers behind them 1.4 to 26.1 ps early at FF in run r12's third ECO, so the plan times hold at those registers' clock pins with 34 ps of uncertainty (the clock's 8 ps and the largest error measured), and it repairs hold to 10 ps. It reads the extraction before the constraints, so that each port delay refers to the register that sign-off picks as the one nearest the mean clock arrival. Data nets with a pin over 288 ps at SS (10% under the 320 ps limit) are split by a buffer halfway to their far loads, and slew is repaired to the same 288 ps, because in run r12's fourth ECO a pin at 301.4 ps on the extraction came out of the replay at 323.2 ps. A net under the limit whose driver has less than 50 ps of setup slack is not split and is left to the slew repair, because in run r12's fifth ECO such a split put a buffer on a path that the placement estimate of the split nets read more than 10 ps better than sign-off, which found it at -0.88 ps. The plan's own hold figures are not used as they stand: its hold repair's trial changes leave a placement estimate on nets that they touched and undid, and in that ECO it read a scan path at +12.5 ps that sign-off found at -0.1 ps. So the plan's change list is applied to a fresh load of the finished layout with its extraction, where only the nets that the list changes take the placement estimate, clock nets included. There slew is repaired again; each endpoint under 10 ps of setup at SS has the combinational cells of its worst path swapped to a faster threshold voltage, one at a time, until it reaches 10 ps; and each endpoint under 5 ps of hold at SS or FF gets a delay cell in front of it, the first cell from the fastest that brings it to 5 ps while its setup stays met. The extraction is then read again and every changed net estimated again, so that no repair's estimate stays on a net that the list does not change, and setup and hold are judged again, in up to three rounds. A third fresh load checks the whole list the same way, and the replay starts only when it finds no setup or hold miss and no slew violation.
 
 In ``shift`` all three clocks run at 10 ns from one tester edge, so the insertion delay rows above are the whole cross-domain skew of shift. The period leaves every setup path several nanoseconds of slack, so shift needs only hold repair, which the flow does in a session of its own after the tree stage and after global routing, with the same delay cells as func hold repair. Func timing is checked again after each shift repair. The scan inputs need one more step, because func waives their hold and the shift repairs estimate it. The ECO plan times hold from the scan inputs on the extraction, into the through-bus clock as well, where a hold check between two clocks is at its tightest with their edges together, as in shift.
 

@@ -103,7 +103,7 @@ proc touch_changed {prefix} {
 # Give every touched net that still exists the placement estimate, clock nets included.
 # A net that a command creates or rewires has no parasitics until a repair command estimates it, so a session that only applies a list
 # times it with no wire: in r12's fifth ECO, a check that only applied the list timed the data nets that the plan split with no wire
-# and read hold -35.7 ps at FF at u_staging.g_bank[3].write_data[125], which read +62.4 ps once they were estimated.
+# and read hold -9.7 ps at FF at u_staging.g_bank[3].write_data[125] (before any allowance), which read +62.4 ps once they were estimated.
 # A repair estimates the data nets that it finds changed but never the clock nets (clknet_eco_0 kept 0 fF of wire through repair_design
 # and repair_hold, and took 1.96 fF from est::estimate_parasitic_net), which is why the plan times hold behind them with an allowance.
 # est::estimate_parasitic_net crashes in a session where no repair has run yet, so the caller runs repair_design first.

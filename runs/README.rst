@@ -267,5 +267,14 @@ Each run below was made from the commit that its record names, with the project'
      - -
      - 0 (router and sign-off DRC)
      - -
+   * - r12-eco5
+     - fifth ECO: the plan's list repaired again and checked on fresh loads of ``6_final`` with only the changed nets estimated (clock nets too), a delay cell in front of each endpoint under 5 ps of hold, data splits and slew repair from 288 ps; ``make signoff`` on a clean clone
+     - 124,234 cells
+     - -0.88 at SS on 1 endpoint in sign-off, through a data-split buffer (+5.8 in the ECO plan)
+     - -0.9
+     - met at every corner in both modes (+4.0 at FF)
+     - -
+     - 0 (router and sign-off DRC)
+     - -
 
 Records: :doc:`r01-r03-synthesis`, :doc:`r04-r05-placement`, :doc:`r06-placement`, :doc:`r07-placement`, :doc:`r08-clock-tree`, :doc:`r09-global-route`, :doc:`r10-first-full-run`, :doc:`rc11-density-estimate`, :doc:`e10-eco-on-r10`, :doc:`r11-closure-run`, :doc:`r12-closure-run`.

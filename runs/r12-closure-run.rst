@@ -477,3 +477,75 @@ What is left is one hold path at FF (0.1 ps) and two slew pins at SS (3.2 and 1.
    eco_check: FAIL
 
 So it finds the path that sign-off failed, which the plan had read at +12.5 ps, and fails on this list. Sign-off finds ``first_data[479]`` met by 0.08 ps and ``u_drain.g_fifo[0].stored[71]`` by 34.8 ps; the latter's launch register, ``u_staging.stg_rd_data[71]``, is clocked from a renewed clock net, which the estimate gives no wire, so the check launches it early, and its QN net is estimated as well. It does not see the two slew misses, whose causes are the replay and the data step's threshold. It is not yet a stage of the flow: the next ECO should run it between the plan and the replay, with a second hold repair where it finds misses, and its data step should take every net over 304 ps.
+
+Fifth ECO (e5)
+--------------
+
+The ECO gets two stages between the plan and the replay, each a fresh load of ``6_final`` with the flow's own extraction at SS and FF (``flow/eco_fix.tcl`` and ``scripts/eco_check.tcl``, with the procedures that they share with the plan and the replay in ``flow/eco_lib.tcl`` and ``flow/eco_apply.tcl``). The plan now writes ``7_1_eco_plan.changes``; the repair stage applies it without routing, repairs, and writes the whole list to ``7_1_eco.changes``; the check applies that list to another fresh load, and the replay waits for it to pass.
+
+Probe sessions on e4's and then this ECO's lists found how parasitics behave in such a session (logs of the probes are not kept in the repository):
+
+- A net that a command of the list creates or rewires has no parasitics until a repair command estimates it. A first version of the check that only applied the list read hold -35.7 ps at FF at ``u_staging.g_bank[3].write_data[125]`` with the plan's 34 ps allowance on its clock pin (-9.7 ps without it), behind data nets that the plan had split, whose new nets had 0 fF of wire; after ``repair_design`` ran in the session, the first of them had 9.65 fF and the path read +62.4 ps without the allowance.
+- The repairs estimate the data nets that they find changed but never the clock nets: ``clknet_eco_0`` kept 0 fF of wire through ``repair_design`` and ``repair_hold``. ``est::estimate_parasitic_net`` gives it 1.96 fF. It crashes (signal 11 in ``computeAverageCutResistance``) in a session where no repair has run yet.
+- ``repair_hold`` leaves the placement estimate on nets that its trial changes touched: after it ran, with no change to the list, the launch net ``_009245_`` of ``u_rrb_pipe.first_data[507]`` had 12.56 fF against 7.23 fF extracted, and the path read +12.50 ps, where it read -0.24 ps before. This is the cause of e4's miss.
+
+So the repair stage and the check run ``repair_design`` first (in the check it must change nothing, or the check stops), then estimate every net that the list touched, clock nets included, and time every other net on its extraction. The repair stage does not use ``repair_hold``: each endpoint under 5 ps of hold at SS or FF gets a delay cell in front of it, the first of the hold cells, from the fastest, that brings it to 5 ps while its setup stays met, and only the two nets that the cell changes are estimated. With the clock nets estimated, neither stage needs the plan's 34 ps allowance behind new clock nets; the plan keeps it.
+
+The slew repair's margin is now 10% (288 ps), and the plan's data step takes every net with a pin over 288 ps, with its far loads over 248 ps. In e4, ``_114081_/B`` read 301.4 ps on the extraction of ``6_final`` and 323.2 ps in sign-off (its net's wire rose from 18.4 to 19.8 fF in the replay), and on a fresh load with e4's list applied, 28 pins stayed between 304 and 320 ps, and 357 were over 288 ps.
+
+The plan ran in 8.1 minutes (6.0 GB) and read:
+
+.. code-block:: text
+
+   7_1_eco_start: clk_core setup WNS -115.8 ps TNS -270.0 ps
+   7_1_eco_start: clk_rrb hold WNS -17.2 ps TNS -23.2 ps at the fast corner
+   eco_plan: 40 clock nets over 55.0 ps: 34 leaves rerouted, 25 buffers added under them, 6 gates sized up
+   eco_plan: 306 data nets over 288.0 ps on the extraction, 302 split with 469 buffers halfway to their far loads
+   [INFO RSZ-0034] Found 4 slew violations.
+   [INFO RSZ-0038] Inserted 4 buffers in 4 nets.
+   eco_plan: 449 register clock pins behind new and renewed clock nets timed for hold with 34 ps of uncertainty
+   [INFO RSZ-0046] Found 399 endpoints with hold violations.
+   7_1_eco_plan: clk_core setup WNS 5.8 ps TNS 0.0 ps
+   7_1_eco_plan: clk_core hold WNS 10.0 ps TNS 0.0 ps at the fast corner
+   eco: 870 adds
+
+The 870 added cells are 25 clock buffers, 469 data-split BUFx4f, 4 buffers from ``repair_design`` and 372 hold cells. The repair stage ran in 4.9 minutes (6.0 GB). Its ``repair_design`` changed nothing, it estimated 1,611 nets that the list touched, and it found 6 endpoints under 5 ps of hold, all scan paths into ``u_rrb_pipe.first_data`` under ``clkbuf_leaf_11``, e4's miss among them:
+
+.. code-block:: text
+
+   eco_fix: HB3xp67_ASAP7_75t_L in front of u_rrb_pipe.first_data[507]$_DFF_P_/SI, hold -0.24 to 7.79 ps, setup 1056.54 to 1054.31 ps
+   eco_fix: HB2xp67_ASAP7_75t_R in front of u_rrb_pipe.first_data[479]$_DFF_P_/SI, hold -0.19 to 5.04 ps, setup 1059.81 to 1060.49 ps
+   eco_fix: HB3xp67_ASAP7_75t_L in front of u_rrb_pipe.first_data[490]$_DFF_P_/SI, hold 1.30 to 8.36 ps, setup 1054.98 to 1055.44 ps
+   eco_fix: HB2xp67_ASAP7_75t_R in front of u_rrb_pipe.first_data[449]$_DFF_P_/SI, hold 1.71 to 5.79 ps, setup 1054.71 to 1059.04 ps
+   eco_fix: HB3xp67_ASAP7_75t_SL in front of u_rrb_pipe.first_data[495]$_DFF_P_/SI, hold 2.74 to 5.61 ps, setup 1049.04 to 1067.03 ps
+   eco_fix: HB2xp67_ASAP7_75t_R in front of u_rrb_pipe.first_data[440]$_DFF_P_/SI, hold 3.95 to 6.23 ps, setup 1048.48 to 1058.91 ps
+   7_1_eco_fix: clk_core setup WNS 5.8 ps TNS 0.0 ps
+   7_1_eco_fix: clk_core hold WNS 5.8 ps TNS 0.0 ps at the fast corner
+
+The check ran in 5.4 minutes (7.5 GB) and passed: no hold miss at SS or FF and no slew violation. Run on the plan's list before the repair stage, it fails on the two scan paths (-0.24 and -0.19 ps at FF), so it is seen to fail on a list with a miss. Its setup line read the first path group only (233.38 ps, a ``set_max_delay`` group), not the worst; this was found after the run.
+
+The replay rerouted 1,623 changed nets in 45.4 minutes at a peak of 26.7 GB, with no router violation after five passes (9,409, 330, 172, 3 and 0). The finish wrote ``7_eco`` with 124,234 cells.
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean clone of commit 709df53, whose files took the date of their last commit and whose ``build/`` was a link to the build folder of these runs, so ``make final`` found every stage up to date and only the sign-off command and the own scripts ran (run r12-eco5; 2 hours 2 minutes for the command and the own scripts). ``make handoff`` and the flow's own extraction of ``7_eco`` ran beside it at 3 and 4 threads. The command failed on one item; ``runs/signoff.csv`` holds its figures:
+
+.. code-block:: text
+
+   SIGNOFF FAIL zws_top (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   FAIL  slack        38 of 39 items passed
+           fail setup/func/SS: -0.000879 ns (at least 0), u_spill.slot_has_group[103]$_SDFFE_PN0P_/QN to u_desc_cache.candidates_held[243]$_DFF_P_/D; 1 of 52746 endpoints miss, by 0.000879 ns in all
+   PASS  electrical   13 of 13 items passed
+   PASS  clocks       22 of 22 items passed
+
+Hold is met at every corner in both modes; the worst is +4.0 ps at FF at ``u_drain.g_fifo[1].stored[109]`` (SI), one of the two endpoints that a probe of the next repair stage found at 3.0 ps once it read the extraction again (below). The six scan paths into ``u_rrb_pipe.first_data`` are met. No pin is over the slew limit at any corner; clock slew is 52.7 ps at most at TT (e4: 50.5 ps), and the port registers are within their skew limit. Power is 43.4 mW and IR drop 1.79% on VDD and 1.39% on VSS. DRC, LVS, equivalence, the comparison with the RTL, gate simulation, mutants (26 of 30, control 19 of 20) and coverage pass.
+
+The setup miss is at SS in func only, on one endpoint. The flow's own extraction of the same layout reads it at -0.88 ps too (``7_eco.SS.paths``). The path runs from ``u_spill.slot_has_group[103]`` through ``place16559`` (BUFx2, 55.9 ps) and ``databuf_eco_419`` (BUFx4f, 74.1 ps), a buffer that the data step added on a net with pins over its new 288 ps threshold, to ``candidates_held[243]``. e4, which split nets only from 320 ps, met setup by 6.9 ps; whether this path was split or near its limit in e4 was not looked up. The plan repaired setup to 5 ps on its own estimate and read +5.8 ps; the repair stage did not repair setup. A probe of a setup repair in that stage (below) found only two endpoints under 10 ps on e5's list, and this was not one of them, so the placement estimate of the split nets read the path at least 10.9 ps better than the routed layout.
+
+Own scripts in the clone: scan shift simulation passes on all 24 chains, SLVT share 4.5% of 124,234 cells, SRAM hold cells 98 on 1,411 pins (0.07 a pin), the four-state reset run, the latency proof and the floorplan check pass. The RC correlation (69.2% of nets within 10%) and the margin table (+56.0, +6.9 and -135.2 ps) fail as before, since they judge the stages before the ECO. ``make handoff`` built the views from ``7_eco``: the model is within 0.37 ps of the block at every corner, the damaged model fails on its moved value, and the empty top links and times at every corner (see the integration notes).
+
+After the run, two changes were made for the setup miss, and run at 4 threads in a folder of their own on ``6_final`` through the plan, the repair stage and the check, but not replayed:
+
+- The data step keeps whole a net under the 320 ps limit whose driver has less than 50 ps of setup slack, and leaves it to ``repair_design``. The plan kept 7 nets whole (drivers at -24.2 to 37.4 ps) and split 295 with 459 buffers.
+- The repair stage repairs setup at SS to 10 ps by threshold-voltage swaps on each endpoint's worst path, then hold, then reads the extraction again and estimates every changed net, and judges both again, in up to three rounds. It swapped 2 cells (``u_desc_cache.g_zone[199]`` gate enable 5.62 to 43.67 ps, ``u_descriptors`` write data 5.82 to 14.45 ps), added the 6 delay cells of e5, and after the first round's new read of the extraction found 2 more endpoints under 5 ps of hold (``u_drain.g_fifo[1].stored[109]`` and ``[181]`` at 3.03 and 4.11 ps) and gave each a delay cell. It ended at setup +11.39 ps at SS and hold +5.23 ps.
+- The check also fails on setup under 0 ps, and reads setup over every path group. On the new list it passes: setup +11.39 ps, no hold miss, no slew violation.
+
+Whether the routed layout keeps setup met on the paths whose nets the plan still splits was not measured; the replay and sign-off of this ECO are the next step.
