@@ -116,7 +116,7 @@ The plan was reviewed before design work by working concrete cases through it, a
      - Serious
      - The margin table is derived again from r10's stage-to-stage losses, the global-route estimate scales each net's capacitance by routing density, and the ECO writes a change list in one session and replays it on a fresh load in another.
      - ``make margin-check``, ``make rc-correlation``, the ECO stage
-     - r12 sign-off before its ECO: setup -115.8 ps on 12 endpoints, behind hold cells that global-route hold repair put on their long branches. The first ECO replayed in 40.4 minutes with 0 router violations and met setup (+5.7 ps) and func hold at every corner (r12-eco1); the second in 51.3 minutes, the third in 50.7 minutes, the fourth in 54.1 minutes and the fifth in 45.4 minutes, also with 0 router violations; the second to the fourth keep setup met (+4.8 ps in r12-eco2, +7.4 ps in r12-eco3, +6.9 ps in r12-eco4). The fifth meets hold at every corner and the slew limit everywhere, and misses setup by 0.88 ps at SS on one endpoint, through a buffer that its data step put on a net with pins over 288 ps and that its repair stage timed on the placement estimate of the split nets (open; the next ECO keeps such nets whole when their driver has under 50 ps of setup slack and repairs setup to 10 ps on a fresh load, checked but not yet replayed). The density estimate's WNS gap is 1.18% of the period (passes), capacitance 69.2% of nets within 10% (open). The margin table is missed at every stage (+56.0, +6.9, -135.2 ps).
+     - r12 sign-off before its ECO: setup -115.8 ps on 12 endpoints, behind hold cells that global-route hold repair put on their long branches. The first ECO replayed in 40.4 minutes with 0 router violations and met setup (+5.7 ps) and func hold at every corner (r12-eco1); the second in 51.3 minutes, the third in 50.7 minutes, the fourth in 54.1 minutes and the fifth in 45.4 minutes, also with 0 router violations; the second to the fourth keep setup met (+4.8 ps in r12-eco2, +7.4 ps in r12-eco3, +6.9 ps in r12-eco4). The fifth meets hold at every corner and the slew limit everywhere, and misses setup by 0.88 ps at SS on one endpoint, through a buffer that its data step put on a net with pins over 288 ps and that its repair stage timed on the placement estimate of the split nets (open). The sixth ECO keeps such nets whole when their driver has under 50 ps of setup slack and repairs setup to 10 ps on a fresh load; it replayed in 32.7 minutes with 0 router violations, and the flow's own extraction reads setup +12.9 ps at SS, but it has not been signed off. The density estimate's WNS gap is 1.18% of the period (passes), capacitance 69.2% of nets within 10% (open). The margin table is missed at every stage (+56.0, +6.9, -135.2 ps).
    * - C7. Mutants caught 25 of 30, 85% needed (r10).
      - Serious
      - ``test=descriptor`` checks that a descriptor access started before RESUME keeps its table address, a rule now stated in :doc:`interface`. ``test=wrap`` passes 32,768 unit writes for survivor 3 but takes 571 s, so it runs by hand.

@@ -6,7 +6,7 @@
 
 The picture is the routed layout of run r12 after its fifth ECO (346.0 x 177.1 um), with the SRAMs outlined and named and each standard cell coloured by the unit it belongs to. No wires or power grid are drawn. The eight staging SRAMs form a row across the middle, with the descriptor, tag and zone SRAMs at the west end and the page-table and spill-map SRAMs at the east end. It is made by `make picture` (`scripts/layout_picture.py`), from the DEF and netlist that the finish stage writes. Cells whose names carry no unit are given the unit of most of their netlist neighbours, which is an estimate.
 
-**The design is not signed off.** The last full sign-off run is r12-eco5: `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 709df53, whose build folder held the layout that `make final` builds from that commit's flow (r12 after its fifth scripted ECO), recorded in `runs/signoff.csv`. It gives SIGNOFF FAIL on one item: setup misses by 0.88 ps at SS on one endpoint (`u_spill.slot_has_group[103]` to `u_desc_cache.candidates_held[243]`, 1 of 52,746), through a buffer that the ECO put on a net to repair its slew. Everything else the command checks passes: hold at every corner in both modes (worst +4.0 ps, at FF), data and clock slew (52.7 ps at most at TT against 60 ps), port registers within their skew limit, DRC, LVS, equivalence, the comparison with the RTL, gate simulation, mutants, coverage, crossings, the power grid, IR drop and the constraint checks. The fourth ECO's misses (hold -0.1 ps at FF, data slew 323 ps at 2 pins at SS) are gone: the fifth applies the plan's change list to a fresh load of the layout with its extraction, repairs hold and slew there with only the changed nets estimated, and checks the list on another fresh load before the replay. Of the own scripts, the RC correlation and the margin table fail as before; the others pass. The ECO flow at the head of the repository has one change more, made for the setup miss and checked on a fresh load (setup +11.39 ps), but not yet replayed or signed off, so `make final` at the head runs the ECO again. The earlier ECOs are recorded too: the first met hold but left clock slew at 105 pins, the second moved clock leaves and missed hold by 82 ps, the third missed hold by 8.2 ps behind a new leaf buffer, and the fourth by 0.1 ps on a path that its hold repair had timed on a parasitic other than the extraction. The hand-off views were built with `make handoff` from r12-eco5's layout; the model is within 0.37 ps of the block at SS, TT and FF, and it links and times in an empty top. Every miss is listed with its figure and cause in `signoff/pending`, and r12 and its five ECOs are recorded in `runs/`. Release 1.0 is not made, because it needs a clean `make signoff` that passes.
+**The design is not signed off.** The last full sign-off run is r12-eco5: `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 709df53, whose build folder held the layout that `make final` builds from that commit's flow (r12 after its fifth scripted ECO), recorded in `runs/signoff.csv`. It gives SIGNOFF FAIL on one item: setup misses by 0.88 ps at SS on one endpoint (`u_spill.slot_has_group[103]` to `u_desc_cache.candidates_held[243]`, 1 of 52,746), through a buffer that the ECO put on a net to repair its slew. Everything else the command checks passes: hold at every corner in both modes (worst +4.0 ps, at FF), data and clock slew (52.7 ps at most at TT against 60 ps), port registers within their skew limit, DRC, LVS, equivalence, the comparison with the RTL, gate simulation, mutants, coverage, crossings, the power grid, IR drop and the constraint checks. The fourth ECO's misses (hold -0.1 ps at FF, data slew 323 ps at 2 pins at SS) are gone: the fifth applies the plan's change list to a fresh load of the layout with its extraction, repairs hold and slew there with only the changed nets estimated, and checks the list on another fresh load before the replay. Of the own scripts, the RC correlation and the margin table fail as before; the others pass. The ECO flow at the head of the repository has one change more, made for the setup miss. Its layout (r12 after a sixth ECO) has been replayed with 0 router violations, and the flow's own extraction, which read r12-eco5's miss at the same -0.88 ps, reads it at setup +12.9 ps at SS and hold +6.1 ps at FF with no slew violation; it has not been signed off. The earlier ECOs are recorded too: the first met hold but left clock slew at 105 pins, the second moved clock leaves and missed hold by 82 ps, the third missed hold by 8.2 ps behind a new leaf buffer, and the fourth by 0.1 ps on a path that its hold repair had timed on a parasitic other than the extraction. The hand-off views were built with `make handoff` from r12-eco5's layout; the model is within 0.37 ps of the block at SS, TT and FF, and it links and times in an empty top. Every miss is listed with its figure and cause in `signoff/pending`, and r12 and its six ECOs are recorded in `runs/`. Release 1.0 is not made, because it needs a clean `make signoff` that passes.
 
 The RTL is frozen. An RTL change needs a reason from a report, a review or a failing test, and its commit names that reason. Two were made after r10: each edge's port handshakes got a reset synchronizer of their own (r10 output setup at `m_axi_rready`), and the assigner's invariants are checked only after a reset has been seen. The outline is fixed: die 346.032 x 177.120 um, core 341.712 x 172.800 um (`flow/floorplan.tcl`), which is 52.0% starting utilization on the r11 netlist.
 
