@@ -94,15 +94,23 @@ $(OUT)/.eco_final.stamp: flow/finish.tcl flow/load.tcl $(OUT)/7_1_eco.odb FORCE
 $(OUT)/7_eco.odb: $(OUT)/.eco_final.stamp
 	$(call run_openroad,flow/finish.tcl,7_eco,FINISH_INPUT=7_1_eco FINISH_OUTPUT=7_eco)
 
-# GDS from the DEF with the platform's layer map, cells kept as instances
-$(OUT)/%.gds: $(OUT)/%.odb flow/stream.py
+# GDS from the DEF with the platform's layer map, cells kept as instances.
+# The GDS and the views below follow a stamp of their inputs' content, like the stages, so that a fresh
+# checkout with a kept build folder does not write them again: a new SPEF carries a new date line, and
+# the ECO stage, which hashes the SPEF of 6_final, would then run again.
+.PRECIOUS: $(OUT)/.%.gds.stamp $(OUT)/.%.view.stamp
+$(OUT)/.%.gds.stamp: $(OUT)/%.odb flow/stream.py FORCE
+	$(call stamp,)
+$(OUT)/%.gds: $(OUT)/.%.gds.stamp
 	klayout -b -r flow/stream.py -rd def_file=$(OUT)/$*.def \
 	    -rd layout_files=$(OUT)/$*.layout_files -rd gds_file=$@.part 2>&1 | tee $(OUT)/logs/$*.stream.log
 	mv $@.part $@
 
 # SPEF and timing report of one corner, then its Liberty model, each corner in sessions of its own
 define corner_view
-$(OUT)/%.$(1).spef: $(OUT)/%.odb flow/views.tcl flow/load.tcl $(SDC_FUNC)
+$(OUT)/.%.$(1).view.stamp: $(OUT)/%.odb flow/views.tcl flow/load.tcl $(SDC_FUNC) FORCE
+	$$(call stamp,)
+$(OUT)/%.$(1).spef: $(OUT)/.%.$(1).view.stamp
 	$$(call run_openroad,flow/views.tcl,$$*.$(1).report,VIEW_STEM=$$* VIEW_CORNER=$(1) VIEW_PART=report)
 $(OUT)/%.$(1).lib: $(OUT)/%.$(1).spef
 	$$(call run_openroad,flow/views.tcl,$$*.$(1).model,VIEW_STEM=$$* VIEW_CORNER=$(1) VIEW_PART=model)

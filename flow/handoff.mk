@@ -32,13 +32,24 @@ $(handoff_name).%.sdc: constraints/$(DESIGN).%.sdc $(handoff_source).odb
 	cp $< $@
 
 # Abstract with supply pins on M8 and M9, and the pin count by edge and layer
-$(handoff_name).lef: $(handoff_source).odb flow/views.tcl flow/load.tcl
+# The abstract and each corner's parasitics follow a stamp of their inputs' content, like the stages.
+# The stamp leaves out the file names, since the finished layout is named by its absolute path.
+define handoff_stamp
+@mkdir -p $(@D)
+@{ for f in $(filter-out FORCE,$^); do sha256sum < $$f; done; echo '$(1)'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+$(HANDOFF_DIR)/.abstract.stamp: $(handoff_source).odb flow/views.tcl flow/load.tcl FORCE
+	$(call handoff_stamp,$(HANDOFF_STEM))
+$(handoff_name).lef: $(HANDOFF_DIR)/.abstract.stamp
 	@mkdir -p $(@D)
 	$(call run_openroad,flow/views.tcl,handoff.abstract,VIEW_STEM=$(HANDOFF_STEM) VIEW_PART=abstract VIEW_OUT=$(handoff_name))
 
 # Parasitics, timing report and Liberty model of one corner, each in a session of its own
 define handoff_corner
-$(handoff_name).$(1).spef: $(handoff_source).odb flow/views.tcl flow/load.tcl $(SDC_FUNC)
+$(HANDOFF_DIR)/.$(1).view.stamp: $(handoff_source).odb flow/views.tcl flow/load.tcl $(SDC_FUNC) FORCE
+	$$(call handoff_stamp,$(HANDOFF_STEM))
+$(handoff_name).$(1).spef: $(HANDOFF_DIR)/.$(1).view.stamp
 	@mkdir -p $$(@D)
 	$$(call run_openroad,flow/views.tcl,handoff.$(1).report,VIEW_STEM=$(HANDOFF_STEM) VIEW_CORNER=$(1) VIEW_PART=report VIEW_OUT=$(handoff_name))
 $(handoff_name).$(1).lib: $(handoff_name).$(1).spef
