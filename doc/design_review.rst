@@ -91,17 +91,17 @@ The plan was reviewed before design work by working concrete cases through it, a
      - Serious
      - The tree targets are stated in :doc:`spec` (Clock trees). After the tree builder, the flow delays each early clock gate, taps each SRAM clock from the branch of its input registers, delays the ``clk_reg`` and ``clk_rrb`` roots to the core tree's mean, and puts the trunks that span 25 um or more on a double spacing rule (``flow/cts.tcl``, ``scripts/clock_balance.tcl``).
      - ``scripts/clock_tree_report.tcl`` at SS, TT and FF after the tree, and sign-off ``clocks``
-     - r12-eco5 sign-off: port registers within their limit at every corner in both modes; clock slew 52.7 ps at most at TT (passes; r12-eco4: 50.5 ps). Before the ECOs clock slew was 155 ps at TT on 105 staging-bank clock pins, against 49.6 ps on the placement estimate after the tree, because leaf buffers sat 20 to 40 um from their registers across the staging SRAMs. The second ECO moved and split such leaves, which lengthened their routed input nets and left hold misses of up to 82.2 ps at FF; the third keeps each leaf buffer and its input net as routed and buffers far register groups from the leaf. One of those buffers clocked a through-bus port register that missed hold by 8.2 ps at FF in r12-eco3, because the plan timed the new clock nets with no wire; the fourth ECO times hold behind them with 26 ps more uncertainty, and that miss is gone. The fifth estimates the new clock nets on a fresh load before its hold repair. After the tree: ``clk_core`` mean 482, 367 and 303 ps at SS, TT and FF, ``clk_reg`` and ``clk_rrb`` within 10 ps of the core mean at SS and TT and 16 ps at FF. Open: ``clk_core`` skew 152 ps at SS against 117 ps, mostly from late SRAM clocks (a tap change tried at the tree stage gave 117.2 ps, not yet routed), and 11,285 hold cells after the tree (r10: 12,374), about 9,200 of them on scan-input paths between flops on different branches.
+     - r12-eco6 sign-off (SIGNOFF PASS): port registers within their limit at every corner in both modes; clock slew 50.5 ps at most at TT (r12-eco5: 52.7 ps, r12-eco4: 50.5 ps). Before the ECOs clock slew was 155 ps at TT on 105 staging-bank clock pins, against 49.6 ps on the placement estimate after the tree, because leaf buffers sat 20 to 40 um from their registers across the staging SRAMs. The second ECO moved and split such leaves, which lengthened their routed input nets and left hold misses of up to 82.2 ps at FF; the third keeps each leaf buffer and its input net as routed and buffers far register groups from the leaf. One of those buffers clocked a through-bus port register that missed hold by 8.2 ps at FF in r12-eco3, because the plan timed the new clock nets with no wire; the fourth ECO times hold behind them with 26 ps more uncertainty, and that miss is gone. The fifth and sixth estimate the new clock nets on a fresh load before their hold repair. After the tree: ``clk_core`` mean 482, 367 and 303 ps at SS, TT and FF, ``clk_reg`` and ``clk_rrb`` within 10 ps of the core mean at SS and TT and 16 ps at FF. Open: ``clk_core`` skew 152 ps at SS against 117 ps, mostly from late SRAM clocks (a tap change tried at the tree stage gave 117.2 ps, not yet routed), and 11,285 hold cells after the tree (r10: 12,374), about 9,200 of them on scan-input paths between flops on different branches.
    * - C2. The flow timed func only, so no shift-mode hold miss was repaired (-408 ps from ``clk_reg`` to ``clk_core`` in r10), and test mode put the raw core reset on the port reset synchronizers (removal -160 ps).
      - Serious
      - Shift hold is repaired after the tree and after global routing in sessions of their own with the shift constraints, and func is timed again after each (``flow/shift_repair.tcl``). The tester holds every reset inactive during shift, which the test protocol states and the shift constraints hold by case analysis.
      - ``5_cts_shift`` and ``6_1_grt_shift`` stage reports, sign-off ``slack`` in shift
-     - r12-eco5 sign-off: every shift check met at SS, TT and FF: no removal or output-hold miss (r10: -160 and -95.6 ps), and no scan-input hold miss, since the ECO plan times hold from the scan inputs (r12-eco1: -49.3 ps on 5 endpoints; r10: -408.5 ps on 565). r12-eco4's miss of 0.1 ps at FF on a through-bus scan path is gone.
+     - r12-eco6 sign-off: every shift check met at SS, TT and FF (hold +6.1 ps at FF): no removal or output-hold miss (r10: -160 and -95.6 ps), and no scan-input hold miss, since the ECO plan times hold from the scan inputs (r12-eco1: -49.3 ps on 5 endpoints; r10: -408.5 ps on 565). r12-eco4's miss of 0.1 ps at FF on a through-bus scan path is gone.
    * - C3. 158 ports met logic with no buffer, and reset and other input nets were driven from their ports with up to 719 ps of slew (r10).
      - Serious
      - Every port is buffered at its pin (``buffer_ports``, and ``insert_buffer`` for ``scan_en`` and ``test_mode``), so repair can build the input nets as trees.
      - Sign-off ``electrical``
-     - r12-eco5 sign-off: every port has a buffer, and no pin is over the slew limit at any corner. Data slew misses were 416 before the ECOs, 213 after the first, whose ``repair_design`` judged the routed detours around the SRAMs on its own estimate, 27 after the second, 6 after the third and 2 after the fourth; the fifth splits and repairs from 288 ps, 10% under the limit.
+     - r12-eco6 sign-off: every port has a buffer, and no pin is over the slew limit at any corner (worst 317.9 ps at SS against 320 ps). Data slew misses were 416 before the ECOs, 213 after the first, whose ``repair_design`` judged the routed detours around the SRAMs on its own estimate, 27 after the second, 6 after the third and 2 after the fourth; the fifth and sixth split and repair from 288 ps, 10% under the limit, with 0 in r12-eco5 and r12-eco6.
    * - C4. One reset stage gated the port handshakes on both the west and east edges, 340 um apart, and output setup missed by 49.6 ps at ``m_axi_rready`` (r10).
      - Serious
      - Each edge has its own three-stage port reset synchronizer, placed by its ports (RTL change).
@@ -116,7 +116,7 @@ The plan was reviewed before design work by working concrete cases through it, a
      - Serious
      - The margin table is derived again from r10's stage-to-stage losses, the global-route estimate scales each net's capacitance by routing density, and the ECO writes a change list in one session and replays it on a fresh load in another.
      - ``make margin-check``, ``make rc-correlation``, the ECO stage
-     - r12 sign-off before its ECO: setup -115.8 ps on 12 endpoints, behind hold cells that global-route hold repair put on their long branches. The first ECO replayed in 40.4 minutes with 0 router violations and met setup (+5.7 ps) and func hold at every corner (r12-eco1); the second in 51.3 minutes, the third in 50.7 minutes, the fourth in 54.1 minutes and the fifth in 45.4 minutes, also with 0 router violations; the second to the fourth keep setup met (+4.8 ps in r12-eco2, +7.4 ps in r12-eco3, +6.9 ps in r12-eco4). The fifth meets hold at every corner and the slew limit everywhere, and misses setup by 0.88 ps at SS on one endpoint, through a buffer that its data step put on a net with pins over 288 ps and that its repair stage timed on the placement estimate of the split nets (open). The sixth ECO keeps such nets whole when their driver has under 50 ps of setup slack and repairs setup to 10 ps on a fresh load; it replayed in 32.7 minutes with 0 router violations, and the flow's own extraction reads setup +12.9 ps at SS, but it has not been signed off. The density estimate's WNS gap is 1.18% of the period (passes), capacitance 69.2% of nets within 10% (open). The margin table is missed at every stage (+56.0, +6.9, -135.2 ps).
+     - r12 sign-off before its ECO: setup -115.8 ps on 12 endpoints, behind hold cells that global-route hold repair put on their long branches. The first ECO replayed in 40.4 minutes with 0 router violations and met setup (+5.7 ps) and func hold at every corner (r12-eco1); the second in 51.3 minutes, the third in 50.7 minutes, the fourth in 54.1 minutes and the fifth in 45.4 minutes, also with 0 router violations; the second to the fourth keep setup met (+4.8 ps in r12-eco2, +7.4 ps in r12-eco3, +6.9 ps in r12-eco4). The fifth meets hold at every corner and the slew limit everywhere, and misses setup by 0.88 ps at SS on one endpoint, through a buffer that its data step put on a net with pins over 288 ps and that its repair stage timed on the placement estimate of the split nets. The sixth ECO keeps such nets whole when their driver has under 50 ps of setup slack and repairs setup to 10 ps on a fresh load; it replayed in 32.7 minutes with 0 router violations, and sign-off run r12-eco6 passes: setup +12.9 ps at SS, hold +6.1 ps at FF, SIGNOFF PASS. The density estimate's WNS gap is 1.18% of the period (passes), capacitance 69.2% of nets within 10% (open). The margin table is missed at every stage (+56.0, +6.9, -135.2 ps).
    * - C7. Mutants caught 25 of 30, 85% needed (r10).
      - Serious
      - ``test=descriptor`` checks that a descriptor access started before RESUME keeps its table address, a rule now stated in :doc:`interface`. ``test=wrap`` passes 32,768 unit writes for survivor 3 but takes 571 s, so it runs by hand.
@@ -131,7 +131,7 @@ The plan was reviewed before design work by working concrete cases through it, a
      - Minor
      - Recorded with ``--record`` on the closing run.
      - Sign-off ``record``
-     - Recorded by the r12-eco5 sign-off run, ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone (``runs/signoff.csv``), which is not signed off.
+     - Recorded by the r12-eco6 sign-off run, ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit 42ac3e0 with a kept build folder (``runs/signoff.csv``), SIGNOFF PASS.
    * - C10. ``.ci/run`` installed tcl without ``apt-get update``, which fails on a fresh machine.
      - Minor
      - ``apt-get update`` runs first.

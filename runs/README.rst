@@ -277,13 +277,13 @@ Each run below was made from the commit that its record names, with the project'
      - 0 (router and sign-off DRC)
      - -
    * - r12-eco6
-     - sixth ECO: data nets on paths under 50 ps of setup slack kept whole, setup repaired to 10 ps by Vt swaps on a fresh load, extraction read again between repair rounds; replayed, not signed off
+     - sixth ECO: data nets on paths under 50 ps of setup slack kept whole, setup repaired to 10 ps by Vt swaps on a fresh load, extraction read again between repair rounds; ``make signoff`` on a clean clone of 42ac3e0 with a kept build folder: SIGNOFF PASS
      - 124,230 cells
-     - +12.9 on the flow's own extraction (+11.4 in the ECO check)
+     - +12.9 in sign-off and on the flow's own extraction (+11.4 in the ECO check)
      - 0
-     - +6.1 at FF on the flow's own extraction
+     - met at every corner in both modes (+6.1 at FF)
      - -
-     - 0 (router)
-     - -
+     - 0 (router and sign-off DRC)
+     - 19,682
 
 Records: :doc:`r01-r03-synthesis`, :doc:`r04-r05-placement`, :doc:`r06-placement`, :doc:`r07-placement`, :doc:`r08-clock-tree`, :doc:`r09-global-route`, :doc:`r10-first-full-run`, :doc:`rc11-density-estimate`, :doc:`e10-eco-on-r10`, :doc:`r11-closure-run`, :doc:`r12-closure-run`.

@@ -4,9 +4,11 @@
 
 ![Placed layout by unit](doc/img/layout.png)
 
-The picture is the routed layout of run r12 after its fifth ECO (346.0 x 177.1 um), with the SRAMs outlined and named and each standard cell coloured by the unit it belongs to. No wires or power grid are drawn. The eight staging SRAMs form a row across the middle, with the descriptor, tag and zone SRAMs at the west end and the page-table and spill-map SRAMs at the east end. It is made by `make picture` (`scripts/layout_picture.py`), from the DEF and netlist that the finish stage writes. Cells whose names carry no unit are given the unit of most of their netlist neighbours, which is an estimate.
+The picture is the routed layout of run r12 after its sixth ECO (346.0 x 177.1 um), the layout that sign-off run r12-eco6 passed, with the SRAMs outlined and named and each standard cell coloured by the unit it belongs to. No wires or power grid are drawn. The eight staging SRAMs form a row across the middle, with the descriptor, tag and zone SRAMs at the west end and the page-table and spill-map SRAMs at the east end. It is made by `make picture` (`scripts/layout_picture.py`), from the DEF and netlist that the finish stage writes. Cells whose names carry no unit are given the unit of most of their netlist neighbours, which is an estimate.
 
-**The design is not signed off.** The last full sign-off run is r12-eco5: `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 709df53, whose build folder held the layout that `make final` builds from that commit's flow (r12 after its fifth scripted ECO), recorded in `runs/signoff.csv`. It gives SIGNOFF FAIL on one item: setup misses by 0.88 ps at SS on one endpoint (`u_spill.slot_has_group[103]` to `u_desc_cache.candidates_held[243]`, 1 of 52,746), through a buffer that the ECO put on a net to repair its slew. Everything else the command checks passes: hold at every corner in both modes (worst +4.0 ps, at FF), data and clock slew (52.7 ps at most at TT against 60 ps), port registers within their skew limit, DRC, LVS, equivalence, the comparison with the RTL, gate simulation, mutants, coverage, crossings, the power grid, IR drop and the constraint checks. The fourth ECO's misses (hold -0.1 ps at FF, data slew 323 ps at 2 pins at SS) are gone: the fifth applies the plan's change list to a fresh load of the layout with its extraction, repairs hold and slew there with only the changed nets estimated, and checks the list on another fresh load before the replay. Of the own scripts, the RC correlation and the margin table fail as before; the others pass. The ECO flow at the head of the repository has one change more, made for the setup miss. Its layout (r12 after a sixth ECO) has been replayed with 0 router violations, and the flow's own extraction, which read r12-eco5's miss at the same -0.88 ps, reads it at setup +12.9 ps at SS and hold +6.1 ps at FF with no slew violation; it has not been signed off. The earlier ECOs are recorded too: the first met hold but left clock slew at 105 pins, the second moved clock leaves and missed hold by 82 ps, the third missed hold by 8.2 ps behind a new leaf buffer, and the fourth by 0.1 ps on a path that its hold repair had timed on a parasitic other than the extraction. The hand-off views were built with `make handoff` from r12-eco5's layout; the model is within 0.37 ps of the block at SS, TT and FF, and it links and times in an empty top. Every miss is listed with its figure and cause in `signoff/pending`, and r12 and its six ECOs are recorded in `runs/`. Release 1.0 is not made, because it needs a clean `make signoff` that passes.
+**Signed off: SIGNOFF PASS, run r12-eco6.** `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 42ac3e0, whose build folder held the layout that `make final` builds from that commit's flow (r12 after its sixth scripted ECO; `make final` ran nothing in the clone), gives SIGNOFF PASS with 28 checks passed, recorded in `runs/signoff.csv`. Setup is met at every corner in both modes (+12.9 ps at SS, on `u_spill.slot_has_group[103]` to `u_desc_cache.candidates_held[152]`), hold too (+6.1 ps at FF), with clock slew at most 50.5 ps at TT, no data slew or capacitance violation (worst 317.9 ps against 320 ps), port registers within their skew limit, and DRC, LVS, equivalence, the comparison with the RTL, gate simulation, mutants, coverage, crossings, the power grid, IR drop and the constraint checks passing. r12-eco5 missed setup by 0.88 ps on one path through a buffer that its ECO had put on a net to repair slew; the sixth ECO keeps such a net whole when its driver has under 50 ps of setup slack and repairs setup by Vt swaps on a fresh load. The project's own scripts pass except two flow checks, which judge the flow's estimates and not the layout: the layer RC correlation (69.2% of nets within 10%, 90% needed) and the setup margin table (+56.0, +6.9 and -135.2 ps against 100, 250 and 35 ps). Both are listed in `signoff/pending` with their cause and attempts, and with either failing `make signoff` exits non-zero after the command's SIGNOFF PASS. The hand-off views were built with `make handoff` from the same layout; the model is within 0.37 ps of the block at SS, TT and FF, and it links and times in an empty top. The earlier ECOs are recorded in `runs/`: the first met hold but left clock slew at 105 pins, the second moved clock leaves and missed hold by 82 ps, the third missed hold by 8.2 ps behind a new leaf buffer, the fourth by 0.1 ps on a path that its hold repair had timed on a parasitic other than the extraction, and the fifth setup by 0.88 ps.
+
+**Release 1.0 is not made yet.** Its run is `make signoff` on a clean clone that begins with an empty build folder (about six hours at 8 threads), so that every result is rebuilt from committed files; r12-eco6 reused a build folder instead, and the release run has not been made.
 
 The RTL is frozen. An RTL change needs a reason from a report, a review or a failing test, and its commit names that reason. Two were made after r10: each edge's port handshakes got a reset synchronizer of their own (r10 output setup at `m_axi_rready`), and the assigner's invariants are checked only after a reset has been seen. The outline is fixed: die 346.032 x 177.120 um, core 341.712 x 172.800 um (`flow/floorplan.tcl`), which is 52.0% starting utilization on the r11 netlist.
 
@@ -14,29 +16,29 @@ The RTL is frozen. An RTL change needs a reason from a report, a review or a fai
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 850 MHz (1176 ps) at SS, 5% OCV, 35 ps uncertainty | setup -0.88 ps at SS on 1 endpoint (open), met at TT and FF; hold met at every corner (+4.0 ps at FF) | r12-eco5 sign-off `slack` |
-| Through-bus clock | 800 MHz | setup WNS +159.9 ps at SS after extraction; hold met at every corner | r12-eco5 `make handoff` (setup), sign-off `slack` (hold) |
-| Register clock | 100 MHz, 300 ps uncertainty | setup WNS +5,341 ps at SS after extraction | r12-eco5, `make handoff` |
-| Scan shift mode | 100 MHz, all checks | every check met at SS, TT and FF, from the scan inputs too (r10: -408 ps hold, -160 ps removal) | r12-eco5 sign-off `slack` |
-| Clocks | port registers within 5% of the period of the mean arrival; clock slew at most 60 ps at TT | port registers pass at every corner and in both modes; clock slew 52.7 ps at most at TT (r12 before its ECOs: 155 ps on 105 pins) | r12-eco5 sign-off `clocks` |
-| Electrical | Liberty's and the constraints' slew and capacitance, a buffer at every port | every port buffered; no slew or capacitance violation at any corner (416 pins at 570 ps before the ECOs, 2 at 323 ps after the fourth) | r12-eco5 sign-off `electrical` |
+| Core clock | 850 MHz (1176 ps) at SS, 5% OCV, 35 ps uncertainty | setup +12.9 ps at SS, +162.7 ps at TT, +231.7 ps at FF; hold +20.4, +12.2 and +6.1 ps (func and shift) | r12-eco6 sign-off `slack` |
+| Through-bus clock | 800 MHz | setup WNS +161.5 ps at SS after extraction; hold met at every corner | r12-eco6 `make handoff` (setup), sign-off `slack` (hold) |
+| Register clock | 100 MHz, 300 ps uncertainty | setup WNS +5,341 ps at SS after extraction | r12-eco6, `make handoff` |
+| Scan shift mode | 100 MHz, all checks | every check met at SS, TT and FF, from the scan inputs too (r10: -408 ps hold, -160 ps removal) | r12-eco6 sign-off `slack` |
+| Clocks | port registers within 5% of the period of the mean arrival; clock slew at most 60 ps at TT | port registers pass at every corner and in both modes; clock slew 50.5 ps at most at TT (r12 before its ECOs: 155 ps on 105 pins) | r12-eco6 sign-off `clocks` |
+| Electrical | Liberty's and the constraints' slew and capacitance, a buffer at every port | every port buffered; no slew or capacitance violation at any corner, worst data slew 317.9 ps at SS (416 pins at 570 ps before the ECOs, 2 at 323 ps after the fourth) | r12-eco6 sign-off `electrical` |
 | Throughput | at most 128.5 cycles per 4 KiB | 128.07 | sign-off bench check, `test=workload` on the RTL |
 | Assigner rate | 1 append per cycle to one zone | 1.00 | sign-off bench check, `test=workload` on the RTL |
 | Append to tag SRAM | at most 5 cycles | 4 edges, proved by k-induction at `NUM_OPEN_ZONES` 4 | `make formal` (passes on r12) |
-| Size | about 48,000 cells planned, corrected in the specification | 103,665 cells after synthesis with every register kept; 124,234 in the r12 final layout | r11 synthesis, r12-eco5 |
+| Size | about 48,000 cells planned, corrected in the specification | 103,665 cells after synthesis with every register kept; 124,230 in the r12 final layout | r11 synthesis, r12-eco6 |
 | Starting utilization | 52% | 52.0% at the floorplan, 56.9% after global route | r11, r12 |
-| SLVT share | at most 32% of cells | 4.5% | r12-eco5, `make slvt-share` |
-| Scan | 24 chains balanced within 5% | 24 chains of 1,057 to 1,104 flops (4.3% apart), 1 lockup latch; shift simulation passes on the routed netlist | r11 placement, r12-eco5 `make scan-shift` |
-| IR drop | at most 2.5% per rail, 1.5 mW per staging SRAM, 0.8 mW per other SRAM | 1.79% on VDD, 1.39% on VSS, at 43.4 mW | r12-eco5, sign-off `power`, `ir` |
+| SLVT share | at most 32% of cells | 4.5% | r12-eco6, `make slvt-share` |
+| Scan | 24 chains balanced within 5% | 24 chains of 1,057 to 1,104 flops (4.3% apart), 1 lockup latch; shift simulation passes on the routed netlist | r11 placement, r12-eco6 `make scan-shift` |
+| IR drop | at most 2.5% per rail, 1.5 mW per staging SRAM, 0.8 mW per other SRAM | 1.79% on VDD, 1.39% on VSS, at 43.3 mW | r12-eco6, sign-off `power`, `ir` |
 | Setup margin table (requirement 4) | derived from r10: `clk_core` keeps 100, 250 and 35 ps after placement, the tree and global route | +56.0, +6.9 and -135.2 ps (open) | r12, `make margin-check` |
 | Layer RC correlation (requirement 3) | capacitance within 10% on 90% of nets over 20 um; WNS within 3% of the period | density-scaled estimate: 69.2% of nets (open); WNS 1.18% of the period on `clk_core` | r12, `make rc-correlation` |
-| SRAM hold cells | hold cells per SRAM input pin reported | 98 hold cells on 1,411 pins, 0.07 a pin (r10: 1.58) | r12-eco5, `make sram-hold` |
-| Testbench | every run passes | every run on the RTL, and on the synthesized and final netlists from four starts | r12-eco5, sign-off `bench`, `gatesim` |
-| Comparison with the RTL | the final netlist matches the RTL | passes; 2 of 79,005 compare points rest on random cycles | r12-eco5, sign-off `rtl` |
-| Coverage | 90% of lines and branches | lines 98.7%, branches 97.3% | r12-eco5, sign-off `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control logic | 26 of 30, 19 of 20 | r12-eco5, sign-off `mutants` |
+| SRAM hold cells | hold cells per SRAM input pin reported | 98 hold cells on 1,411 pins, 0.07 a pin (r10: 1.58) | r12-eco6, `make sram-hold` |
+| Testbench | every run passes | every run on the RTL, and on the synthesized and final netlists from four starts | r12-eco6, sign-off `bench`, `gatesim` |
+| Comparison with the RTL | the final netlist matches the RTL | passes; 2 of 79,005 compare points rest on random cycles | r12-eco6, sign-off `rtl` |
+| Coverage | 90% of lines and branches | lines 98.7%, branches 97.3% | r12-eco6, sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control logic | 26 of 30, 19 of 20 | r12-eco6, sign-off `mutants` |
 | Four-state reset | no control output unknown after reset | passes; fails when `rst_core_n` is left unknown; `test=resets` passes from eight random start states | `make reset-x` (passes on r12), `make -C tb random-resets` (tb11) |
-| DRC and LVS | clean | clean | r12-eco5, sign-off `drc`, `lvs` |
+| DRC and LVS | clean | clean | r12-eco6, sign-off `drc`, `lvs` |
 
 Figures that involve SRAM timing rest on the kit's typical-only SRAM views with a 10% derate, and are estimates.
 
@@ -48,7 +50,7 @@ The test command, which continuous integration runs through `.ci/run`, is:
 make ci
 ```
 
-It runs `signoff run signoff/zws_top.toml --only lock,design,bench,coverage,mutants`, the flow through placement with the floorplan and scan target check, and `signoff run --early` on the placed database. On a clean clone in continuous integration it last took 3,111 s (52 minutes), against the 20 minutes that CI aims at; most of it is timing-driven global placement, whose two rebuffering passes the flow needs (run r11), so the aim is not met. Other targets:
+It runs `signoff run signoff/zws_top.toml --only lock,design,bench,coverage,mutants`, the flow through placement with the floorplan and scan target check, and `signoff run --early` on the placed database. On a clean clone in continuous integration it last took 1,725 s (29 minutes; the landing before took 3,111 s with the same flow), against the 20 minutes that CI aims at; most of it is timing-driven global placement, whose two rebuffering passes the flow needs (run r11), so the aim is not met. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -69,7 +71,7 @@ It runs `signoff run signoff/zws_top.toml --only lock,design,bench,coverage,muta
 | `make model` | the Murphi protocol models (needs the Debian package rumur; not part of CI) |
 | `make -C tb all` | the testbench runs with a local Verilator build |
 
-A stage is rebuilt when the content of its inputs changes, not their dates. `THREADS` (default 8) pins the thread count of OpenROAD.
+A stage is rebuilt when the content of its inputs changes, not their dates, and so are the GDS, the timing views and the hand-off abstract and parasitics; the hand-off's comparisons run again when their scripts are newer than their results. `THREADS` (default 8) pins the thread count of OpenROAD.
 
 The project needs these installed tools: the `signoff` command (the project's sign-off), Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, SymbiYosys with Z3 or Yices, and the ORFS ASAP7 platform in `$FLOW_HOME`. The Murphi models need rumur from Debian.
 
