@@ -98,7 +98,7 @@ $(OUT)/7_eco.odb: $(OUT)/.eco_final.stamp
 # The GDS and the views below follow a stamp of their inputs' content, like the stages, so that a fresh
 # checkout with a kept build folder does not write them again: a new SPEF carries a new date line, and
 # the ECO stage, which hashes the SPEF of 6_final, would then run again.
-.PRECIOUS: $(OUT)/.%.gds.stamp $(OUT)/.%.view.stamp
+.PRECIOUS: $(OUT)/.%.gds.stamp
 $(OUT)/.%.gds.stamp: $(OUT)/%.odb flow/stream.py FORCE
 	$(call stamp,)
 $(OUT)/%.gds: $(OUT)/.%.gds.stamp
@@ -108,6 +108,7 @@ $(OUT)/%.gds: $(OUT)/.%.gds.stamp
 
 # SPEF and timing report of one corner, then its Liberty model, each corner in sessions of its own
 define corner_view
+.PRECIOUS: $(OUT)/.%.$(1).view.stamp
 $(OUT)/.%.$(1).view.stamp: $(OUT)/%.odb flow/views.tcl flow/load.tcl $(SDC_FUNC) FORCE
 	$$(call stamp,)
 $(OUT)/%.$(1).spef: $(OUT)/.%.$(1).view.stamp

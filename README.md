@@ -8,7 +8,7 @@ The picture is the routed layout of run r12 after its sixth ECO (346.0 x 177.1 u
 
 **Signed off: SIGNOFF PASS, run r12-eco6.** `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 42ac3e0, whose build folder held the layout that `make final` builds from that commit's flow (r12 after its sixth scripted ECO; `make final` ran nothing in the clone), gives SIGNOFF PASS with 28 checks passed, recorded in `runs/signoff.csv`. Setup is met at every corner in both modes (+12.9 ps at SS, on `u_spill.slot_has_group[103]` to `u_desc_cache.candidates_held[152]`), hold too (+6.1 ps at FF), with clock slew at most 50.5 ps at TT, no data slew or capacitance violation (worst 317.9 ps against 320 ps), port registers within their skew limit, and DRC, LVS, equivalence, the comparison with the RTL, gate simulation, mutants, coverage, crossings, the power grid, IR drop and the constraint checks passing. r12-eco5 missed setup by 0.88 ps on one path through a buffer that its ECO had put on a net to repair slew; the sixth ECO keeps such a net whole when its driver has under 50 ps of setup slack and repairs setup by Vt swaps on a fresh load. The project's own scripts pass except two flow checks, which judge the flow's estimates and not the layout: the layer RC correlation (69.2% of nets within 10%, 90% needed) and the setup margin table (+56.0, +6.9 and -135.2 ps against 100, 250 and 35 ps). Both are listed in `signoff/pending` with their cause and attempts, and with either failing `make signoff` exits non-zero after the command's SIGNOFF PASS. The hand-off views were built with `make handoff` from the same layout; the model is within 0.37 ps of the block at SS, TT and FF, and it links and times in an empty top. The earlier ECOs are recorded in `runs/`: the first met hold but left clock slew at 105 pins, the second moved clock leaves and missed hold by 82 ps, the third missed hold by 8.2 ps behind a new leaf buffer, the fourth by 0.1 ps on a path that its hold repair had timed on a parasitic other than the extraction, and the fifth setup by 0.88 ps.
 
-**Release 1.0 is not made yet.** Its run is `make signoff` on a clean clone that begins with an empty build folder (about six hours at 8 threads), so that every result is rebuilt from committed files; r12-eco6 reused a build folder instead, and the release run has not been made. A `make final` from an empty build folder on a clean clone of the same flow rebuilt r12-eco6's databases byte for byte through the ECO's checked change list in 3 hours 3 minutes, apart from one instance that placement mirrored differently and that left no trace from the tree stage on (record r12, section Rebuild from an empty build folder); its ECO replay did not finish in that session.
+**Release 1.0 is not made yet.** Its run is `make signoff` on a clean clone that begins with an empty build folder (about six hours at 8 threads), so that every result is rebuilt from committed files; r12-eco6 reused a build folder instead, and the release run has not been made. A `make final` from an empty build folder on a clean clone of the same flow rebuilt r12-eco6's final layout byte for byte in 3 hours 50 minutes (`7_eco.odb`, netlist and DEF), apart from one instance that placement mirrored differently and that left no trace from the tree stage on (record r12, section Rebuild from an empty build folder); the command has not been run on that build.
 
 The RTL is frozen. An RTL change needs a reason from a report, a review or a failing test, and its commit names that reason. Two were made after r10: each edge's port handshakes got a reset synchronizer of their own (r10 output setup at `m_axi_rready`), and the assigner's invariants are checked only after a reset has been seen. The outline is fixed: die 346.032 x 177.120 um, core 341.712 x 172.800 um (`flow/floorplan.tcl`), which is 52.0% starting utilization on the r11 netlist.
 
@@ -65,7 +65,7 @@ It runs `signoff run signoff/zws_top.toml --only lock,design,bench,coverage,muta
 | `make eco-check` | the ECO stage before the replay: the change list applied without routing to a fresh load of `6_final` with its extraction, every changed net estimated (clock nets too), and timed for setup at SS, hold at SS and FF and slew; it fails on any miss or slew violation, and the replay waits for it |
 | `make handoff` | the hand-off views from the finished layout: abstract, Liberty model and SPEF at SS, TT and FF, netlist, GDS and SDC copies, with the model compared against the block and linked in an empty top |
 | `make flow-release` | the flow's first version from one run: technology set-up, cell lists, layer RC and margin table, in `build/flow_v1` |
-| `make signoff` | the layout to GDS and the ECO, `signoff run` with every check, then every own script below; at 8 threads, about 3 hours 45 minutes to the final layout from an empty `build/`, then 1 hour 50 minutes for the command and the own scripts. `SIGNOFF_FLAGS=--record` records the run's figures in `runs/signoff.csv` |
+| `make signoff` | the layout to GDS and the ECO, `signoff run` with every check, then every own script below; at 8 threads, 3 hours 50 minutes to the final layout from an empty `build/`, then 1 hour 50 minutes for the command and the own scripts. `SIGNOFF_FLAGS=--record` records the run's figures in `runs/signoff.csv` |
 | `make backend-checks` | the own scripts: scan shift simulation, RC correlation, margin table, SLVT share, SRAM hold cells, four-state reset run, latency proof and the floorplan check |
 | `make picture` | the layout picture for this page |
 | `make model` | the Murphi protocol models (needs the Debian package rumur; not part of CI) |
