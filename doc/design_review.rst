@@ -131,7 +131,7 @@ The plan was reviewed before design work by working concrete cases through it, a
      - Minor
      - Recorded with ``--record`` on the closing run.
      - Sign-off ``record``
-     - Recorded by the r12-eco6 sign-off run, ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit 42ac3e0 with a kept build folder (``runs/signoff.csv``), SIGNOFF PASS.
+     - Recorded by the r12-eco6 sign-off run, ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit 42ac3e0 with a kept build folder (``runs/signoff.csv``), SIGNOFF PASS, and recorded again, unchanged, by the release run r12-release on commit c63eb00.
    * - C10. ``.ci/run`` installed tcl without ``apt-get update``, which fails on a fresh machine.
      - Minor
      - ``apt-get update`` runs first.

@@ -3,7 +3,7 @@ Integration notes
 
 The block is delivered as one hard macro, ``zws_top``, placed between the host front end on its west side, the AXI interconnect and the flash scheduler on its east side, the register bus and the LDPC decoder to the north, and the flash channels and the tester to the south. The port and register behaviour is specified in :doc:`interface`, and the budgets and floorplan in :doc:`spec`.
 
-Every figure on this page that comes from a layout names its run. The layout handed off is run r12 after its sixth ECO, which ``signoff run`` passes (run r12-eco6, SIGNOFF PASS); two of the project's own flow checks, the layer RC correlation and the setup margin table, are still missed and listed in ``signoff/pending``. They judge the flow's estimates, not the layout. Run r10 was the first layout to GDS.
+Every figure on this page that comes from a layout names its run. The layout handed off is release 1.0, run r12 after its sixth ECO, which ``signoff run`` passes (runs r12-eco6 and r12-release, SIGNOFF PASS); two of the project's own flow checks, the layer RC correlation and the setup margin table, are still missed and listed in ``signoff/pending``. They judge the flow's estimates, not the layout. Run r10 was the first layout to GDS.
 
 Instantiation
 -------------
@@ -23,7 +23,7 @@ Clocks and resets
 
 You supply three clocks that may be asynchronous to each other: ``clk_core`` at 850 MHz, ``clk_rrb`` at 800 MHz and ``clk_reg`` at 100 MHz. Each clock drives a tree of its own inside the block, and the timing model's arcs include that tree. The table gives the clock arrival at the block's registers after each clock pin, averaged over all registers of the clock, without OCV derate.
 
-.. list-table:: Insertion delay from the clock pin to the registers (ps, run r12 after its sixth ECO, extracted)
+.. list-table:: Insertion delay from the clock pin to the registers (ps, release run r12-release, extracted)
    :header-rows: 1
 
    * - Clock
@@ -47,7 +47,7 @@ You supply three clocks that may be asynchronous to each other: ``clk_core`` at 
      - 349.1
      - 276.7
 
-The ``clk_rrb`` and ``clk_reg`` roots are delayed to the core tree's mean, so that shift, which clocks all three from one tester edge, sees one insertion delay. r10's trees were 527.7, 222.8 and 109.7 ps at SS. The figures come from ``scripts/clock_tree_report.tcl`` on r12's ``7_eco`` after its sixth ECO with the hand-off SPEF of each corner, one corner a session; after the fifth and fourth ECOs the means were within 0.8 ps of these, and before the ECOs within 1.5 ps.
+The ``clk_rrb`` and ``clk_reg`` roots are delayed to the core tree's mean, so that shift, which clocks all three from one tester edge, sees one insertion delay. r10's trees were 527.7, 222.8 and 109.7 ps at SS. The figures come from ``scripts/clock_tree_report.tcl`` on r12's ``7_eco`` after its sixth ECO with the hand-off SPEF of each corner, one corner a session, in the clone of run r12-release; after the fifth and fourth ECOs the means were within 0.8 ps of these, and before the ECOs within 1.5 ps.
 
 The port budgets below assume that your registers which talk to the block are clocked at the block's mean arrival. When you build your clock tree, balance those registers to the arrival at the block's clock pin plus the mean insertion delay of the table. The block's own constraints refer each port delay to the register nearest that mean, so the budgets hold only with that balance.
 
@@ -272,7 +272,7 @@ The supply pins ``VDD`` and ``VSS`` are on M8 and M9, and you can connect your g
 
 Inside the block the cells are fed by M1 and M2 rails, and a mesh on M5 (0.12 um at 10.8 um), M6 (0.288 um at 10.8 um) and M7 (0.544 um at 21.6 um) joins the rails to the M8 and M9 straps. M5 straps over the SRAMs connect to their M4 supply pins.
 
-The static IR drop limit of 2.5% per rail (15.75 mV at SS) is measured from the block's M9 pins. Run r12 after its sixth ECO used 1.79% on VDD and 1.39% on VSS of it at 43.3 mW (sign-off ``ir`` and ``power``, run r12-eco6). The drop in your grid up to the block's pins adds to the block's own and must fit in your own budget.
+The static IR drop limit of 2.5% per rail (15.75 mV at SS) is measured from the block's M9 pins. Run r12 after its sixth ECO used 1.79% on VDD and 1.39% on VSS of it at 43.3 mW (sign-off ``ir`` and ``power``, runs r12-eco6 and r12-release). The drop in your grid up to the block's pins adds to the block's own and must fit in your own budget.
 
 Hand-off views
 --------------
@@ -311,7 +311,7 @@ The Liberty models are written from the func constraints with the port drivers a
 * ``scripts/model_compare.tcl`` times up to six input and six output bits of every interface (``cmd_``, ``s_axis_``, ``cpl_``, ``m_axi_``, ``prog_``, ``prog_rel_``, ``rrb_in_``, ``rrb_out_``, ``reg_``) in the block itself on its extracted parasitics, then the same ports through the model in an empty top, and fails on any value more than 10 ps apart. It is run once on purpose on an SS model whose setup arcs of one port are moved by 40 ps, and that run must fail on exactly that value.
 * ``scripts/integrator_check.tcl`` reads the kit's LEFs, the abstract and the model of one corner into an empty top with one instance of the block placed in it, links it, and times it with the block's func constraints.
 
-.. list-table:: View checks (run r12-eco6, ``make handoff`` on ``7_eco`` after r12's sixth ECO)
+.. list-table:: View checks (run r12-release, ``make handoff`` on ``7_eco`` after r12's sixth ECO)
    :header-rows: 1
 
    * - Corner
@@ -335,7 +335,7 @@ The Liberty models are written from the func constraints with the port drivers a
      - 334.4, 378.9, 5,563.4 ps
      - 92.7, 48.5, 44.9 ps
 
-The views were made with ``make handoff`` from the layout after r12's sixth ECO, the one that sign-off run r12-eco6 judged and passed. After the fifth and fourth ECOs (runs r12-eco5 and r12-eco4) the gaps were the same to 0.01 ps. The views of r12 before its ECOs (``make handoff HANDOFF_STEM=6_final``) had gaps of 0.34 to 0.38 ps; on r10 the largest gaps were 5.7 to 7.3 ps. The damaged SS model failed on exactly its moved value (``cmd_data[0]``, gap +40.00 ps).
+The views were made with ``make handoff`` from the layout after r12's sixth ECO, in the clone of the release run r12-release, and are byte for byte those made after run r12-eco6. After the fifth and fourth ECOs (runs r12-eco5 and r12-eco4) the gaps were the same to 0.01 ps. The views of r12 before its ECOs (``make handoff HANDOFF_STEM=6_final``) had gaps of 0.34 to 0.38 ps; on r10 the largest gaps were 5.7 to 7.3 ps. The damaged SS model failed on exactly its moved value (``cmd_data[0]``, gap +40.00 ps).
 
 The comparison samples 71 ports at each corner and compares 109 setup, hold and late clock-to-output values. The empty top times the clocks ideally, and OpenSTA then removes the block's tree from each arc with the clock pin's clock-tree-path arcs (at SS, 411 to 621 ps for ``clk_core``) rather than with the mean arrival that the block's own constraints use. Its figures therefore show that the views link and time, and they are not the block's port slack, which sign-off reports on the block itself.
 

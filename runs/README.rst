@@ -286,7 +286,7 @@ Each run below was made from the commit that its record names, with the project'
      - 0 (router and sign-off DRC)
      - 19,682
    * - r12-rebuild
-     - ``make final`` from an empty build folder on a clean clone of 5f43c39: every database the same as r12-eco6's from the tree stage to ``7_eco`` (placement differs in one mirrored instance), in 3 hours 50 minutes; not signed off on its own
+     - ``make final`` from an empty build folder on a clean clone of 5f43c39: every database the same as r12-eco6's from the tree stage to ``7_eco`` (placement differs in one mirrored instance), in 3 hours 50 minutes; signed off by r12-release
      - -
      - +11.39 in the ECO check, the same as e6
      - 0
@@ -294,5 +294,14 @@ Each run below was made from the commit that its record names, with the project'
      - -
      - 0 (router)
      - -
+   * - r12-release
+     - release 1.0: ``make signoff`` on a clean clone of c63eb00 whose build folder only r12-rebuild had filled, so ``make final`` ran nothing; SIGNOFF PASS, with every figure and verdict of r12-eco6
+     - 124,230 cells
+     - +12.9 in sign-off
+     - 0
+     - met at every corner in both modes (+6.1 at FF)
+     - -
+     - 0 (sign-off DRC)
+     - 19,682
 
 Records: :doc:`r01-r03-synthesis`, :doc:`r04-r05-placement`, :doc:`r06-placement`, :doc:`r07-placement`, :doc:`r08-clock-tree`, :doc:`r09-global-route`, :doc:`r10-first-full-run`, :doc:`rc11-density-estimate`, :doc:`e10-eco-on-r10`, :doc:`r11-closure-run`, :doc:`r12-closure-run`.
