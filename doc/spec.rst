@@ -534,6 +534,8 @@ Note that r10 held none of these margins (+31.7, -18.1 and -12.8 ps), and that e
 
 Before r10, the table allowed -59, -40 and -30 ps at the three stages. r10 held those figures and ended 68.3 ps short at sign-off, because a negative margin lets each stage hand a loss on.
 
+Run r13 acted on both losses without changing this table on main. Placement clocked each clock gate early by the lead of r12's tree (143 ps on ``clk_core``), and the tree stage repaired setup on a trial global route. The tree then lost 92 ps against placement instead of 190, and global routing lost 33 ps against the tree instead of 319. Its own table, taken again from r12 for that flow, asks 120, 40 and 35 ps on ``clk_core``, and r13 held +35.1, -96.6 and +15.1 ps. The record of r13 gives the derivation and why no stage held it.
+
 Layer RC correlation
 --------------------
 
