@@ -304,13 +304,13 @@ Each run below was made from the commit that its record names, with the project'
      - 0 (sign-off DRC)
      - 19,682
    * - r13
-     - third attempt at the margin table, from c63eb00 with ``runs/r13-margin-attempt.patch``: gate clock leads at placement, tree-stage setup repair on a trial global route, hold repair kept above the setup margin; to global route and its shift repair only, not adopted
-     - 134,647 after global route
-     - +15.1 after global route (r12: -135.2)
-     - 0 after global route
-     - -18.7 at SS, -7.8 at FF after global route
+     - third attempt at the margin table, from c63eb00 with ``runs/r13-margin-attempt.patch``: gate clock leads at placement, tree-stage setup repair on a trial global route, hold repair kept above the setup margin; to the finished layout and its extraction, no ECO and no sign-off; not adopted
+     - 124,425 cells
+     - +6.9 on the flow's extraction before any ECO (r12: -115.8); +15.1 after global route (r12: -135.2)
      - 0
-     - -
+     - -6.4 at SS, -1.1 at FF on the extraction
+     - 0
+     - 0 (router)
      - -
 
 Records: :doc:`r01-r03-synthesis`, :doc:`r04-r05-placement`, :doc:`r06-placement`, :doc:`r07-placement`, :doc:`r08-clock-tree`, :doc:`r09-global-route`, :doc:`r10-first-full-run`, :doc:`rc11-density-estimate`, :doc:`e10-eco-on-r10`, :doc:`r11-closure-run`, :doc:`r12-closure-run`, :doc:`r13-margin-attempt`.

@@ -1,7 +1,7 @@
 Run r13: third attempt at the setup margin table
 ================================================
 
-Run r13 is the third attempt at requirement 4, the setup margin table, after r11 and r12. It changes the flow from placement to global route at the causes that a diagnosis of r12 found, and it ran from placement to the global route and its shift-mode repair only. It was not routed in detail and not signed off, so the flow on main stays that of release 1.0. The change is ``runs/r13-margin-attempt.patch`` against commit c63eb00.
+Run r13 is the third attempt at requirement 4, the setup margin table, after r11 and r12. It changes the flow from placement to global route at the causes that a diagnosis of r12 found, and it ran from placement to the finished layout and its extraction. It was not signed off, so the flow on main stays that of release 1.0. The change is ``runs/r13-margin-attempt.patch`` against commit c63eb00.
 
 Diagnosis of r12
 ----------------
@@ -143,6 +143,38 @@ The margin check on this build folder (``tclsh scripts/margin_check.tcl build/zw
 
 From placement to the tree, ``clk_core`` lost 92.0 ps (within 120), but ``clk_reg`` lost 26.3 ps and ``clk_rrb`` 37.3 ps, more than their new margins. From the tree to the first global-route estimate, ``clk_core`` lost 33.0 ps (within 40).
 
+Detailed routing and extraction
+-------------------------------
+
+After this record was first written, the same build folder was routed in detail and finished (``make build/zws_top/6_final.odb build/zws_top/6_final.SS.spef build/zws_top/6_final.FF.spef THREADS=8`` in the r13 clone). The router took 98.1 minutes at a peak of 24.2 GB and ended with no violation (52,310, 7,652, 5,364, 127, 1 and 0 in its passes). The finished layout has 124,425 cells. The flow's own extraction at SS and FF (``make`` of each corner's SPEF, one corner a session) reads, before any ECO:
+
+.. list-table:: Extraction of ``6_final``, func (ps)
+   :header-rows: 1
+
+   * - Figure
+     - r12
+     - r13
+   * - ``clk_core`` setup WNS
+     - -115.8
+     - +6.9
+   * - ``clk_core`` setup TNS
+     - -270.0
+     - 0
+   * - ``clk_core`` hold WNS at SS
+     - +9.9
+     - -6.4 (TNS -8.5)
+   * - ``clk_rrb`` hold WNS at SS
+     - -6.6
+     - +11.5
+   * - ``clk_core`` hold WNS at FF
+     - -1.9
+     - -1.1 (TNS -4.2)
+   * - ``clk_rrb`` hold WNS at FF
+     - -4.1
+     - +6.0
+
+So global route lost 8.2 ps up to extraction on ``clk_core``, within its 35 ps margin, and r13's layout meets setup at SS on the flow's extraction before any ECO, where r12's missed by 115.8 ps and needed six ECOs. Its remaining misses are hold. ``signoff run`` and the ECO were not run on it.
+
 Diagnosis and what is left
 --------------------------
 
@@ -153,4 +185,4 @@ The attempt moved the global-route miss from -135.2 to +15.1 ps and took the glo
 * The tree stage's setup rounds converge slowly, because repair times the nets that it changes on the placement estimate.
 * The tree stage now leaves 92.5 ps of hold at FF to the later stages, and global route ends with -18.7 ps at SS.
 
-Not run: detailed routing, extraction, the ECO and sign-off on this flow, so its effect on the final slack, and the global route's loss up to extraction, are not known. The 20 ps in the tree's margin is not measured. Note that the tree stage of r13 reports on the density-scaled estimate and r12's on the placement estimate, so those two rows do not compare like for like.
+Not run: the ECO and sign-off on this flow. The 20 ps in the tree's margin is not measured. Note that the tree stage of r13 reports on the density-scaled estimate and r12's on the placement estimate, so those two rows do not compare like for like.

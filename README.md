@@ -30,7 +30,7 @@ The RTL is frozen. An RTL change needs a reason from a report, a review or a fai
 | SLVT share | at most 32% of cells | 4.5% | r12-release, `make slvt-share` |
 | Scan | 24 chains balanced within 5% | 24 chains of 1,057 to 1,104 flops (4.3% apart), 1 lockup latch; shift simulation passes on the routed netlist | r11 placement, r12-release `make scan-shift` |
 | IR drop | at most 2.5% per rail, 1.5 mW per staging SRAM, 0.8 mW per other SRAM | 1.79% on VDD, 1.39% on VSS, at 43.3 mW | r12-release, sign-off `power`, `ir` |
-| Setup margin table (requirement 4) | derived from r10: `clk_core` keeps 100, 250 and 35 ps after placement, the tree and global route | +56.0, +6.9 and -135.2 ps (open); a third attempt, run to global route only, held +35.1, -96.6 and +15.1 ps against a table derived again from r12 (120, 40 and 35 ps) | r12-release, `make margin-check` on r12's stages; r13 |
+| Setup margin table (requirement 4) | derived from r10: `clk_core` keeps 100, 250 and 35 ps after placement, the tree and global route | +56.0, +6.9 and -135.2 ps (open); a third attempt, run to its finished layout without ECO or sign-off, held +35.1, -96.6 and +15.1 ps against a table derived again from r12 (120, 40 and 35 ps) and read +6.9 ps after extraction | r12-release, `make margin-check` on r12's stages; r13 |
 | Layer RC correlation (requirement 3) | capacitance within 10% on 90% of nets over 20 um; WNS within 3% of the period | density-scaled estimate: 69.2% of nets (open); WNS 1.18% of the period on `clk_core` | r12-release, `make rc-correlation` on r12's `6_final` |
 | SRAM hold cells | hold cells per SRAM input pin reported | 98 hold cells on 1,411 pins, 0.07 a pin (r10: 1.58) | r12-release, `make sram-hold` |
 | Testbench | every run passes | every run on the RTL, and on the synthesized and final netlists from four starts | r12-release, sign-off `bench`, `gatesim` |
