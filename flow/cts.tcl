@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] stages.tcl]
 source [file join [file dirname [info script]] .. scripts clock_balance.tcl]
+source [file join [file dirname [info script]] .. scripts rc_density.tcl]
 read_db $out/4_place.odb
 read_timing_views
 read_flow_constraints
@@ -151,24 +152,65 @@ report_clock_skew -setup -scenes slow > $out/5_cts.skew
 report_clock_skew -hold -scenes fast >> $out/5_cts.skew
 report_stage 5_cts_tree
 
-# Repair setup toward the margin table, then hold at both corners.
-# Repair stops at 100 ps above zero, because the table's clock-tree margin is r10's loss from this stage's placement estimate to the global-route estimate, which the global-route stage repairs on its own estimate.
+# Route a trial with the global-route stage's layer adjustments, so that repair sees the detours around the SRAM rows
+foreach layer {M2 M3 M4 M5 M6 M7} {
+    set_global_routing_layer_adjustment $layer 0.25
+}
+file mkdir $::env(SCRATCH_DIR)
+set congestion $::env(SCRATCH_DIR)/5_cts_trial.congestion
+file delete -force $congestion
+set start [clock seconds]
+global_route -congestion_iterations 100 -congestion_report_file $congestion -allow_congestion
+puts "cts: trial route in [expr {[clock seconds] - $start}] s"
+density_estimate $::env(SCRATCH_DIR)/5_cts_trial
+report_stage 5_cts_trial
+
+# Repair setup to the table's margin in rounds, each judged on a fresh estimate of the routes that the last round left
+source [file join [file dirname [info script]] margins.tcl]
+set setup_target [dict get $setup_margin(5_cts) clk_core]
+set fresh 1
 set start [clock seconds]
 if {$::env(SETUP_REPAIR) eq "skip"} {
     puts "WARNING: setup repair skipped, as SETUP_REPAIR asks"
 } else {
-    source [file join [file dirname [info script]] margins.tcl]
-    repair_timing -setup -setup_margin [expr {min(100, [dict get $setup_margin(5_cts) clk_core])}] {*}$::env(SETUP_REPAIR)
+    foreach round {1 2 3} {
+        if {!$fresh} {
+            density_estimate $::env(SCRATCH_DIR)/5_cts_round$round
+            set fresh 1
+        }
+        set worst [lindex [group_slack clk_core slow max] 0]
+        puts "cts: setup round $round starts at [ps $worst] ps on the trial route, against $setup_target ps"
+        if {$worst ne "" && $worst >= $setup_target} break
+        global_route -start_incremental
+        repair_timing -setup -setup_margin $setup_target {*}$::env(SETUP_REPAIR)
+        detailed_placement
+        file delete -force $congestion
+        global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+        set fresh 0
+    }
 }
 puts "cts: setup repair in [expr {[clock seconds] - $start}] s"
-set start [clock seconds]
-repair_hold 10
-puts "cts: hold repair in [expr {[clock seconds] - $start}] s"
 
+# Repair hold at both corners on the estimate read back, refusing delay cells that take setup under the margin
+if {!$fresh} {
+    density_estimate $::env(SCRATCH_DIR)/5_cts_hold
+}
+global_route -start_incremental
+set start [clock seconds]
+repair_hold 10 $setup_target
+puts "cts: hold repair in [expr {[clock seconds] - $start}] s"
 detailed_placement
 check_placement -verbose
-estimate_parasitics -placement
+file delete -force $congestion
+global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+
+density_estimate $::env(SCRATCH_DIR)/5_cts
 report_clock_skew -setup -scenes slow >> $out/5_cts.skew
 report_clock_skew -hold -scenes fast >> $out/5_cts.skew
 report_stage 5_cts
+
+# Drop the trial's guides before writing, because detailed routing takes stored guides as the global route
+foreach net [$block getNets] {
+    $net clearGuides
+}
 write_db $out/5_cts.odb

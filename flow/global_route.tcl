@@ -35,15 +35,16 @@ detailed_placement
 file delete -force $congestion
 global_route -end_incremental -congestion_report_file $congestion -allow_congestion
 
-# Repair setup in rounds, each on a fresh estimate of the routes that the last round left.
+# Repair setup in rounds, each judged on a fresh density-scaled estimate of the routes that the last round left.
 # Within a round the nets that repair changes are estimated without routes, and in r11 one round read +54.7 ps where the rerouted result read -39.1 ps.
-# The density-scaled estimate read 18 to 22 ps worse than the layer values in r10 and r11, so repair aims 25 ps above the margin.
-set setup_target [expr {[dict get $setup_margin(6_1_grt) clk_core] + 25}]
+set setup_target [dict get $setup_margin(6_1_grt) clk_core]
+set fresh 0
 if {$::env(SETUP_REPAIR) eq "skip"} {
     puts "WARNING: setup repair skipped, as SETUP_REPAIR asks"
 } else {
     foreach round {1 2 3} {
-        estimate_parasitics -global_routing
+        density_estimate $::env(SCRATCH_DIR)/6_1_grt_round$round
+        set fresh 1
         set worst [lindex [group_slack clk_core slow max] 0]
         puts "grt: setup round $round starts at [ps $worst] ps on the routes, against $setup_target ps"
         if {$worst ne "" && $worst >= $setup_target} break
@@ -52,14 +53,18 @@ if {$::env(SETUP_REPAIR) eq "skip"} {
         detailed_placement
         file delete -force $congestion
         global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+        set fresh 0
     }
 }
 
-# Repair hold on the density-scaled estimate read back as fixed parasitics, because with live estimates every hold buffer reroutes its nets at once (over 45 minutes for 3,747 endpoints)
-density_estimate $::env(SCRATCH_DIR)/6_1_grt_hold
+# Repair hold on the density-scaled estimate read back as fixed parasitics, because with live estimates every hold buffer reroutes its nets at once (over 45 minutes for 3,747 endpoints).
+# Delay cells that would take setup under the margin are refused.
+if {!$fresh} {
+    density_estimate $::env(SCRATCH_DIR)/6_1_grt_hold
+}
 global_route -start_incremental
 set start [clock seconds]
-repair_hold 10
+repair_hold 10 $setup_target
 puts "grt: hold repair in [expr {[clock seconds] - $start}] s"
 detailed_placement
 file delete -force $congestion

@@ -6,6 +6,25 @@ read_timing_views
 read_constraints $::env(SDC_FUNC)
 set_estimates
 
+# Clock each clock gate as early as the tree will, so that placement times the enable checks as the tree stage does.
+# The lead is r12's tree at the slow corner: mean late register clock arrival minus early gate clock arrival, over all gates.
+set gate_clock_lead {clk_core 143 clk_rrb 205}
+set gates [get_cells -filter "ref_name =~ ICGx*" *]
+set gate_pins {}
+foreach gate $gates {
+    set clock_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+    set clock [get_full_name [lindex [get_property $clock_pin clocks] 0]]
+    dict lappend gate_pins $clock $clock_pin [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]
+}
+
+# Hold the gated clocks at zero, because a pin latency carries on through the gate to its registers.
+# Set every latency after the clocks are looked up, since each change times the design again for the next look-up.
+dict for {clock pins} $gate_pins {
+    set_clock_latency -clock $clock [expr {-[dict get $gate_clock_lead $clock]}] [dict keys $pins]
+    set_clock_latency -clock $clock 0 [dict values $pins]
+}
+puts "place: [llength $gates] clock gates clocked early, by $gate_clock_lead ps per clock"
+
 # Place globally, timing-driven at the core period, with the shift enable left open until the chains are stitched, because its 25,000 loads stalled every repair pass.
 # Its rebuffering passes are what build the synthesized fanout chains into trees: without them the core reset reached 1.9 ns, and repair after legalization made no progress in 25 minutes.
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1

@@ -78,10 +78,10 @@ proc report_stage {stage} {
     puts "$stage: report in $out/$stage.rpt"
 }
 
-# Free the delay cells for hold repair alone
-proc repair_hold {margin} {
+# Free the delay cells for hold repair alone, and refuse any that would take setup under the setup margin
+proc repair_hold {margin {setup_margin 0}} {
     global hold_cells
     unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin $margin -max_buffer_percent 40
+    repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -max_buffer_percent 40
     set_dont_use $hold_cells
 }
