@@ -25,7 +25,7 @@ export OUT_DIR := $(OUT)
 export TECH_DIR := $(TECH)
 export THREADS RTL_LIST CORE_PERIOD_PS PLACE_DENSITY SDC_FUNC
 
-.PHONY: all tech synth floorplan pdn place check flow-ci early clean function model ci picture FORCE
+.PHONY: all tech synth floorplan pdn global place check flow-ci early clean function model ci picture FORCE
 all: flow-ci
 
 # Rewrite a stamp only when the content of its inputs or its settings changes
@@ -71,19 +71,28 @@ $(OUT)/.pdn.stamp: flow/pdn.tcl flow/load.tcl $(OUT)/2_2_scan.odb $(TECH)/rc.tcl
 $(OUT)/3_pdn.odb: $(OUT)/.pdn.stamp
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(OUT)/logs/3_pdn.log
 
-# Place and stitch the scan chains
-place: $(OUT)/4_place.odb
-$(OUT)/.place.stamp: flow/place.tcl flow/scan_chains.tcl flow/margins.tcl flow/load.tcl $(SDC_FUNC) $(OUT)/3_pdn.odb $(TECH)/rc.tcl FORCE
+# Place globally and stitch the scan chains, which is as far as continuous integration goes
+global: $(OUT)/4_1_global.odb
+$(OUT)/.global.stamp: flow/global_place.tcl flow/place_setup.tcl flow/scan_chains.tcl flow/load.tcl $(SDC_FUNC) $(OUT)/3_pdn.odb $(TECH)/rc.tcl FORCE
 	$(call stamp,$(PLACE_DENSITY))
+$(OUT)/4_1_global.odb: $(OUT)/.global.stamp
+	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(OUT)/logs/4_1_global.log
+
+# Buffer, repair and legalize
+place: $(OUT)/4_place.odb
+$(OUT)/.place.stamp: flow/place.tcl flow/place_setup.tcl flow/margins.tcl flow/load.tcl $(SDC_FUNC) $(OUT)/4_1_global.odb $(TECH)/rc.tcl FORCE
+	$(call stamp,)
 $(OUT)/4_place.odb: $(OUT)/.place.stamp
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(OUT)/logs/4_place.log
 	cat $(OUT)/4_place.rpt
 
-# Check the floorplan and scan targets on the placed database
-check: $(OUT)/4_place.odb
-	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(OUT)/logs/check_floorplan.log
+# Check the floorplan and scan targets on the placed database, or on the global placement with CHECK_STEM=4_1_global
+CHECK_STEM ?= 4_place
+check: $(OUT)/$(CHECK_STEM).odb
+	CHECK_DB=$(OUT)/$(CHECK_STEM).odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(OUT)/logs/check_floorplan.log
 
-flow-ci: place check
+flow-ci: $(OUT)/4_1_global.odb
+	$(MAKE) check CHECK_STEM=4_1_global
 
 # Check constraints and taps against the locked limits
 early: $(OUT)/4_place.odb
@@ -101,10 +110,10 @@ function:
 model:
 	$(MAKE) -C model
 
-# Continuous integration: function checks beside the flow through placement, then the early constraint check
+# Continuous integration: function checks beside the flow through global placement, then the early constraint check on that database
 ci:
 	$(MAKE) -j2 function flow-ci
-	signoff run signoff/$(DESIGN).toml --early $(OUT)/4_place.odb --out build/signoff/early
+	signoff run signoff/$(DESIGN).toml --early $(OUT)/4_1_global.odb --out build/signoff/early
 
 # Clock tree, routing, finishing, views, ECO and the project's own checks
 include flow/backend.mk

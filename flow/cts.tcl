@@ -165,36 +165,14 @@ puts "cts: trial route in [expr {[clock seconds] - $start}] s"
 density_estimate $::env(SCRATCH_DIR)/5_cts_trial
 report_stage 5_cts_trial
 
-# Repair setup to the table's margin in rounds, each judged on a fresh estimate of the routes that the last round left
+# Repair setup to the table's margin on the trial route
 source [file join [file dirname [info script]] margins.tcl]
 set setup_target [dict get $setup_margin(5_cts) clk_core]
-set fresh 1
 set start [clock seconds]
-if {$::env(SETUP_REPAIR) eq "skip"} {
-    puts "WARNING: setup repair skipped, as SETUP_REPAIR asks"
-} else {
-    foreach round {1 2 3} {
-        if {!$fresh} {
-            density_estimate $::env(SCRATCH_DIR)/5_cts_round$round
-            set fresh 1
-        }
-        set worst [lindex [group_slack clk_core slow max] 0]
-        puts "cts: setup round $round starts at [ps $worst] ps on the trial route, against $setup_target ps"
-        if {$worst ne "" && $worst >= $setup_target} break
-        global_route -start_incremental
-        repair_timing -setup -setup_margin $setup_target {*}$::env(SETUP_REPAIR)
-        detailed_placement
-        file delete -force $congestion
-        global_route -end_incremental -congestion_report_file $congestion -allow_congestion
-        set fresh 0
-    }
-}
+repair_setup_rounds 5_cts $setup_target $::env(SCRATCH_DIR)/5_cts_trial.usage $congestion
 puts "cts: setup repair in [expr {[clock seconds] - $start}] s"
 
 # Repair hold at both corners on the estimate read back, refusing delay cells that take setup under the margin
-if {!$fresh} {
-    density_estimate $::env(SCRATCH_DIR)/5_cts_hold
-}
 global_route -start_incremental
 set start [clock seconds]
 repair_hold 10 $setup_target
@@ -203,8 +181,11 @@ detailed_placement
 check_placement -verbose
 file delete -force $congestion
 global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+density_estimate $::env(SCRATCH_DIR)/5_cts_hold
+report_stage 5_cts_hold
 
-density_estimate $::env(SCRATCH_DIR)/5_cts
+# Take back on the other paths what hold repair spent, keeping its delay cells
+repair_setup_rounds 5_cts_after_hold $setup_target $::env(SCRATCH_DIR)/5_cts_hold.usage $congestion 1
 report_clock_skew -setup -scenes slow >> $out/5_cts.skew
 report_clock_skew -hold -scenes fast >> $out/5_cts.skew
 report_stage 5_cts

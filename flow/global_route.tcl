@@ -35,33 +35,13 @@ detailed_placement
 file delete -force $congestion
 global_route -end_incremental -congestion_report_file $congestion -allow_congestion
 
-# Repair setup in rounds, each judged on a fresh density-scaled estimate of the routes that the last round left.
-# Within a round the nets that repair changes are estimated without routes, and in r11 one round read +54.7 ps where the rerouted result read -39.1 ps.
+# Repair setup to the table's margin, starting on a fresh estimate of the routes that slew repair left
 set setup_target [dict get $setup_margin(6_1_grt) clk_core]
-set fresh 0
-if {$::env(SETUP_REPAIR) eq "skip"} {
-    puts "WARNING: setup repair skipped, as SETUP_REPAIR asks"
-} else {
-    foreach round {1 2 3} {
-        density_estimate $::env(SCRATCH_DIR)/6_1_grt_round$round
-        set fresh 1
-        set worst [lindex [group_slack clk_core slow max] 0]
-        puts "grt: setup round $round starts at [ps $worst] ps on the routes, against $setup_target ps"
-        if {$worst ne "" && $worst >= $setup_target} break
-        global_route -start_incremental
-        repair_timing -setup -setup_margin $setup_target {*}$::env(SETUP_REPAIR)
-        detailed_placement
-        file delete -force $congestion
-        global_route -end_incremental -congestion_report_file $congestion -allow_congestion
-        set fresh 0
-    }
-}
+density_estimate $::env(SCRATCH_DIR)/6_1_grt_design
+repair_setup_rounds 6_1_grt $setup_target $::env(SCRATCH_DIR)/6_1_grt_design.usage $congestion
 
 # Repair hold on the density-scaled estimate read back as fixed parasitics, because with live estimates every hold buffer reroutes its nets at once (over 45 minutes for 3,747 endpoints).
 # Delay cells that would take setup under the margin are refused.
-if {!$fresh} {
-    density_estimate $::env(SCRATCH_DIR)/6_1_grt_hold
-}
 global_route -start_incremental
 set start [clock seconds]
 repair_hold 10 $setup_target
@@ -69,6 +49,11 @@ puts "grt: hold repair in [expr {[clock seconds] - $start}] s"
 detailed_placement
 file delete -force $congestion
 global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+density_estimate $::env(SCRATCH_DIR)/6_1_grt_hold
+report_stage 6_1_grt_hold
+
+# Take back on the other paths what hold repair spent, keeping its delay cells
+repair_setup_rounds 6_1_grt_after_hold $setup_target $::env(SCRATCH_DIR)/6_1_grt_hold.usage $congestion 1
 
 # Repair antennas where the technology gives rules
 set antenna_rules 0

@@ -85,3 +85,51 @@ proc repair_hold {margin {setup_margin 0}} {
     repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -max_buffer_percent 40
     set_dont_use $hold_cells
 }
+
+# Repair setup to a target in up to three rounds, starting on the density-scaled estimate read from a usage file's route.
+# Repair times on the live global routes, with each layer at the density model's capacitance for its mean usage, so that the nets it
+# changes are routed and weighted as the check weighs them; on the placement estimate they read 50 to 140 ps better than the check in r13.
+# Each round is judged on a fresh density-scaled estimate, which is loaded when the proc returns.
+# With keep_hold set, the delay cells that hold repair inserted are held, so that the round spends none of their delay.
+proc repair_setup_rounds {name target usage congestion {keep_hold 0}} {
+    global hold_cells
+    if {$::env(SETUP_REPAIR) eq "skip"} {
+        puts "WARNING: setup repair skipped, as SETUP_REPAIR asks"
+        return
+    }
+    set held {}
+    if {$keep_hold} {
+        foreach inst [[ord::get_db_block] getInsts] {
+            set master [[$inst getMaster] getName]
+            foreach pattern $hold_cells {
+                if {[string match $pattern $master]} {
+                    lappend held $inst
+                    break
+                }
+            }
+        }
+        foreach inst $held {
+            $inst setDoNotTouch 1
+        }
+        puts "$name: [llength $held] delay cells held through setup repair"
+    }
+    foreach round {1 2 3} {
+        set worst [lindex [group_slack clk_core slow max] 0]
+        puts "$name: setup round $round starts at [ps $worst] ps on the density-scaled estimate, against $target ps"
+        if {$worst ne "" && $worst >= $target} break
+        routed_layer_rc $usage
+        estimate_parasitics -global_routing
+        global_route -start_incremental
+        repair_timing -setup -setup_margin $target {*}$::env(SETUP_REPAIR)
+        puts "$name: repair ends at [ps [lindex [group_slack clk_core slow max] 0]] ps on its own estimate"
+        detailed_placement
+        file delete -force $congestion
+        global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+        source $::env(TECH_DIR)/rc.tcl
+        density_estimate $::env(SCRATCH_DIR)/${name}_round$round
+        set usage $::env(SCRATCH_DIR)/${name}_round$round.usage
+    }
+    foreach inst $held {
+        $inst setDoNotTouch 0
+    }
+}
