@@ -92,7 +92,7 @@ check: $(OUT)/$(CHECK_STEM).odb
 	CHECK_DB=$(OUT)/$(CHECK_STEM).odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(OUT)/logs/check_floorplan.log
 
 flow-ci: $(OUT)/4_1_global.odb
-	$(MAKE) check CHECK_STEM=4_1_global
+	CHECK_GLOBAL=1 $(MAKE) check CHECK_STEM=4_1_global
 
 # Check constraints and taps against the locked limits
 early: $(OUT)/4_place.odb

@@ -451,90 +451,76 @@ Setup slack changes from each stage to the next as the clock tree is built and t
      - ``clk_rrb``
    * - Detailed placement
      - ``4_place``
-     - 100
-     - 5
-     - 0
+     - 95
+     - 30
+     - 40
    * - Clock tree
      - ``5_cts``
-     - 250
+     - 35
      - 15
      - 0
    * - Global route
      - ``6_1_grt``
-     - 35
+     - 10
      - 0
      - 0
 
 Derivation
 ~~~~~~~~~~
 
-The margins come from run r10, which took the design from placement to sign-off in one chain of databases. Each stage's report after repair is compared with the next stage's report before repair, and the global route with the extraction of the finished layout. Every loss is rounded up to the next 5 ps, and a gain gives a margin of 0.
+The margins come from run r13, the first run of the present flow from placement to extraction. Each stage's report after repair is compared with the next stage's first report, and the global route with the flow's extraction of the finished layout. Every loss is rounded up to the next 5 ps, and a gain gives a margin of 0. The table was fixed before run r14, which it judges, and no value may be lowered after that run.
 
-.. list-table:: ``clk_core`` setup WNS at SS, run r10 (ps)
+.. list-table:: Setup WNS at SS, run r13 (ps)
    :header-rows: 1
 
    * - From, after repair
-     - WNS
-     - To, before repair
-     - WNS
+     - To, first report
+     - Clock
+     - From
+     - To
      - Change
      - Margin
    * - Placement (``4_place``)
-     - +31.7
      - Clock tree built (``5_cts_tree``)
-     - -63.6
-     - -95.3
-     - 100
-   * - Clock tree (``5_cts``)
-     - -18.1
-     - Global route (``6_1_grt_routed``)
-     - -267.9
-     - -249.8
-     - 250
-   * - Global route (``6_1_grt``), layer values alone
-     - -12.8
-     - Extraction at finish (``6_final.SS``)
-     - -68.3
-     - -55.5
-     - 60
-   * - Global route (``6_1_grt``), density-scaled
-     - -34.5
-     - Extraction at finish (``6_final.SS``)
-     - -68.3
-     - -33.8
-     - 35
-   * - Extraction at finish
-     - -68.3
-     - ``signoff run``, setup in func at SS
-     - -68.3
-     - 0.0
-     -
-
-.. list-table:: Changes of the other clocks, run r10 (ps)
-   :header-rows: 1
-
-   * - Step
+     - ``clk_core``
+     - +35.1
+     - -56.9
+     - -92.0
+     - 95
+   * - Placement
+     - Clock tree built
      - ``clk_reg``
+     -
+     -
+     - -26.3
+     - 30
+   * - Placement
+     - Clock tree built
      - ``clk_rrb``
-   * - Placement to the built tree
-     - -0.2
-     - +0.7
-   * - Clock tree to global route
-     - -14.4
-     - +26.4
-   * - Global route to extraction
-     - +29.2
-     - +27.9
+     -
+     -
+     - -37.3
+     - 40
+   * - Clock tree (``5_cts``)
+     - Global route (``6_1_grt_routed``)
+     - ``clk_core``
+     - -96.6
+     - -129.6
+     - -33.0
+     - 35
+   * - Global route (``6_1_grt``)
+     - Extraction at finish (``6_final.SS``)
+     - ``clk_core``
+     - +15.1
+     - +6.9
+     - -8.2
+     - 10
 
-The repairs took back most of each loss in r10: 45.5 ps after the tree was built (-63.6 to -18.1) and 255.1 ps after global routing (-267.9 to -12.8). Both stopped short of the +10 ps that they aimed for. The flow's extraction and sign-off agree to 0.1 ps, so the global-route margin covers the whole way to sign-off. The global-route reports are taken on the density-scaled estimate described under Layer RC correlation, which read 34.5 ps on r10 against -68.3 ps extracted, so the table holds 35 ps at that stage. Repair at global route runs on the live estimate, which read 22 ps better than the density-scaled one on r10, so it aims 25 ps above the margin.
+The placement margin covers the loss to the built tree, timed on the placement estimate like placement itself. The tree stage then routes a trial and repairs setup on it, so the wire loss that the trial route shows (222 ps in r13, -56.9 to -279.3 ps) is repaired within that stage and is not carried by the placement margin. The record of r13 gives the tree stage's and the global route's changes for ``clk_core`` only. The tree margins of ``clk_reg`` (15 ps) and ``clk_rrb`` (0) and their global-route margins (0) are therefore kept from the table before, and r14 measures those changes for the first time.
 
-The tree loses 95 ps against placement because placement times ideal clocks, and the clock gates' enables are then clocked about 250 ps before the flops below them. Global routing loses 250 ps against the tree because the placement estimate, on which the tree stage repairs, does not show the slow transitions of long nets (``smap_slot[7]``, for example, reached 296 ps at an INVx2 on the global-route estimate). The loss from global route to extraction is the error of the global-route estimate (see Layer RC correlation), and it is the only loss that no later stage repairs.
+In r10 the flow's extraction and the sign-off setup agreed within 0.1 ps, so the global-route margin covers the way to sign-off. It does not cover the ECO, which repairs hold after extraction and must keep the setup it finds.
 
-Note that r10 held none of these margins (+31.7, -18.1 and -12.8 ps), and that each figure comes from that one run. The margins hold only if each stage's setup repair aims at its margin rather than at the +10 ps used in r10. Take the table again from the next full run, and lower the clock-tree margin as the estimate at that stage comes closer to the global route.
-
-Before r10, the table allowed -59, -40 and -30 ps at the three stages. r10 held those figures and ended 68.3 ps short at sign-off, because a negative margin lets each stage hand a loss on.
-
-Run r13 acted on both losses without changing this table on main. Placement clocked each clock gate early by the lead of r12's tree (143 ps on ``clk_core``), and the tree stage repaired setup on a trial global route. The tree then lost 92 ps against placement instead of 190, and global routing lost 33 ps against the tree instead of 319. Its own table, taken again from r12 for that flow, asks 120, 40 and 35 ps on ``clk_core``, and r13 held +35.1, -96.6 and +15.1 ps. The record of r13 gives the derivation and why no stage held it.
+Earlier tables, from r10 (100, 250 and 35 ps on ``clk_core``) and for r13 (120, 40 and 35 ps), were held at no stage. The first came from a flow in which the tree stage repaired on the placement estimate and lost 250 ps to global route, the second from r12's figures before the gate leads and the trial route. Before r10, the table allowed -59, -40 and -30 ps, and r10 held those figures and ended 68.3 ps short at sign-off, because a negative margin lets each stage hand a loss on.
 
 Layer RC correlation
 --------------------

@@ -31,7 +31,7 @@ endef
 
 # Clock tree
 cts: $(OUT)/5_cts.odb
-$(OUT)/.cts.stamp: flow/cts.tcl scripts/clock_balance.tcl $(BACKEND_COMMON) $(OUT)/4_place.odb FORCE
+$(OUT)/.cts.stamp: flow/cts.tcl flow/scan_order.tcl scripts/clock_balance.tcl $(BACKEND_COMMON) $(OUT)/4_place.odb FORCE
 	$(call stamp,$(SETUP_REPAIR))
 $(OUT)/5_cts.odb: $(OUT)/.cts.stamp
 	$(call run_openroad,flow/cts.tcl,5_cts)
@@ -120,7 +120,7 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_view,$(corner))))
 
 # The project's own sign-off scripts
 scan-shift: $(OUT)/$(FINAL_STEM).odb
-	scripts/scan_shift_sim.sh $(OUT)/$(FINAL_STEM).v $(OUT)/4_place.chains $(SCRATCH)/scan_shift 2>&1 | tee $(OUT)/logs/scan_shift.log
+	scripts/scan_shift_sim.sh $(OUT)/$(FINAL_STEM).v $(OUT)/5_cts.chains $(SCRATCH)/scan_shift 2>&1 | tee $(OUT)/logs/scan_shift.log
 rc-correlation: $(OUT)/6_final.odb
 	$(OPENROAD) -threads $(THREADS) scripts/rc_correlation.tcl 2>&1 | tee $(OUT)/logs/rc_correlation.log
 margin-check: $(OUT)/4_place.odb $(OUT)/5_cts.odb $(OUT)/6_1_grt.odb

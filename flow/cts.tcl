@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] stages.tcl]
 source [file join [file dirname [info script]] .. scripts clock_balance.tcl]
 source [file join [file dirname [info script]] .. scripts rc_density.tcl]
+source [file join [file dirname [info script]] scan_order.tcl]
 read_db $out/4_place.odb
 read_timing_views
 read_flow_constraints
@@ -83,7 +84,7 @@ foreach pass {1 2} {
 }
 
 # Clock each SRAM from the branch of its input registers
-attach_macro_clocks $clock_root_buffer
+attach_macro_clocks $clock_root_buffer $delay_buffer
 foreach pin $srams {
     if {[$pin getNet] eq "NULL"} {
         error "cts: [[$pin getInst] getName]/clk was left off the tree"
@@ -96,6 +97,11 @@ set core_mean [clock_mean clk_core]
 foreach clock {clk_reg clk_rrb} {
     match_clock_mean $clock $core_mean $delay_buffer
 }
+
+# Stitch the scan chains again along the built tree, so that a chain changes clock branch only where it must.
+# In r12, 9,208 of 11,285 hold cells served scan inputs alone, because the chains followed placement and not the tree.
+estimate_parasitics -placement
+order_scan_chains 4_place 5_cts
 
 # Give the trunks double spacing, which cuts their coupling to neighbours.
 # Double width as well left 6,900 Rect Only markers on M4 and M5 after three detailed-routing passes in r11, so the width stays at the layer minimum.

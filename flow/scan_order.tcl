@@ -118,6 +118,14 @@ proc scan_inst {name} {
     return $inst
 }
 
+proc scan_label {driver} {
+    if {[llength $driver] != 2} {
+        return "nothing"
+    }
+    lassign $driver source pin
+    return [expr {$source eq "port" ? "port $pin" : "$source/$pin"}]
+}
+
 # Check in the database that every element of every chain is driven by the one before it
 proc check_scan_chains {chains} {
     set block [ord::get_db_block]
@@ -133,7 +141,7 @@ proc check_scan_chains {chains} {
                 }
                 set driver [scan_driver [$pin getNet]]
                 if {$driver ne $previous} {
-                    error "scan_order: $name/SI in chain $port is driven by \"$driver\", not by \"$previous\""
+                    error "scan_order: $name/SI in chain $port is driven by [scan_label $driver], not by [scan_label $previous]"
                 }
                 set previous [list $name QN]
                 incr count
@@ -141,7 +149,7 @@ proc check_scan_chains {chains} {
             if {$latch ne ""} {
                 set driver [scan_driver [[[scan_inst $latch] findITerm D] getNet]]
                 if {$driver ne $previous} {
-                    error "scan_order: lockup latch $latch/D in chain $port is driven by \"$driver\", not by \"$previous\""
+                    error "scan_order: lockup latch $latch/D in chain $port is driven by [scan_label $driver], not by [scan_label $previous]"
                 }
                 set previous [list $latch Q]
             }
@@ -154,7 +162,7 @@ proc check_scan_chains {chains} {
         }
         set driver [scan_driver [$bterm getNet]]
         if {$driver ne $previous} {
-            error "scan_order: chain $port does not reach scan_out\[$port\]: its driver is \"$driver\", not \"$previous\""
+            error "scan_order: chain $port does not reach scan_out\[$port\], which is driven by [scan_label $driver], not by [scan_label $previous]"
         }
         if {$count != [dict get $chain length]} {
             error "scan_order: chain $port holds $count flops, not [dict get $chain length]"

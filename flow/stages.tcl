@@ -113,15 +113,24 @@ proc repair_setup_rounds {name target usage congestion {keep_hold 0}} {
         }
         puts "$name: [llength $held] delay cells held through setup repair"
     }
+    set aim $target
+    set repaired ""
     foreach round {1 2 3} {
         set worst [lindex [group_slack clk_core slow max] 0]
         puts "$name: setup round $round starts at [ps $worst] ps on the density-scaled estimate, against $target ps"
         if {$worst ne "" && $worst >= $target} break
+
+        # Aim above the target by what the last round's own estimate read over the check, because the
+        # critical nets lie in denser gcells than the mean usage gives (31 ps in r14's first tree stage)
+        if {$round > 1 && $repaired ne "" && $repaired > $worst} {
+            set aim [expr {$aim + $repaired - $worst}]
+        }
         routed_layer_rc $usage
         estimate_parasitics -global_routing
         global_route -start_incremental
-        repair_timing -setup -setup_margin $target {*}$::env(SETUP_REPAIR)
-        puts "$name: repair ends at [ps [lindex [group_slack clk_core slow max] 0]] ps on its own estimate"
+        repair_timing -setup -setup_margin $aim {*}$::env(SETUP_REPAIR)
+        set repaired [lindex [group_slack clk_core slow max] 0]
+        puts "$name: repair aimed at [ps $aim] ps and ends at [ps $repaired] ps on its own estimate"
         detailed_placement
         file delete -force $congestion
         global_route -end_incremental -congestion_report_file $congestion -allow_congestion

@@ -153,20 +153,43 @@ dict for {name macro} $macros {
         [expr {round(($x1 + $halo_x) * $dbu)}] [expr {round(($y1 + $halo_y) * $dbu)}]]
     dict set keepouts $name $keep
 }
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
+
+# Rows are what legalization places on, so none may reach into a keep-out
+set row_intrusions 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
     dict for {name keep} $keepouts {
         lassign $keep x0 y0 x1 y1
         if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
-            if {$intruders < 10} {
-                puts "check: [$inst getName] lies within the keep-out of $name"
+            if {$row_intrusions < 10} {
+                puts "check: row [$row getName] reaches into the keep-out of $name"
             }
-            incr intruders
+            incr row_intrusions
         }
     }
 }
-result keepouts [expr {$intruders == 0}] "$intruders cells within $halo_x um (x) or $halo_y um (y) of a macro"
+
+# Judge cell positions on a legal placement only, since global placement overlaps the keep-outs that legalization then clears
+set legal [expr {![info exists ::env(CHECK_GLOBAL)] || !$::env(CHECK_GLOBAL)}]
+if {$legal} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        dict for {name keep} $keepouts {
+            lassign $keep x0 y0 x1 y1
+            if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+                if {$intruders < 10} {
+                    puts "check: [$inst getName] lies within the keep-out of $name"
+                }
+                incr intruders
+            }
+        }
+    }
+} else {
+    puts "check: global placement, so cell positions in the keep-outs are not judged here; make check judges them after legalization"
+}
+result keepouts [expr {$intruders == 0 && $row_intrusions == 0}] \
+    "$row_intrusions rows and [expr {$legal ? $intruders : "unjudged"}] cells within $halo_x um (x) or $halo_y um (y) of a macro"
 
 # Check pin sides and layers against the port table
 set sides {

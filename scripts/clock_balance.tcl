@@ -217,11 +217,126 @@ proc match_clock_mean {clock target cell} {
     return $total
 }
 
+# Timing pin of a database pin
+proc timing_pin {iterm} {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pin [sta::find_pin $name]
+    if {$pin eq "" || $pin eq "NULL"} {
+        error "clock: $name has no timing pin"
+    }
+    return $pin
+}
+
+# Clock arrival of a pin in ps at one corner: the latest at the slow corner, the earliest at the fast
+proc corner_arrival {pin corner} {
+    set time [get_property $pin [expr {$corner eq "slow" ? "arrival_max_rise" : "arrival_min_rise"}]]
+    if {![string is double -strict $time] || abs($time) > 1e6} {
+        error "clock: [get_full_name $pin] has no clock arrival at the $corner corner"
+    }
+    return $time
+}
+
+# Mean arrival of a macro's input registers, the macro's arrival and their difference at one corner
+proc macro_offset {macro corner} {
+    upvar #0 macro_clock_$macro state
+    set times [lmap pin $state(registers) {corner_arrival $pin $corner}]
+    set mean [mean $times]
+    set arrival [corner_arrival $state(pin) $corner]
+    return [list $mean $arrival [expr {$arrival - $mean}]]
+}
+
+# Tree nets from a clock net up to the first clock gate or the clock port, that a pin can reach.
+# Each comes as {net distance tap-pin}, where the tap pin is the net's pin nearest the given one.
+# A net behind an odd number of inverters is left out, since it carries the other edge.
+proc clock_nets_above {net iterm reach} {
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    lassign [$iterm getAvgXY] found x y
+    set nets {}
+    set inverted 0
+    while {$net ne "NULL"} {
+        if {!$inverted} {
+            set nearest ""
+            set best 0
+            foreach term [$net getITerms] {
+                lassign [$term getAvgXY] placed px py
+                if {!$placed} continue
+                set distance [expr {(abs($px - $x) + abs($py - $y)) / double($units)}]
+                if {$nearest eq "" || $distance < $best} {
+                    set nearest $term
+                    set best $distance
+                }
+            }
+            if {$nearest ne "" && $best <= $reach} {
+                lappend nets [list $net $best $nearest]
+            }
+        }
+
+        # Step up through the driving buffer or inverter
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[string match ICG* $master]} break
+        set input ""
+        foreach term [$cell getITerms] {
+            if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+                set input $term
+                break
+            }
+        }
+        if {$input eq ""} break
+        if {[string match *INV* $master]} {
+            set inverted [expr {!$inverted}]
+        }
+        set net [$input getNet]
+    }
+    return $nets
+}
+
+# Tree nets ahead of the clock gates and leaf buffers of a macro's input registers, within reach
+# of its clock pin, latest first: {net distance tap-pin arrival}
+proc macro_taps {macro registers reach} {
+    set pin [$macro findITerm clk]
+    set found {}
+    foreach register $registers {
+        set clock_pin [$register findITerm CLK]
+        set gate [clock_gate_of $clock_pin]
+        set source [expr {$gate ne "" ? $gate : [[[$clock_pin getNet] getFirstOutput] getInst]}]
+        foreach iterm [$source getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ni {A CLK}} continue
+            foreach item [clock_nets_above [$iterm getNet] $pin $reach] {
+                set net [lindex $item 0]
+                if {[dict exists $found $net]} continue
+                dict set found $net [concat $item [corner_arrival [timing_pin [lindex $item 2]] slow]]
+            }
+        }
+    }
+    return [lsort -real -decreasing -index 3 [dict values $found]]
+}
+
+# Take out the delay buffer that drives a pin, joining the pin to the buffer's input net
+proc remove_clock_buffer {iterm} {
+    set buffer [[[$iterm getNet] getFirstOutput] getInst]
+    set output [$iterm getNet]
+    foreach term [$buffer getITerms] {
+        if {[$term isInputSignal]} {
+            set input [$term getNet]
+        }
+    }
+    $iterm disconnect
+    $iterm connect $input
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+}
+
 # Connect each macro's clock pin to the branch that clocks its input registers, through a
 # buffer of its own: ahead of their clock gate, or ahead of their leaf buffer when ungated.
-# The macro then arrives one buffer after the branch point, at or before its input registers.
-proc attach_macro_clocks {cell} {
+# A macro that then arrives late is moved up the tree, as move_macro_clocks describes.
+# The window's early edge stays 2 ps inside the 40 ps by which a macro may lead its registers,
+# and the window is wider than one delay buffer (about 25 ps at SS), so that a count always fits.
+proc attach_macro_clocks {cell {delay_cell BUFx4_ASAP7_75t_L} {window {-38 -10}} {reach 90.0}} {
     set block [ord::get_db_block]
+    set macros {}
     foreach macro [$block getInsts] {
         if {![[$macro getMaster] isBlock]} continue
         set pin [$macro findITerm clk]
@@ -264,5 +379,192 @@ proc attach_macro_clocks {cell} {
         $pin connect $output
         puts [format "clock: %s follows %d of %d input registers, ahead of %s %s" \
             [$macro getName] $votes [llength $registers] $kind [$source getName]]
+        lappend macros [list $macro $registers [[$output getFirstOutput] getInst] $input]
+    }
+    move_macro_clocks $macros $cell $delay_cell $window $reach
+}
+
+# Time the tree at the slow corner and move each macro that arrives more than 5 ps after its
+# input registers' mean to a tree net above their branch, within reach of its clock pin.
+# It is fed there through a buffer at the tap, delay buffers and its buffer beside the macro,
+# so that it lands inside the window (ps against the registers' mean, early edge first).
+# A macro that is early keeps its branch.
+proc move_macro_clocks {macros cell delay_cell window {reach 90.0} {late_limit 5.0} {most_delays 4} {rounds 12}} {
+    lassign $window early late
+    set centre [expr {($early + $late) / 2.0}]
+    set clock_pins {}
+    foreach pin [all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        dict set clock_pins [[$iterm getInst] getName] $pin
+    }
+
+    # Follow the registers of the macro's own clock
+    set names {}
+    foreach item $macros {
+        lassign $item macro registers buffer input
+        set name [$macro getName]
+        upvar #0 macro_clock_$name state
+        array unset state
+        if {![dict exists $clock_pins $name]} {
+            error "clock: $name/clk is no clock pin of the timing graph"
+        }
+        set state(pin) [dict get $clock_pins $name]
+        set clocks [lmap clock [get_property $state(pin) clocks] {get_full_name $clock}]
+        set state(registers) {}
+        set state(sources) {}
+        foreach register $registers {
+            if {![dict exists $clock_pins [$register getName]]} continue
+            set pin [dict get $clock_pins [$register getName]]
+            foreach clock [get_property $pin clocks] {
+                if {[get_full_name $clock] in $clocks} {
+                    lappend state(registers) $pin
+                    lappend state(sources) $register
+                    break
+                }
+            }
+        }
+        if {[llength $state(registers)] == 0} {
+            error "clock: [$macro getName] has no input register on its own clock"
+        }
+        set state(macro) $macro
+        set state(buffer) $buffer
+        set state(input) $input
+        set state(tap) ""
+        set state(level) -1
+        set state(delays) 0
+        set state(step) 20.0
+        set state(moved) 0
+        lappend names $name
+    }
+
+    # Time the attachment
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set moving {}
+    foreach name $names {
+        upvar #0 macro_clock_$name state
+        lassign [macro_offset $name slow] mean arrival offset
+        puts [format "clock: %s at %+.1f ps from its registers' mean of %.1f ps" $name $offset $mean]
+        if {$offset <= $late_limit} continue
+        set state(nets) [macro_taps $state(macro) $state(sources) $reach]
+        if {[llength $state(nets)] == 0} {
+            error "clock: $name arrives [format %.1f $offset] ps after its registers and has no tree net above them within $reach um"
+        }
+        set state(moved) 1
+        lappend moving $name
+    }
+    puts [format "clock: %d of %d macros later than their registers by more than %.0f ps, window %.0f to %.0f ps" \
+        [llength $moving] [llength $names] $late_limit $early $late]
+
+    for {set round 1} {[llength $moving] > 0} {incr round} {
+        set outside {}
+        foreach name $moving {
+            upvar #0 macro_clock_$name state
+            lassign [macro_offset $name slow] mean arrival offset
+
+            # Learn the delay buffer step from the last insertion
+            if {[info exists state(added)] && $state(added) != 0} {
+                set step [expr {($offset - $state(last)) / $state(added)}]
+                if {$step > 2.0} {
+                    set state(step) $step
+                }
+            }
+            set state(added) 0
+            set state(last) $offset
+            if {$offset >= $early && $offset <= $late} continue
+            lappend outside $name
+            if {$round > $rounds} continue
+
+            set input [$state(buffer) findITerm A]
+            if {$offset < $early} {
+                set count [expr {max(1, int(round(($centre - $offset) / $state(step))))}]
+
+                # Refuse a long chain, because OCV derates it apart from the registers' own branch
+                if {$state(delays) + $count > $most_delays} {
+                    error [format "clock: %s at %+.1f ps would need %d delay buffers, more than %d" \
+                        $name $offset [expr {$state(delays) + $count}] $most_delays]
+                }
+                lassign [$state(buffer) getLocation] x y
+                insert_clock_delay [list $input] $count $delay_cell $x $y
+                incr state(delays) $count
+                set state(added) $count
+                puts [format "clock: %s at %+.1f ps, %d delay buffers added" $name $offset $count]
+            } elseif {$state(delays) > 0} {
+                set count [expr {min($state(delays), max(1, int(round(($offset - $centre) / $state(step)))))}]
+                for {set index 0} {$index < $count} {incr index} {
+                    remove_clock_buffer $input
+                }
+                incr state(delays) -$count
+                set state(added) -$count
+                puts [format "clock: %s at %+.1f ps, %d delay buffers taken out" $name $offset $count]
+            } else {
+                # Take the latest net that should gain enough, allowing 20 ps for a new tap buffer
+                if {$state(tap) eq ""} {
+                    set from [corner_arrival [timing_pin $input] slow]
+                    set allowance 20.0
+                } else {
+                    set from [corner_arrival [timing_pin [$state(tap) findITerm A]] slow]
+                    set allowance 0.0
+                }
+                set choice ""
+                for {set level [expr {$state(level) + 1}]} {$level < [llength $state(nets)]} {incr level} {
+                    set gain [expr {$from - [lindex [lindex $state(nets) $level] 3]}]
+                    if {$gain <= 0.0} continue
+                    set choice $level
+                    if {$offset - $gain + $allowance <= $late} break
+                }
+                if {$choice eq ""} {
+                    error [format "clock: %s stays %+.1f ps from its registers' mean at the earliest tree net within %.0f um" \
+                        $name $offset $reach]
+                }
+                set level $choice
+                lassign [lindex $state(nets) $level] net distance tap
+                lassign [$tap getAvgXY] found x y
+                if {$state(tap) eq ""} {
+                    set output [create_clock_buffer $cell $x $y $net]
+                    set state(tap) [[$output getFirstOutput] getInst]
+                    $input disconnect
+                    $input connect $output
+                } else {
+                    set tap_input [$state(tap) findITerm A]
+                    $tap_input disconnect
+                    $tap_input connect $net
+                    $state(tap) setLocation $x $y
+                }
+                set state(level) $level
+                puts [format "clock: %s at %+.1f ps, tapped %.0f um away on %s" $name $offset $distance [$net getName]]
+            }
+        }
+        if {[llength $outside] == 0} break
+        if {$round > $rounds} {
+            error "clock: [join $outside {, }] not inside the window after $rounds rounds"
+        }
+        estimate_parasitics -placement
+    }
+
+    # Check both corners
+    set failed {}
+    foreach name $names {
+        upvar #0 macro_clock_$name state
+        set line [format "clock: %-40s" $name]
+        set warning 0
+        foreach corner {slow fast} {
+            lassign [macro_offset $name $corner] mean arrival offset
+            append line [format " %s registers %.1f macro %.1f offset %+.1f ps," $corner $mean $arrival $offset]
+            if {$offset <= 0.0 && $offset >= -40.0} continue
+            if {$state(moved)} {
+                lappend failed "$name at the $corner corner"
+            } elseif {$offset > $late_limit || $offset < -40.0} {
+                set warning 1
+            }
+        }
+        append line [expr {$state(moved) ? " moved, $state(delays) delay buffers" : " kept"}]
+        puts $line
+        if {$warning} {
+            puts "WARNING: $name keeps its branch outside -40 to +$late_limit ps of its registers' mean"
+        }
+    }
+    if {[llength $failed] > 0} {
+        error "clock: moved macros outside 0 to -40 ps of their registers' mean: [join $failed {, }]"
     }
 }

@@ -71,3 +71,18 @@ proc density_estimate {stem} {
     estimate_parasitics -placement
     read_spef $stem.density.spef
 }
+
+# Set each layer's capacitance to the density model's value at the usage that nets meet on average in a usage file,
+# for a repair that estimates the nets it changes on their global routes; source the kit's rc.tcl to go back
+proc routed_layer_rc {usage} {
+    set script $::rc_density_dir/rc_density.py
+    set table [file normalize $::rc_density_dir/../flow/layer_rc.tcl]
+    set output [file rootname $usage].layer_rc.tcl
+    file delete -force $output
+    set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+    puts [exec $python $script layers --rc $::env(TECH_DIR)/rc.tcl --usage $usage --coefficients $table --output $output 2>@1]
+    if {![file exists $output]} {
+        error "rc_density: no $output written"
+    }
+    source $output
+}

@@ -3,7 +3,7 @@
 set -eu
 
 netlist=${1:-build/zws_top/6_final.v}
-chains=${2:-build/zws_top/4_place.chains}
+chains=${2:-build/zws_top/5_cts.chains}
 work=${3:-build/backend/scan_shift}
 order=${4:-${chains%.chains}.chain_order}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
