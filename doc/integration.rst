@@ -218,7 +218,7 @@ Tie ``scan_en`` and ``test_mode`` low in functional use. In shift, drive all thr
 Scan
 ----
 
-The block has full scan in 24 chains between ``scan_in[n]`` and ``scan_out[n]``, stitched by location after placement. SDFH flops have only an inverted output, so a chain passes its data inverted or true depending on its length. Shift with ``scan_en`` and ``test_mode`` high and all three clocks in phase at 100 MHz.
+The block has full scan in 24 chains between ``scan_in[n]`` and ``scan_out[n]``, stitched by location after placement and stitched again along the clock tree, with the same flops and lengths. SDFH flops have only an inverted output, so a chain passes its data inverted or true depending on its length. Shift with ``scan_en`` and ``test_mode`` high and all three clocks in phase at 100 MHz.
 
 .. list-table:: Scan chains (run r12, on r11's placement)
    :header-rows: 1

@@ -130,7 +130,9 @@ The insertion delay of ``clk_core`` is limited by on-chip variation. Two registe
 
 Skew is limited to 10% of the period, which is the port register rule below applied to every register, because any register can meet a port in a later netlist. Port registers must be within 5% of the period of their own mean at sign-off, at every corner (58.8 ps for ``clk_core``, 62.5 ps for ``clk_rrb`` and 500 ps for ``clk_reg``). The tree stage keeps about half of that, because in run r10 the port registers spread from 40 ps at the tree stage to 86 ps at sign-off.
 
-An SRAM must not arrive after the registers that drive its inputs, so that skew never adds to the 55 ps of hold at the SRAM inputs (each of the 1,411 input pins already needs a small delay). It may arrive up to 40 ps earlier, which the write path (1,086 ps budget) and the read path (871 ps budget) both absorb. The SRAM buffer taps the branch ahead of the clock gate or leaf buffer of its input registers, so it arrives one buffer after that point and the registers one gate and one subtree after it.
+An SRAM must not arrive after the registers that drive its inputs, so that skew never adds to the 55 ps of hold at the SRAM inputs (each of the 1,411 input pins already needs a small delay). It may arrive up to 40 ps earlier, which the write path (1,086 ps budget) and the read path (871 ps budget) both absorb. The SRAM buffer first taps the branch ahead of the clock gate or leaf buffer of most of its input registers. The tree stage then times every SRAM against the mean of its input registers at SS. An SRAM more than 5 ps late is moved to a tree net within 90 um of its clock pin, at or above the gate or leaf of any of its input registers, with up to four delay buffers, so that it lands 10 to 38 ps early at SS. Note that a moved SRAM's lead at FF is only 0.3 to 0.45 of its lead at SS, because its clock path is mostly wire, so some of its inputs still need a delay cell.
+
+In run r12 the descriptor SRAM followed a leaf 240 um away and arrived 110 ps after its registers at SS, and its long tap wire also slowed the other leaves on that net (one by 156 ps at FF on the trial route of r14's first tree stage). The tree stage of r14 moved the tags, descriptor and zone SRAMs to 16 to 26 ps early at SS (5 to 11 ps at FF). The eight staging SRAMs keep their branch. They lead their registers by 81 to 98 ps at SS and 37 to 42 ps at FF, more than 40 ps at SS, and their write and read paths absorb it.
 
 Sign-off allows 60 ps of clock pin slew at TT. The tree stage keeps 40 ps there, because in run r10 the worst clock pin slew at TT rose from 85 ps on the placement estimate to 172 ps after extraction. The SS and FF limits apply the ratio of the worst clock pin slew at SS and FF to that at TT in the tree of run r10 (1.15 and 0.93). On the extracted layout, the ECO plan takes every clock pin over 55 ps at SS (80% of the 69 ps that the SS ratio makes of the sign-off limit) back to its cause. A clock gate takes the smallest larger gate that brings its sinks under 55 ps. A leaf buffer and its input net stay as routed, because that net is a branch of the tree on the trunk rule, and routing it again after a change at its end lengthened it (in run r12's second ECO, one such net from 179 to 299 um, with up to 113 ps more latency at FF, which the placement estimate did not show). The leaf's registers fall into groups of about 40 um and at least 4 registers; the group nearest the leaf buffer stays on it if its centre is within 15 um, and every other group gets a buffer of the leaf's cell at its centre, driven by the leaf. That group then arrives one buffer later, in place of the long wire that it had, and the plan times the change. In run r12 the worst leaves had their buffer 20 to 40 um from their registers, on the far side of a staging SRAM. The plan's session estimates a new or renewed clock net with no wire at all, which put the registers behind them 1.4 to 26.1 ps early at FF in run r12's third ECO, so the plan times hold at those registers' clock pins with 34 ps of uncertainty (the clock's 8 ps and the largest error measured), and it repairs hold to 10 ps. It reads the extraction before the constraints, so that each port delay refers to the register that sign-off picks as the one nearest the mean clock arrival. Data nets with a pin over 288 ps at SS (10% under the 320 ps limit) are split by a buffer halfway to their far loads, and slew is repaired to the same 288 ps, because in run r12's fourth ECO a pin at 301.4 ps on the extraction came out of the replay at 323.2 ps. A net under the limit whose driver has less than 50 ps of setup slack is not split and is left to the slew repair, because in run r12's fifth ECO such a split put a buffer on a path that the placement estimate of the split nets read more than 10 ps better than sign-off, which found it at -0.88 ps. The plan's own hold figures are not used as they stand: its hold repair's trial changes leave a placement estimate on nets that they touched and undid, and in that ECO it read a scan path at +12.5 ps that sign-off found at -0.1 ps. So the plan's change list is applied to a fresh load of the finished layout with its extraction, where only the nets that the list changes take the placement estimate, clock nets included. There slew is repaired again; each endpoint under 10 ps of setup at SS has the combinational cells of its worst path swapped to a faster threshold voltage, one at a time, until it reaches 10 ps; and each endpoint under 5 ps of hold at SS or FF gets a delay cell in front of it, the first cell from the fastest that brings it to 5 ps while its setup stays met. The extraction is then read again and every changed net estimated again, so that no repair's estimate stays on a net that the list does not change, and setup and hold are judged again, in up to three rounds. A third fresh load checks the whole list the same way, and the replay starts only when it finds no setup or hold miss and no slew violation.
 
@@ -405,7 +407,7 @@ Test
 
 The block has full scan in 24 chains. The longest chain must be at most 5% longer than the shortest. With 25,423 scan flops (run r07) that is about 1,060 flops per chain.
 
-Synthesis maps to plain flops. After floorplan, a script swaps every flop for its SDFH scan twin, and after global placement the chains are stitched by location. A chain that passes from one clock domain to another does so through a DLLx1 lockup latch, because the three clocks share one edge in ``shift`` but have their own trees.
+Synthesis maps to plain flops. After floorplan, a script swaps every flop for its SDFH scan twin, and after global placement the chains are stitched by location, which fixes each chain's flops and length. Once the clock tree is built, each chain is stitched again in the same pieces. The flops on one clock net (a leaf buffer or a clock gate) follow each other, the leaf groups are visited nearest first, and a hop into a later clock costs 2 um of hop length per ps of lateness. The last flop of every piece stays in place, so the lockup latches and scan outputs keep their drivers. Hold repair runs with ``scan_en`` free, and a hop between two branches needs delay where the capturing clock is late. In run r12 the location order changed clock net on 14,283 of 25,408 hops, and 9,209 of its 11,285 tree-stage hold cells served scan inputs alone; in r14 the tree order changed clock net on 2,687 hops, and 1,757 of 4,550 hold cells served scan inputs alone, for 53% more hop wire (67.5 against 44.2 mm). A chain that passes from one clock domain to another does so through a DLLx1 lockup latch, because the three clocks share one edge in ``shift`` but have their own trees.
 
 Reset synchronizers and the first stage of every data synchronizer are not on a chain. ``test_mode`` bypasses the reset synchronizers, so the tester controls each reset directly. Clock gates are ``zws_clock_gate`` around an ICGx cell, with its scan enable on ``scan_en``. They are used on the context registers, the staging channel data registers and the two through-bus stages.
 

@@ -129,6 +129,8 @@ slvt-share: $(OUT)/$(FINAL_STEM).odb
 	scripts/slvt_share.tcl $(OUT)/$(FINAL_STEM).v 2>&1 | tee $(OUT)/logs/slvt_share.log
 sram-hold: $(OUT)/$(FINAL_STEM).odb
 	HOLD_STEM=$(FINAL_STEM) $(OPENROAD) scripts/sram_hold_cells.tcl 2>&1 | tee $(OUT)/logs/sram_hold.log
+scan-hold: $(OUT)/$(FINAL_STEM).odb
+	HOLD_STEM=$(FINAL_STEM) $(OPENROAD) scripts/scan_hold_cells.tcl 2>&1 | tee $(OUT)/logs/scan_hold.log
 reset-x:
 	tests/reset_x/run.sh 2>&1 | tee $(OUT)/logs/reset_x.log
 formal:
@@ -146,7 +148,7 @@ signoff: final
 	$(MAKE) -k backend-checks || status=1; \
 	exit $$status
 
-.PHONY: cts groute droute finish final views eco eco-check backend backend-checks scan-shift rc-correlation margin-check slvt-share sram-hold reset-x formal signoff
+.PHONY: cts groute droute finish final views eco eco-check backend backend-checks scan-shift rc-correlation margin-check slvt-share sram-hold scan-hold reset-x formal signoff
 finish: $(OUT)/6_final.odb $(OUT)/6_final.gds
 views: finish $(foreach corner,$(VIEW_CORNERS),$(OUT)/6_final.$(corner).lib)
 final: $(OUT)/$(FINAL_STEM).odb $(OUT)/$(FINAL_STEM).gds

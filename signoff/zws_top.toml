@@ -46,7 +46,7 @@ lib = { slow = "build/tech/macro/fakeram7_256x32.no_power.lib", typical = "build
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after global placement; functional mode holds scan_en and test_mode low"
+reason = "scan chains are stitched after global placement and again after the clock tree; functional mode holds scan_en and test_mode low"
 
 # Lockup latches where a scan chain passes between clock domains
 [[allow]]
