@@ -304,7 +304,7 @@ Each run below was made from the commit that its record names, with the project'
      - 0 (sign-off DRC)
      - 19,682
    * - r13
-     - third attempt at the margin table, from c63eb00 with ``runs/r13-margin-attempt.patch``: gate clock leads at placement, tree-stage setup repair on a trial global route, hold repair kept above the setup margin; to the finished layout and its extraction, no ECO and no sign-off; not adopted
+     - third attempt at the margin table, from c63eb00 with ``runs/r13-margin-attempt.patch``: gate clock leads at placement, tree-stage setup repair on a trial global route, hold repair kept above the setup margin; to the finished layout and its extraction, no ECO and no sign-off; taken on main as the starting point of r14
      - 124,425 cells
      - +6.9 on the flow's extraction before any ECO (r12: -115.8); +15.1 after global route (r12: -135.2)
      - 0
@@ -312,5 +312,23 @@ Each run below was made from the commit that its record names, with the project'
      - 0
      - 0 (router)
      - -
+   * - r14a
+     - tree stage of r14's first try: setup repair on live global routes with density-adjusted layer values, without the SRAM clock moves and scan order; rounds stuck at +4.4 on the check while repair read +35.2
+     - -
+     - +7.7 after the tree (margin 35)
+     - 0
+     - -138.2 at FF after the tree, 12,352 delay cells
+     - -
+     - -
+     - -
+   * - r14b
+     - placement to global route with every r14 change but the refitted density values: placement setup repair, SRAM clocks moved early, scan chains stitched along the tree, later repair rounds aimed above the check's gap, setup repaired after hold repair; margin check passes at every stage
+     - 125,549 cells
+     - +95.3 placement, +37.8 tree, +18.2 global route (margins 95, 35, 10)
+     - 0
+     - +5.0 at FF after global route; 5,195 delay cells, 1,864 on scan-only paths
+     - 0
+     - -
+     - -
 
-Records: :doc:`r01-r03-synthesis`, :doc:`r04-r05-placement`, :doc:`r06-placement`, :doc:`r07-placement`, :doc:`r08-clock-tree`, :doc:`r09-global-route`, :doc:`r10-first-full-run`, :doc:`rc11-density-estimate`, :doc:`e10-eco-on-r10`, :doc:`r11-closure-run`, :doc:`r12-closure-run`, :doc:`r13-margin-attempt`.
+Records: :doc:`r01-r03-synthesis`, :doc:`r04-r05-placement`, :doc:`r06-placement`, :doc:`r07-placement`, :doc:`r08-clock-tree`, :doc:`r09-global-route`, :doc:`r10-first-full-run`, :doc:`rc11-density-estimate`, :doc:`e10-eco-on-r10`, :doc:`r11-closure-run`, :doc:`r12-closure-run`, :doc:`r13-margin-attempt`, :doc:`r14-margin-run`.

@@ -1,7 +1,7 @@
 Run r13: third attempt at the setup margin table
 ================================================
 
-Run r13 is the third attempt at requirement 4, the setup margin table, after r11 and r12. It changes the flow from placement to global route at the causes that a diagnosis of r12 found, and it ran from placement to the finished layout and its extraction. It was not signed off, so the flow on main stays that of release 1.0. The change is ``runs/r13-margin-attempt.patch`` against commit c63eb00.
+Run r13 is the third attempt at requirement 4, the setup margin table, after r11 and r12. It changes the flow from placement to global route at the causes that a diagnosis of r12 found, and it ran from placement to the finished layout and its extraction. It was not signed off. The change is ``runs/r13-margin-attempt.patch`` against commit c63eb00, and it became the starting point of the flow on main for run r14.
 
 Diagnosis of r12
 ----------------

@@ -1,0 +1,117 @@
+Run r14: the margin table held to global route
+===============================================
+
+Run r14 takes r13's flow, now on main, and works the four causes that r13 left: placement without setup repair, hold repair that spends setup at an SRAM input, scan chains ordered before the tree, and tree-stage repair rounds that did not converge. The table was derived once from r13's losses before the run (95, 35 and 10 ps on ``clk_core``, see the specification, section Setup margin table). Three builds decided it, each from the same synthesis, floorplan and global placement at 8 threads:
+
+* r14a ran the tree stage with repair on live global routes, before the SRAM clock and scan order changes.
+* r14b added those changes and the raised aim of later repair rounds, and ran to global route.
+* r14 is r14b with the density values fitted again on release 1.0's layout.
+
+Placement
+---------
+
+Timing-driven placement ends at +35.1 ps, the same as r13. Placement now repairs setup to the margin after legalization. The first try repaired to +95.9 ps and read +90.5 ps after legalizing, so repair and legalization now go in rounds:
+
+.. code-block:: text
+
+   place: setup round 1 starts at 35.1 ps, against 95 ps
+   [INFO RSZ-0051] Resized 67 instances: 4 up, 0 up match, 0 down, 63 VT
+   place: setup round 2 starts at 90.5 ps, against 95 ps
+   [INFO RSZ-0051] Resized 9 instances: 1 up, 0 up match, 0 down, 8 VT
+   place: setup round 3 starts at 95.3 ps, against 95 ps
+
+No placed path needed pipelining in the RTL, since sizing and threshold-voltage swaps alone brought every endpoint to the margin in 87 s.
+
+Tree stage
+----------
+
+In r14a, repair ran on the live global routes with each layer at the density model's capacitance for the mean usage that nets meet (``scripts/rc_density.py layers``), in place of the placement estimate. Its first round took the trial route's -223.2 ps to +4.4 ps on the check, where r13's first round reached -150.4 ps. Repair's own figure read +35.2 ps, and the next two rounds repaired nothing, because the remaining 30.8 ps is the difference between the mean usage and the denser gcells that the critical nets cross. Hold repair then left -138.2 ps at FF (TNS -11,536 ps) with 12,352 delay cells, because setup was under the margin and hold repair refused the cells it needed. The worst hold path ran through ``clkbuf_leaf_124_clk_core_regs``, whose cell delay at FF was 155.8 ps: its input net also carried the descriptor SRAM's clock 232 um to the macro, and that wire slowed every leaf on the net.
+
+r14b made three changes from there:
+
+* Each later round aims above the margin by what the round before read over the check (35.0, 74.5 and 127.2 ps).
+* An SRAM more than 5 ps late is moved to a tree net within 90 um of its clock pin, so that it lands 10 to 38 ps early at SS.
+* The scan chains are stitched again along the built tree.
+
+.. list-table:: Tree stage, ``clk_core`` at SS unless named (ps)
+   :header-rows: 1
+
+   * - Figure
+     - r13
+     - r14a
+     - r14b
+   * - ``5_cts_tree`` setup
+     - -56.9
+     - -30.0
+     - -31.4
+   * - ``5_cts_trial`` setup
+     - -279.3
+     - -223.2
+     - -238.9
+   * - Check at the start of rounds 2 and 3
+     - -150.4, -96.6
+     - +4.4, +4.4
+     - -4.3, +21.8
+   * - Setup after hold repair (``5_cts``)
+     - -96.6
+     - +7.7
+     - +37.8
+   * - Hold at FF (``5_cts``)
+     - -92.5
+     - -138.2
+     - -2.9
+   * - Delay cells in the database
+     - -
+     - 12,352
+     - 4,550
+   * - of them on scan-only paths
+     - -
+     - -
+     - 1,757
+   * - Delay cells on SRAM inputs
+     - -
+     - -
+     - 28
+   * - Stage time (s)
+     - 1,920
+     - 2,222
+     - 1,916
+
+The SRAM moves put the descriptor SRAM 25.5 ps early at SS (10.8 ps at FF), where r12's tree had it 110 ps late, and the tags and zone SRAMs 15.9 and 21.9 ps early. The scan order changed clock net on 2,687 of 25,408 hops, against 14,581 as stitched, for 67.5 mm of hops against 44.2 mm. On r12's own databases, ``make scan-hold`` counts 9,209 of 11,285 delay cells on scan-only paths after the tree and 10,542 of 13,445 after global route.
+
+Global route
+------------
+
+.. code-block:: text
+
+   6_1_grt_routed: clk_core setup WNS -49.0 ps TNS -222.2 ps
+   6_1_grt: setup round 1 starts at -61.5 ps on the density-scaled estimate, against 10 ps
+   6_1_grt: repair aimed at 10.0 ps and ends at 24.6 ps on its own estimate
+   6_1_grt: setup round 2 starts at -10.6 ps on the density-scaled estimate, against 10 ps
+   6_1_grt: repair aimed at 45.1 ps and ends at 46.8 ps on its own estimate
+   6_1_grt: setup round 3 starts at 17.8 ps on the density-scaled estimate, against 10 ps
+   6_1_grt_after_hold: setup round 1 starts at 18.2 ps on the density-scaled estimate, against 10 ps
+   6_1_grt: clk_core hold WNS 5.0 ps TNS 0.0 ps at the fast corner
+
+Global route ended with no overflow, 125,549 cells and 55.6% utilization in 1,609 s. It holds 5,195 delay cells, 1,864 of them on scan-only paths and 42 on SRAM inputs.
+
+Margin check on r14b (``scripts/margin_check.tcl build/zws_top flow/margins.tcl``):
+
+.. code-block:: text
+
+   margin_check: 4_place clk_core WNS 95.3 ps, margin 95.0 ps, met
+   margin_check: 4_place clk_core changes by -126.7 ps up to 5_cts_tree.rpt, over the margin
+   margin_check: 5_cts clk_core WNS 37.8 ps, margin 35.0 ps, met
+   margin_check: 5_cts clk_core changes by -86.8 ps up to 6_1_grt_routed.rpt, over the margin
+   margin_check: 6_1_grt clk_core WNS 18.2 ps, margin 10.0 ps, met
+   margin_check: PASS
+
+Every stage holds its margin on every clock. The losses to the next stage's first report were larger than r13's, -126.7 ps against -92.0 ps from placement to the built tree and -86.8 ps against -33.0 ps from the tree to global route, and each stage's own repair took them back. Of the placement repair's 60.2 ps, only 25.5 ps reached the built tree (-31.4 ps against r13's -56.9 ps). The second loss lies between the trial route that the tree stage repairs on and the global route made from scratch, and its cause was not traced. The table was not changed after the run.
+
+Not run or not checked
+----------------------
+
+* Detailed routing, extraction, the ECO and sign-off were not run on r14a or r14b. The loss from global route to extraction and the RC correlation on the new layout are therefore not measured.
+* The shift-mode hold repair after the tree spends func setup: ``5_cts_shift_func`` reads -23.8 ps, which the global-route stage repairs. It keeps a setup margin of 0, and it was not changed.
+* The eight staging SRAMs lead their registers by 81 to 98 ps at SS, more than the 40 ps that the specification allows for an SRAM, as in r12.
+* Hops inside a leaf are longer than in the location order (53% more hop wire). No slew repair runs on the new scan nets before global route.
