@@ -535,9 +535,9 @@ A net's scale factor is
 
    sum over layers of n(l) x (base(l) + slope(l) x u(l))  /  sum over layers of n(l) x c(l)
 
-where n(l) is the number of gcells that the net's guides cover on layer l, u(l) the mean usage over capacity in those gcells, and c(l) the layer's capacitance in ``build/tech/rc.tcl``. The values base(l) and slope(l) are in ``flow/layer_rc.tcl``, which ``scripts/rc_density.py fit`` generates from one run's estimate and extraction. You fit them on one run and measure them on a later one, never on the run that they were fitted on. The present values were fitted on the trial run (44,914 cells) and measured on r10.
+where n(l) is the number of gcells that the net's guides cover on layer l, u(l) the mean usage over capacity in those gcells, and c(l) the layer's capacitance in ``build/tech/rc.tcl``. The values base(l) and slope(l) are in ``flow/layer_rc.tcl``, which ``scripts/rc_density.py fit`` generates from one run's estimate and extraction. You fit them on one run and measure them on a later one, never on the run that they were fitted on. The values of release 1.0 were fitted on a trial run of 44,914 cells and measured on r10 and r12. The present values were fitted on r12.
 
-.. list-table:: Density values from the trial run (fF/um)
+.. list-table:: Density values fitted on release 1.0's layout, run r12 (fF/um)
    :header-rows: 1
 
    * - Layer
@@ -546,28 +546,32 @@ where n(l) is the number of gcells that the net's guides cover on layer l, u(l) 
      - Slope per unit of usage
    * - M2
      - 0.1845
-     - 0.0422
-     - 0.1639
+     - 0.0601
+     - 0.1254
    * - M3
      - 0.1540
-     - 0.0308
-     - 0.1769
+     - 0.0349
+     - 0.1712
    * - M4
      - 0.1894
-     - 0.0050
-     - 0.2579
+     - 0.0052
+     - 0.2542
    * - M5
      - 0.1716
-     - 0.0352
-     - 0.2081
+     - 0.0307
+     - 0.2180
    * - M6
      - 0.1761
-     - 0.0129
-     - 0.2407
+     - 0.0105
+     - 0.2615
    * - M7
      - 0.1470
-     - 0.0386
-     - 0.2642
+     - 0.0494
+     - 0.2357
+
+The values were fitted on the 13,551 signal nets over 20 um of r12's finished layout (123,358 cells), from the files that ``make rc-correlation`` leaves in its scratch folder. On that layout they give 71.8% of nets within 10% and a ``clk_core`` WNS gap of 1.49% of the period, where the values fitted on the earlier 44,914-cell trial run gave 69.2% and 1.18%. Both figures are in sample, and the values are still to be measured on a new routed layout.
+
+For repair, the tree and global-route stages set each layer's capacitance to base(l) + slope(l) x u, where u is the usage over capacity averaged over gcells weighted by their usage (``scripts/rc_density.py layers``). Repair then estimates the nets that it changes on their global routes with these values, close to the density-scaled estimate on which each round is judged.
 
 ``make rc-correlation`` (``scripts/rc_correlation.tcl``) compares, on the final run, the density-scaled global-route estimate with the extraction after detailed routing, net by net, and prints the layer values alone beside it. The run meets the target when both of these hold:
 
