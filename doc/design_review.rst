@@ -141,19 +141,19 @@ The plan was reviewed before design work by working concrete cases through it, a
      - Serious
      - Placement repairs setup to the table's margin after legalization, in rounds with legalization between them, because legalizing the first round's resized cells lost 5.4 ps. No placed path needed pipelining: the worst endpoints reached the margin by sizing and threshold-voltage swaps alone.
      - ``make margin-check`` (``4_place``)
-     - r14: +95.3 ps against 95 ps, 76 cells resized in two rounds (71 of them to a faster threshold voltage), 87 s.
+     - r14 and r14b: +95.3 ps against 95 ps, 76 cells resized in two rounds (71 of them to a faster threshold voltage), 87 s.
    * - M2. Hold repair spent setup on the tree stage's worst path: ``u_desc_cache.step[3]`` to the descriptor SRAM carried a 135 ps HB4xp67 and read -96.6 ps (r13). The SRAM's clock followed a leaf 240 um away and arrived 110 ps after its registers at SS.
      - Serious
      - An SRAM more than 5 ps late is moved to a tree net within 90 um, at or above a branch of its input registers, so that it arrives 10 to 38 ps early at SS. After hold repair, the tree and global-route stages repair setup again with the delay cells held.
      - ``make margin-check``, ``make sram-hold``, tree-stage report
-     - r14 tree stage: descriptor SRAM 25.5 ps early at SS; 28 delay cells on 1,411 SRAM input pins; hold at FF -2.9 ps (r13: -92.5 ps); setup after hold repair +37.8 ps.
+     - r14b tree stage: descriptor SRAM 25.5 ps early at SS; 28 delay cells on 1,411 SRAM input pins; hold at FF -2.9 ps (r13: -92.5 ps); setup after hold repair +37.8 ps. r14: +47.9 ps after the tree and +20.9 ps after global route, margin check passed.
    * - M3. About 9,200 of 11,285 tree-stage hold cells in r12 served scan inputs alone, because the chains were ordered by location before the tree existed.
      - Serious
      - After the tree is built, each chain is stitched again in its own pieces, the flops of one leaf or clock gate together, with the lockup latches, lengths and 5% balance kept.
      - ``make scan-hold``, ``make scan-shift``, ``make check``
-     - r14 tree stage: 2,687 of 25,408 hops change clock net (14,581 as stitched); 1,757 of 4,550 hold cells serve scan inputs alone (r12: 9,209 of 11,285).
+     - r14b tree stage: 2,687 of 25,408 hops change clock net (14,581 as stitched); 1,757 of 4,550 hold cells serve scan inputs alone (r12: 9,209 of 11,285).
    * - M4. The tree stage's setup rounds did not converge: repair timed the nets that it changed on the placement estimate while the check timed them on the trial route, so repair read +28.8 to +42.8 ps where the check read -279.3 to -96.6 ps (r13).
      - Serious
      - Repair runs on the live global routes, with each layer's capacitance set to the density model's value at the mean usage that nets meet, and each later round aims above the margin by what the last round's own figure read over the check. The global-route stage repairs the same way.
      - Tree-stage and global-route logs, ``make margin-check``
-     - r14 tree stage: -238.9, -4.3 and +21.8 ps at the start of its three rounds, with the gap between repair and check 30.8 ps in the first; +37.8 ps after hold repair against 35 ps.
+     - r14b tree stage: -238.9, -4.3 and +21.8 ps at the start of its three rounds, with the gap between repair and check 30.8 ps in the first; +37.8 ps after hold repair against 35 ps.

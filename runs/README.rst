@@ -330,5 +330,14 @@ Each run below was made from the commit that its record names, with the project'
      - 0
      - -
      - -
+   * - r14
+     - r14b with the density values fitted on r12, from r14b's placement to global route in a build folder of its own; margin check passes at every stage
+     - 125,622 cells
+     - +95.3 placement, +47.9 tree, +20.9 global route (margins 95, 35, 10)
+     - 0
+     - -7.6 at FF after global route (one endpoint); 5,213 delay cells, 1,860 on scan-only paths
+     - 0
+     - -
+     - -
 
 Records: :doc:`r01-r03-synthesis`, :doc:`r04-r05-placement`, :doc:`r06-placement`, :doc:`r07-placement`, :doc:`r08-clock-tree`, :doc:`r09-global-route`, :doc:`r10-first-full-run`, :doc:`rc11-density-estimate`, :doc:`e10-eco-on-r10`, :doc:`r11-closure-run`, :doc:`r12-closure-run`, :doc:`r13-margin-attempt`, :doc:`r14-margin-run`.

@@ -40,47 +40,59 @@ r14b made three changes from there:
      - r13
      - r14a
      - r14b
+     - r14
    * - ``5_cts_tree`` setup
      - -56.9
      - -30.0
+     - -31.4
      - -31.4
    * - ``5_cts_trial`` setup
      - -279.3
      - -223.2
      - -238.9
+     - -232.0
    * - Check at the start of rounds 2 and 3
      - -150.4, -96.6
      - +4.4, +4.4
      - -4.3, +21.8
+     - -19.8, +50.4
    * - Setup after hold repair (``5_cts``)
      - -96.6
      - +7.7
      - +37.8
+     - +47.9
    * - Hold at FF (``5_cts``)
      - -92.5
      - -138.2
      - -2.9
+     - -3.3
    * - Delay cells in the database
      - -
      - 12,352
      - 4,550
+     - 4,584
    * - of them on scan-only paths
      - -
      - -
      - 1,757
+     - 1,765
    * - Delay cells on SRAM inputs
      - -
      - -
      - 28
+     - 30
    * - Stage time (s)
      - 1,920
      - 2,222
      - 1,916
+     - -
 
 The SRAM moves put the descriptor SRAM 25.5 ps early at SS (10.8 ps at FF), where r12's tree had it 110 ps late, and the tags and zone SRAMs 15.9 and 21.9 ps early. The scan order changed clock net on 2,687 of 25,408 hops, against 14,581 as stitched, for 67.5 mm of hops against 44.2 mm. On r12's own databases, ``make scan-hold`` counts 9,209 of 11,285 delay cells on scan-only paths after the tree and 10,542 of 13,445 after global route.
 
 Global route
 ------------
+
+r14b, with release 1.0's density values:
 
 .. code-block:: text
 
@@ -106,12 +118,56 @@ Margin check on r14b (``scripts/margin_check.tcl build/zws_top flow/margins.tcl`
    margin_check: 6_1_grt clk_core WNS 18.2 ps, margin 10.0 ps, met
    margin_check: PASS
 
+r14, with the density values fitted on r12, ran the same stages in a build folder of its own, from r14b's placement:
+
+.. list-table:: ``clk_core`` at SS, r14b and r14 (ps)
+   :header-rows: 1
+
+   * - Figure
+     - r14b
+     - r14
+     - Margin
+   * - ``4_place``
+     - +95.3
+     - +95.3
+     - 95
+   * - ``5_cts``
+     - +37.8
+     - +47.9
+     - 35
+   * - ``6_1_grt_routed``
+     - -49.0 (TNS -222.2)
+     - -129.9 (TNS -879.0)
+     -
+   * - Global-route rounds, start of each
+     - -61.5, -10.6, +17.8
+     - -57.5, -19.3, +20.8
+     -
+   * - ``6_1_grt`` setup
+     - +18.2
+     - +20.9
+     - 10
+   * - ``6_1_grt`` hold at FF
+     - +5.0
+     - -7.6 (TNS -7.6)
+     -
+   * - Delay cells after global route, scan-only, SRAM inputs
+     - 5,195, 1,864, 42
+     - 5,213, 1,860, 31
+     -
+   * - Overflow, cells, utilization
+     - 0, 125,549, 55.6%
+     - 0, 125,622, 55.6%
+     -
+
+The margin check passes on r14 as on r14b. It leaves one hold path at -7.6 ps at FF for the ECO. On r14 the first global-route estimate lost 177.8 ps against the tree stage, on few endpoints (TNS -879.0 ps), and the worst was again ``u_desc_cache.step[3]`` to the descriptor SRAM, whose clock the tree stage had moved 25 ps early; the global-route repair took it back, and the cause of the loss was not traced.
+
 Every stage holds its margin on every clock. The losses to the next stage's first report were larger than r13's, -126.7 ps against -92.0 ps from placement to the built tree and -86.8 ps against -33.0 ps from the tree to global route, and each stage's own repair took them back. Of the placement repair's 60.2 ps, only 25.5 ps reached the built tree (-31.4 ps against r13's -56.9 ps). The second loss lies between the trial route that the tree stage repairs on and the global route made from scratch, and its cause was not traced. The table was not changed after the run.
 
 Not run or not checked
 ----------------------
 
-* Detailed routing, extraction, the ECO and sign-off were not run on r14a or r14b. The loss from global route to extraction and the RC correlation on the new layout are therefore not measured.
+* Detailed routing, extraction, the ECO and sign-off were not run on r14a or r14. r14b was being routed in detail when this record was written. The loss from global route to extraction and the RC correlation on the new layout are therefore not measured.
 * The shift-mode hold repair after the tree spends func setup: ``5_cts_shift_func`` reads -23.8 ps, which the global-route stage repairs. It keeps a setup margin of 0, and it was not changed.
 * The eight staging SRAMs lead their registers by 81 to 98 ps at SS, more than the 40 ps that the specification allows for an SRAM, as in r12.
 * Hops inside a leaf are longer than in the location order (53% more hop wire). No slew repair runs on the new scan nets before global route.
