@@ -322,13 +322,13 @@ Each run below was made from the commit that its record names, with the project'
      - -
      - -
    * - r14b
-     - placement to global route with every r14 change but the refitted density values: placement setup repair, SRAM clocks moved early, scan chains stitched along the tree, later repair rounds aimed above the check's gap, setup repaired after hold repair; margin check passes at every stage
-     - 125,549 cells
-     - +95.3 placement, +37.8 tree, +18.2 global route (margins 95, 35, 10)
+     - placement to the finished layout with every r14 change but the refitted density values: placement setup repair, SRAM clocks moved early, scan chains stitched along the tree, later repair rounds aimed above the check's gap, setup repaired after hold repair; margin check passes at every stage; extraction read directly, no ECO and no sign-off
+     - 115,340 cells
+     - +95.3 placement, +37.8 tree, +18.2 global route (margins 95, 35, 10); +4.9 on the flow's extraction
      - 0
-     - +5.0 at FF after global route; 5,195 delay cells, 1,864 on scan-only paths
+     - -3.0 at SS (one endpoint), +3.8 at FF on the extraction; 5,195 delay cells, 1,864 on scan-only paths
      - 0
-     - -
+     - 0 (router)
      - -
    * - r14
      - r14b with the density values fitted on r12, from r14b's placement to global route in a build folder of its own; margin check passes at every stage

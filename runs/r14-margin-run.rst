@@ -164,10 +164,45 @@ The margin check passes on r14 as on r14b. It leaves one hold path at -7.6 ps at
 
 Every stage holds its margin on every clock. The losses to the next stage's first report were larger than r13's, -126.7 ps against -92.0 ps from placement to the built tree and -86.8 ps against -33.0 ps from the tree to global route, and each stage's own repair took them back. Of the placement repair's 60.2 ps, only 25.5 ps reached the built tree (-31.4 ps against r13's -56.9 ps). The second loss lies between the trial route that the tree stage repairs on and the global route made from scratch, and its cause was not traced. The table was not changed after the run.
 
+Detailed routing of r14b
+------------------------
+
+r14b was routed in detail and finished (``make build/zws_top/6_final.odb THREADS=8``). The router took 78.6 minutes at a peak of 23.9 GB, with 51,393, 7,530, 5,374, 134, 2 and 0 violations in its passes, and the finish stage wrote 115,340 cells (r13: 124,425). Its extraction was read by ``flow/views.tcl`` at SS and at FF, each in a session of its own and run directly rather than through make, because the density values on main had changed since r14b's global route:
+
+.. list-table:: r14b after extraction, before any ECO, func (ps)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - ``clk_core`` setup
+     - +4.9
+     - +239.9
+   * - ``clk_core`` hold
+     - -3.0 (one endpoint)
+     - +3.8
+   * - ``clk_rrb`` setup, hold
+     - +228.9, +21.4
+     - +377.0, +9.8
+   * - ``clk_reg`` setup, hold
+     - +5,330.1, +36.3
+     - +5,523.3, +11.9
+
+Global route to extraction lost 13.3 ps on ``clk_core``, more than the 10 ps margin and than r13's 8.2 ps, so the layout meets setup before any ECO but with less slack than the table meant to keep. ``clk_reg`` lost 16.2 ps against a margin of 0, with 5,330 ps of slack left.
+
+The RC correlation (``scripts/rc_correlation.tcl``, run directly) measured the density values fitted on r12 on this layout, which they were not fitted on:
+
+.. code-block:: text
+
+   rc_correlation: capacitance within 10% of extraction on 9891 of 13831 nets over 20 um (71.5%, needed 90%)
+   rc_correlation: clk_core WNS estimated -25.1 ps, extracted -22.9 ps, gap 0.19% of 1176 ps (limit 3%), layer values alone -32.6 ps
+
+The WNS bound holds on every clock, and the capacitance bound is still missed (r12 with the earlier values: 69.2%). Note that the check's own extraction reads ``clk_core`` at -22.9 ps where ``flow/views.tcl`` reads +4.9 ps on the same layout. On r12 the two agreed (-115.8 ps), and the cause of the difference was not traced.
+
 Not run or not checked
 ----------------------
 
-* Detailed routing, extraction, the ECO and sign-off were not run on r14a or r14. r14b was being routed in detail when this record was written. The loss from global route to extraction and the RC correlation on the new layout are therefore not measured.
+* Detailed routing and extraction were not run on r14a or r14, and the ECO and sign-off on none of the three. The figures after routing below are r14b's.
 * The shift-mode hold repair after the tree spends func setup: ``5_cts_shift_func`` reads -23.8 ps, which the global-route stage repairs. It keeps a setup margin of 0, and it was not changed.
 * The eight staging SRAMs lead their registers by 81 to 98 ps at SS, more than the 40 ps that the specification allows for an SRAM, as in r12.
 * Hops inside a leaf are longer than in the location order (53% more hop wire). No slew repair runs on the new scan nets before global route.
