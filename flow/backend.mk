@@ -136,16 +136,20 @@ reset-x:
 formal:
 	cd formal && sby -f --prefix $(abspath $(SCRATCH))/assigner_latency assigner_latency.sby 2>&1 | tee $(abspath $(OUT))/logs/formal.log
 
-# Whole sign-off: every check of the command on the final layout, then the project's own scripts.
+# Whole sign-off: every check of the command on the final layout, and beside it the project's own scripts.
 # The RC correlation and the margin check stay on the layout before the ECO, whose global route and extraction they compare.
+# The command's output goes to its own log, printed whole once both are done, so that the two do not interleave.
 # Every part runs even after a failure, and the target fails if any part failed.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, as a closing run needs.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
 signoff: final
-	@status=0; \
-	signoff run signoff/$(DESIGN).toml -D final=$(FINAL_STEM) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	@mkdir -p $(OUT)/logs; status=0; \
+	signoff run signoff/$(DESIGN).toml -D final=$(FINAL_STEM) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
+	    > $(OUT)/logs/signoff_run.log 2>&1 & command=$$!; \
 	$(MAKE) -k backend-checks || status=1; \
+	wait $$command || status=1; \
+	cat $(OUT)/logs/signoff_run.log; \
 	exit $$status
 
 .PHONY: cts groute droute finish final views eco eco-check backend backend-checks scan-shift rc-correlation margin-check slvt-share sram-hold scan-hold reset-x formal signoff
