@@ -18,6 +18,10 @@ proc took {step start} {
 
 # Worst setup slack of each clock, in ps
 proc clock_wns {} {
+    # Read the constraints again on the parasitics just annotated, as sign-off reads them after the SPEF:
+    # their port budgets count from the mean clock arrival that the constraints take when they are read
+    read_constraints $::env(SDC_FUNC)
+    set_propagated_clock [all_clocks]
     set result {}
     foreach clock [lsort [lmap item [all_clocks] {sta::get_name $item}]] {
         set paths [find_timing_paths -path_group $clock -path_delay max -group_path_count 1]
