@@ -331,12 +331,21 @@ Each run below was made from the commit that its record names, with the project'
      - 0 (router)
      - -
    * - r14
-     - r14b with the density values fitted on r12, from r14b's placement to global route in a build folder of its own; margin check passes at every stage
-     - 125,622 cells
-     - +95.3 placement, +47.9 tree, +20.9 global route (margins 95, 35, 10)
+     - r14b with the density values fitted on r12, from r14b's placement in a build folder of its own; margin check passes at every stage; routed in detail and extracted, then the ECO's plan, repair and check (``make build/zws_top/7_1_eco.checked``), whose replay was left to the release run
+     - 125,622 after global route, 115,394 finished
+     - +95.3 placement, +47.9 tree, +20.9 global route (margins 95, 35, 10); -16.3 at SS on the extraction before the ECO; +10.8 in the ECO check
+     - -16.3 before the ECO, 0 in the ECO check
+     - -7.6 at FF after global route (one endpoint); -51.6 at SS on the extraction with the scan inputs; met in the ECO check
      - 0
-     - -7.6 at FF after global route (one endpoint); 5,213 delay cells, 1,860 on scan-only paths
-     - 0
+     - 0 (router)
+     - -
+   * - r14b-timing
+     - ``signoff run --only timing`` on r14b's finished layout before any ECO
+     - 115,340
+     - +4.9 at SS in sign-off
+     - -
+     - -3.0 at SS (func, one endpoint), -53.8 at SS (shift, from ``scan_in[0]``)
+     - -
      - -
      - -
 

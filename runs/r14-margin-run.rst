@@ -197,7 +197,51 @@ The RC correlation (``scripts/rc_correlation.tcl``, run directly) measured the d
    rc_correlation: capacitance within 10% of extraction on 9891 of 13831 nets over 20 um (71.5%, needed 90%)
    rc_correlation: clk_core WNS estimated -25.1 ps, extracted -22.9 ps, gap 0.19% of 1176 ps (limit 3%), layer values alone -32.6 ps
 
-The WNS bound holds on every clock, and the capacitance bound is still missed (r12 with the earlier values: 69.2%). Note that the check's own extraction reads ``clk_core`` at -22.9 ps where ``flow/views.tcl`` reads +4.9 ps on the same layout. On r12 the two agreed (-115.8 ps), and the cause of the difference was not traced.
+The WNS bound holds on every clock, and the capacitance bound is still missed (r12 with the earlier values: 69.2%). The check's own extraction read ``clk_core`` at -22.9 ps where ``flow/views.tcl`` read +4.9 ps on the same layout. A session that timed r14b's SS extraction twice showed the cause: read before any parasitics, the constraints take their port budgets from the mean clock arrival without wires, and ``clk_core``'s worst path was then an input-port path to ``m_axi_wdata[30]`` at -22.93 ps; with the constraints read again after the SPEF, as sign-off and ``flow/views.tcl`` read them, the worst path is ``u_assigner.r1_entry[32]`` to ``u_desc_cache.slot_count[200][6]`` at +4.90 ps. The check now reads the constraints again before each of its three timings. Run again on r14b it reads the same 71.5% of nets, and on ``clk_core`` an estimate of +16.4 ps against +4.9 ps extracted, a gap of 0.98% of the period (``clk_reg`` 0.85%, ``clk_rrb`` 0.38%).
+
+Sign-off timing on r14b before any ECO
+--------------------------------------
+
+``signoff run signoff/zws_top.toml -D final=6_final --only timing -j 4`` on r14b's finished layout (45.5 minutes) judged what the ECO has to mend. It gave ``SIGNOFF FAIL`` on three checks, with ``parasitics``, ``corners``, ``exceptions``, ``constrained`` and ``sdc`` passing:
+
+* ``slack``: setup +4.9 ps at SS; func hold -3.0 ps at SS on one endpoint (a scan input inside ``u_desc_cache``), and shift hold -53.8 ps at SS (-37.9 ps at FF) from ``scan_in[0]`` on 7 endpoints.
+* ``clocks``: clock slew 141.8 ps at TT on 117 of 25,451 clock pins (60 ps allowed), as r12 had before its ECOs.
+* ``electrical``: data slew over 320 ps on 393 pins at SS (worst 509.4 ps, 197 at FF, among them clock-gate scan enables at 407 ps), and one output at 23.8 fF against 23.04 fF.
+
+Detailed routing and ECO plan of r14
+------------------------------------
+
+r14, with the density values of the flow on main, was routed in detail and finished in its own build folder (``make build/zws_top/6_final.odb THREADS=8``, the flow's files identical to commit 5fec3fb's). The router took 76.2 minutes at a peak of 23.7 GB, with 51,472, 7,804, 5,472, 136, 3 and 0 violations in its passes, and the finish stage wrote 115,394 cells. ``make build/zws_top/7_1_eco.checked THREADS=8`` then extracted it at SS and at FF and ran the ECO's plan, its repair on a fresh load and its check:
+
+.. list-table:: r14 from the extraction to the ECO check, ``clk_core`` (ps)
+   :header-rows: 1
+
+   * - Step
+     - Setup at SS
+     - Hold at SS, FF
+   * - global route (``6_1_grt``), the margin check's figure
+     - +20.9
+     - -
+   * - after shift-mode hold repair (``6_1_grt_shift_func``)
+     - +14.5
+     - -
+   * - extraction, func only (``flow/views.tcl``)
+     - -16.3
+     - -4.9, +1.6
+   * - extraction, the ECO's start, shift-mode hold from the scan inputs included
+     - -16.3
+     - -51.6, -35.9
+   * - the ECO's plan
+     - +7.3
+     - +9.5, +10.1
+   * - the ECO's repair on a fresh load
+     - +10.8
+     - +19.1, +8.7
+   * - the ECO's check of the whole list (``scripts/eco_check.tcl``)
+     - +10.8
+     - met at both corners, 0 slew violations
+
+Global route to extraction lost 37.2 ps on ``clk_core``, of which the shift-mode hold repair after global route spent 6.4 ps, against r14b's 13.3 ps and a margin of 10 ps; so setup was not met before the ECO, which the release plan had expected. The worst extracted path, ``u_ingress.queue_read[2]`` to ``u_ingress.tag[0]``, carries three HB4xp67 delay cells (303 ps) that the shift-mode hold repair put there after global route. The plan made one of them an HB1xp67 at SLVT, split 252 of 263 data nets over 288 ps with 399 buffers (9 kept whole for setup), added 20 buffers on the 26 clock nets that it found over 60 ps, upsized two clock gates and repaired hold, the scan inputs included; the repair on a fresh load swapped one cell from RVT to LVT and added no delay cell. The list holds 3 swaps, 760 added cells and 278 deleted nets, and touches 1,038 nets. The replay of the list, which reroutes those nets, needs about 25 GB beside the release run's detailed routing (24 GB) and was not run on r14; the release run, whose databases equal r14's from synthesis to global route, runs it.
 
 Not run or not checked
 ----------------------

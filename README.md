@@ -67,7 +67,7 @@ It runs `signoff run signoff/zws_top.toml --only lock,design,bench,coverage,muta
 | `make eco-check` | the ECO stage before the replay: the change list applied without routing to a fresh load of `6_final` with its extraction, every changed net estimated (clock nets too), and timed for setup at SS, hold at SS and FF and slew; it fails on any miss or slew violation, and the replay waits for it |
 | `make handoff` | the hand-off views from the finished layout: abstract, Liberty model and SPEF at SS, TT and FF, netlist, GDS and SDC copies, with the model compared against the block and linked in an empty top |
 | `make flow-release` | the flow's first version from one run: technology set-up, cell lists, layer RC and margin table, in `build/flow_v1` |
-| `make signoff` | the layout to GDS and the ECO, `signoff run` with every check, then every own script below; at 8 threads, 3 hours 50 minutes to the final layout from an empty `build/`, then 1 hour 50 minutes for the command and the own scripts. `SIGNOFF_FLAGS=--record` records the run's figures in `runs/signoff.csv` |
+| `make signoff` | the layout to GDS and the ECO, then `signoff run` with every check and, beside it, every own script below; the command's output is kept in `build/zws_top/logs/signoff_run.log` and printed once both end. `SIGNOFF_FLAGS=--record` records the run's figures in `runs/signoff.csv` |
 | `make backend-checks` | the own scripts: scan shift simulation, RC correlation, margin table, SLVT share, SRAM hold cells, hold cells on scan-only paths, four-state reset run, latency proof and the floorplan check |
 | `make picture` | the layout picture for this page |
 | `make model` | the Murphi protocol models (needs the Debian package rumur; not part of CI) |
