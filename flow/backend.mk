@@ -79,6 +79,7 @@ ECO_SCRIPTS := flow/eco_plan.tcl flow/eco_fix.tcl flow/eco_lib.tcl flow/eco_appl
 $(OUT)/.eco.stamp: $(ECO_SCRIPTS) $(BACKEND_COMMON) $(OUT)/6_final.odb $(OUT)/6_final.SS.spef $(OUT)/6_final.FF.spef FORCE
 	$(call stamp,$(SETUP_REPAIR) $(HOLD_REPAIR))
 $(OUT)/7_1_eco_plan.changes: $(OUT)/.eco.stamp
+	rm -f $(OUT)/7_1_eco.extra_pins
 	$(call run_openroad,flow/eco_plan.tcl,7_1_eco_plan)
 $(OUT)/7_1_eco.changes: $(OUT)/7_1_eco_plan.changes
 	$(call run_openroad,flow/eco_fix.tcl,7_1_eco_fix)
@@ -87,8 +88,23 @@ $(OUT)/7_1_eco.checked: $(OUT)/7_1_eco.changes
 	$(call run_openroad,scripts/eco_check.tcl,eco_check)
 	touch $@
 eco-check: $(OUT)/7_1_eco.checked
+# The replay. The router can stop on a pin without an access point (DRT-1231) on a cell that the list left alone;
+# the pin then goes on 7_1_eco.extra_pins, whose cells' nets lose their wires too on the next try, up to ECO_ROUTE_TRIES.
+ECO_ROUTE_TRIES ?= 4
 $(OUT)/7_1_eco.odb: $(OUT)/7_1_eco.checked
-	$(call run_openroad,flow/eco.tcl,7_1_eco)
+	@mkdir -p $(OUT)/logs $(SCRATCH)
+	@for try in $$(seq $(ECO_ROUTE_TRIES)); do \
+	    if /usr/bin/time -f "7_1_eco: elapsed %e s, peak memory %M kB" -o $(OUT)/logs/7_1_eco.time \
+	        $(OPENROAD) -threads $(THREADS) flow/eco.tcl 2>&1 | tee $(OUT)/logs/7_1_eco.log; then \
+	        cat $(OUT)/logs/7_1_eco.time; exit 0; \
+	    fi; \
+	    pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(OUT)/logs/7_1_eco.log | head -1); \
+	    if [ -z "$$pin" ]; then echo "eco: the replay failed, and not on a pin without an access point"; exit 1; fi; \
+	    cp $(OUT)/logs/7_1_eco.log $(OUT)/logs/7_1_eco.try$$try.log; \
+	    echo "$$pin" >> $(OUT)/7_1_eco.extra_pins; \
+	    echo "eco: try $$try stopped at $$pin, which had no access point; its cell's nets lose their wires on the next try"; \
+	done; \
+	echo "eco: no route after $(ECO_ROUTE_TRIES) tries"; exit 1
 $(OUT)/.eco_final.stamp: flow/finish.tcl flow/load.tcl $(OUT)/7_1_eco.odb FORCE
 	$(call stamp,)
 $(OUT)/7_eco.odb: $(OUT)/.eco_final.stamp

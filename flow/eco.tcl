@@ -151,6 +151,22 @@ if {[file exists $extra_list]} {
     close $handle
     puts "eco: nets from $extra_list added"
 }
+# A pin that the router found without an access point on an earlier try (DRT-1231), on a cell that the list left alone:
+# the old wires around it block the access, so every net of that cell loses its wires too
+set pin_list $out/7_1_eco.extra_pins
+if {[file exists $pin_list]} {
+    set handle [open $pin_list]
+    foreach pin [split [string trim [read $handle]] \n] {
+        set cut [string last / $pin]
+        if {$cut < 0} {
+            error "eco: $pin in $pin_list names no pin"
+        }
+        set inst [find_inst [string range $pin 0 [expr {$cut - 1}]]]
+        note_nets $inst
+        puts "eco: nets of [$inst getName] rerouted, after $pin had no access point"
+    }
+    close $handle
+}
 set rerouted 0
 dict for {name unused} $changed_nets {
     set net [$block findNet $name]
