@@ -339,6 +339,15 @@ Each run below was made from the commit that its record names, with the project'
      - 0
      - 0 (router)
      - -
+   * - r14-release-1
+     - ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean clone of 5fec3fb with an empty build folder: every database equal to r14's through the ECO's change list; the ECO's replay stopped after 16.7 minutes on a pin without an access point (DRT-1231), 3 hours 23 minutes into the run; no sign-off
+     - 115,394 finished
+     - as r14
+     - as r14
+     - as r14
+     - 0
+     - 0 (router, before the ECO)
+     - -
    * - r14b-timing
      - ``signoff run --only timing`` on r14b's finished layout before any ECO
      - 115,340

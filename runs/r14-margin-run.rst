@@ -243,6 +243,35 @@ r14, with the density values of the flow on main, was routed in detail and finis
 
 Global route to extraction lost 37.2 ps on ``clk_core``, of which the shift-mode hold repair after global route spent 6.4 ps, against r14b's 13.3 ps and a margin of 10 ps; so setup was not met before the ECO, which the release plan had expected. The worst extracted path, ``u_ingress.queue_read[2]`` to ``u_ingress.tag[0]``, carries three HB4xp67 delay cells (303 ps) that the shift-mode hold repair put there after global route. The plan made one of them an HB1xp67 at SLVT, split 252 of 263 data nets over 288 ps with 399 buffers (9 kept whole for setup), added 20 buffers on the 26 clock nets that it found over 60 ps, upsized two clock gates and repaired hold, the scan inputs included; the repair on a fresh load swapped one cell from RVT to LVT and added no delay cell. The list holds 3 swaps, 760 added cells and 278 deleted nets, and touches 1,038 nets. The replay of the list, which reroutes those nets, needs about 25 GB beside the release run's detailed routing (24 GB) and was not run on r14; the release run, whose databases equal r14's from synthesis to global route, runs it.
 
+First release run (r14-release-1)
+---------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` ran on a clean clone of commit 5fec3fb, whose flow stages equal r14's, with an empty build folder. Every database and change list that it wrote equals r14's byte for byte, from the synthesized netlist through ``6_2_drt.odb``, ``6_final.odb`` and ``7_1_eco.changes`` (checked by MD5). Its stages took:
+
+.. list-table:: r14-release-1 stage times at 8 threads
+   :header-rows: 1
+
+   * - Stages
+     - Minutes
+   * - technology set-up, synthesis, floorplan, scan swap, power grid
+     - 7.5
+   * - global placement (timing-driven) and chain stitching
+     - 24.4
+   * - placement repair and legalization
+     - 3.9
+   * - clock tree stage, then shift-mode hold repair and its func report
+     - 33.1
+   * - global route stage, then shift-mode hold repair and its func report
+     - 26.6
+   * - detailed route (peak 23.6 GB), finish
+     - 71.8
+   * - extraction at SS and FF, the ECO's plan, repair and check
+     - 19.1
+   * - the ECO's replay, until it stopped
+     - 16.7
+
+The replay stopped after 16.7 minutes, before routing, with ``[ERROR DRT-1231] Pin u_desc_cache.g_zone\[162\].zone_tag\[13\]$_DFF_P_/D does not have access point``, a pin of a cell that the change list had not touched. The sign-off command and the own scripts did not run, so the run signed nothing off, and ``runs/signoff.csv`` was not written. The sign-off tool's notes on closing name this stop: the old wires of a cell beside new ones can block its pin, and rerouting that cell's nets lets the router through. The replay now does that by itself: the make rule reads the pin from the router's message, adds it to ``7_1_eco.extra_pins``, and runs the replay again, where every net of that pin's cell loses its wires with the changed nets (at most four tries; ``flow/eco.tcl``, ``flow/backend.mk``). The plan stage deletes that file, so that a new change list starts without it.
+
 Not run or not checked
 ----------------------
 

@@ -8,7 +8,7 @@ The picture is the routed layout of run r12 after its sixth ECO (346.0 x 177.1 u
 
 **Release 1.0: commit c63eb00, signed off (SIGNOFF PASS, run r12-release).** The release holds the design (`rtl/`, `constraints/`), the hand-off views that `make handoff` builds from the signed-off layout, and the flow's first version that `make flow-release` writes (technology set-up, cell lists, layer RC and margin table). `make signoff SIGNOFF_FLAGS=--record THREADS=8` on a clean clone of c63eb00 gives SIGNOFF PASS with 28 checks passed in 125 minutes. Its figures in `runs/signoff.csv` and every figure and verdict in its report equal those of run r12-eco6, the first run that passed on this layout. The clone's build folder began empty, and only `make final` from a clean clone of commit 5f43c39 had filled it (run r12-rebuild, 3 hours 50 minutes, whose stages have the same inputs as c63eb00's), so `make final` ran nothing in the release clone. Two view stamps in that folder were written again by hand after r12-rebuild, as its record says. Setup is met at every corner in both modes (+12.9 ps at SS, on `u_spill.slot_has_group[103]` to `u_desc_cache.candidates_held[152]`), hold too (+6.1 ps at FF), with clock slew at most 50.5 ps at TT, no data slew or capacitance violation (worst 317.9 ps against 320 ps), port registers within their skew limit, and DRC, LVS, equivalence, the comparison with the RTL, gate simulation, mutants, coverage, crossings, the power grid, IR drop and the constraint checks passing. The project's own scripts pass except two flow checks, which judge the flow's estimates and not the layout: the layer RC correlation (69.2% of nets within 10%, 90% needed) and the setup margin table (+56.0, +6.9 and -135.2 ps against 100, 250 and 35 ps). Both are listed in `signoff/pending` with their cause and attempts, and with either failing `make signoff` exits non-zero after the command's SIGNOFF PASS. The hand-off views were built with `make handoff` from the release layout; the model is within 0.37 ps of the block at SS, TT and FF, and it links and times in an empty top.
 
-**After release 1.0.** The flow on main has moved on toward release 1.1 and is not yet signed off. Placement repairs setup to the margin, the tree stage moves late SRAM clocks ahead of their registers, stitches the scan chains again along the built tree and repairs setup on live global routes, and the tree and global-route stages repair setup again after hold repair. The density values of the layer RC are fitted again on release 1.0's layout. Run r14 took this flow to global route and holds the margin table derived from r13 at every stage: +95.3, +47.9 and +20.9 ps on `clk_core` against 95, 35 and 10 ps, with one hold path at -7.6 ps at FF left for the ECO and 1,860 scan-only delay cells where r12 had 10,542 (r14b, with release 1.0's density values: +95.3, +37.8 and +18.2 ps). r14b was routed and extracted with 0 router violations, setup +4.9 ps at SS and hold -3.0 ps at SS on one endpoint before any ECO. The ECO and sign-off have not been run on this flow, and release 1.0 (commit c63eb00) still builds from its own commit.
+**After release 1.0.** The flow on main has moved on toward release 1.1 and is not yet signed off. Placement repairs setup to the margin, the tree stage moves late SRAM clocks ahead of their registers, stitches the scan chains again along the built tree and repairs setup on live global routes, and the tree and global-route stages repair setup again after hold repair. The density values of the layer RC are fitted again on release 1.0's layout. Run r14 took this flow to global route and holds the margin table derived from r13 at every stage: +95.3, +47.9 and +20.9 ps on `clk_core` against 95, 35 and 10 ps, with one hold path at -7.6 ps at FF left for the ECO and 1,860 scan-only delay cells where r12 had 10,542 (r14b, with release 1.0's density values: +95.3, +37.8 and +18.2 ps). r14 was routed with 0 router violations and read -16.3 ps of setup at SS on its extraction before the ECO: global route lost 37.2 ps, more than its 10 ps margin, 6.4 ps of it to the shift-mode hold repair after global route. The ECO's plan, repair and check passed in one pass with +10.8 ps of setup and hold met at SS and FF. The first release run of this flow (r14-release-1, a clean clone of 5fec3fb with an empty build folder) reproduced r14 byte for byte and stopped 3 hours 23 minutes in, in the ECO's replay, on a pin without an access point (DRT-1231) on a cell that the ECO had not touched; the replay now reroutes that cell's nets and tries again by itself. REPLAY_RESULT No layout of this flow has been through the sign-off command, and release 1.0 (commit c63eb00) still builds from its own commit.
 
 The six scripted ECOs that led to this layout are recorded in `runs/`: the first met hold but left clock slew at 105 pins, the second moved clock leaves and missed hold by 82 ps, the third missed hold by 8.2 ps behind a new leaf buffer, the fourth by 0.1 ps on a path that its hold repair had timed on a parasitic other than the extraction, the fifth missed setup by 0.88 ps through a buffer that it had put on a net to repair slew, and the sixth keeps such a net whole when its driver has under 50 ps of setup slack and repairs setup by Vt swaps on a fresh load.
 
@@ -32,8 +32,8 @@ The RTL is frozen. An RTL change needs a reason from a report, a review or a fai
 | SLVT share | at most 32% of cells | 4.5% | r12-release, `make slvt-share` |
 | Scan | 24 chains balanced within 5% | 24 chains of 1,057 to 1,104 flops (4.3% apart), 1 lockup latch; shift simulation passes on the routed netlist | r11 placement, r12-release `make scan-shift` |
 | IR drop | at most 2.5% per rail, 1.5 mW per staging SRAM, 0.8 mW per other SRAM | 1.79% on VDD, 1.39% on VSS, at 43.3 mW | r12-release, sign-off `power`, `ir` |
-| Setup margin table (requirement 4) | a table written before the run: release 1.0 was judged by r10's (100, 250 and 35 ps on `clk_core`), the flow on main by r13's losses (95, 35 and 10 ps) | release 1.0: +56.0, +6.9 and -135.2 ps (open). Flow on main: +95.3, +47.9 and +20.9 ps, met on every clock to global route; not yet routed or signed off | r12-release; r14, `make margin-check` to global route |
-| Layer RC correlation (requirement 3) | capacitance within 10% on 90% of nets over 20 um; WNS within 3% of the period | density-scaled estimate: 69.2% of nets (open); WNS 1.18% of the period on `clk_core`. Values fitted again on r12: 71.5% of nets and a WNS gap of 0.19% on r14b's routed layout, which they were not fitted on (open) | r12-release; `scripts/rc_correlation.tcl` on r14b's `6_final` |
+| Setup margin table (requirement 4) | a table written before the run: release 1.0 was judged by r10's (100, 250 and 35 ps on `clk_core`), the flow on main by r13's losses (95, 35 and 10 ps) | release 1.0: +56.0, +6.9 and -135.2 ps (open). Flow on main: +95.3, +47.9 and +20.9 ps, met on every clock to global route; routed, -16.3 ps at SS on the extraction before the ECO; not yet signed off | r12-release; r14, `make margin-check` to global route, `flow/views.tcl` on r14's `6_final` |
+| Layer RC correlation (requirement 3) | capacitance within 10% on 90% of nets over 20 um; WNS within 3% of the period | density-scaled estimate: 69.2% of nets (open); WNS 1.18% of the period on `clk_core`. Values fitted again on r12: 71.5% of nets on r14b's routed layout, which they were not fitted on (open), and a WNS gap of 0.98% once the check reads the constraints after each annotation as sign-off does (0.19% before) | r12-release; `scripts/rc_correlation.tcl` on r14b's `6_final` |
 | SRAM hold cells | hold cells per SRAM input pin reported | 98 hold cells on 1,411 pins, 0.07 a pin (r10: 1.58) | r12-release, `make sram-hold` |
 | Testbench | every run passes | every run on the RTL, and on the synthesized and final netlists from four starts | r12-release, sign-off `bench`, `gatesim` |
 | Comparison with the RTL | the final netlist matches the RTL | passes; 2 of 79,005 compare points rest on random cycles | r12-release, sign-off `rtl` |
