@@ -331,7 +331,7 @@ Each run below was made from the commit that its record names, with the project'
      - 0 (router)
      - -
    * - r14
-     - r14b with the density values fitted on r12, from r14b's placement in a build folder of its own; margin check passes at every stage; routed in detail and extracted, then the ECO's plan, repair and check (``make build/zws_top/7_1_eco.checked``); its replay, with the release run's pin without access point rerouted, stopped on a second such pin in its third pass, and the second try routed with 0 violations in 31.0 minutes (``7_eco``, 116,154 cells, not extracted)
+     - r14b with the density values fitted on r12, from r14b's placement in a build folder of its own; margin check passes at every stage; routed in detail and extracted, then the ECO's plan, repair and check (``make build/zws_top/7_1_eco.checked``); its replay, with the release run's pin without access point rerouted, stopped on a second such pin in its third pass, and the second try routed with 0 violations in 31.0 minutes (``7_eco``, 116,154 cells: +9.4 setup at SS, hold +20.3 at SS and +10.3 at FF on its extraction, func mode, no sign-off)
      - 125,622 after global route, 115,394 finished
      - +95.3 placement, +47.9 tree, +20.9 global route (margins 95, 35, 10); -16.3 at SS on the extraction before the ECO; +10.8 in the ECO check
      - -16.3 before the ECO, 0 in the ECO check

@@ -272,12 +272,12 @@ First release run (r14-release-1)
 
 The replay stopped after 16.7 minutes, before routing, with ``[ERROR DRT-1231] Pin u_desc_cache.g_zone\[162\].zone_tag\[13\]$_DFF_P_/D does not have access point``, a pin of a cell that the change list had not touched. The sign-off command and the own scripts did not run, so the run signed nothing off, and ``runs/signoff.csv`` was not written. The sign-off tool's notes on closing name this stop: the old wires of a cell beside new ones can block its pin, and rerouting that cell's nets lets the router through. The replay now does that by itself: the make rule reads the pin from the router's message, adds it to ``7_1_eco.extra_pins``, and runs the replay again, where every net of that pin's cell loses its wires with the changed nets (at most four tries; ``flow/eco.tcl``, ``flow/backend.mk``). The plan stage deletes that file, so that a new change list starts without it.
 
-The rule was tried on r14's build folder, whose change list equals the release run's, with the release run's pin written into ``7_1_eco.extra_pins`` beforehand (``make -o build/zws_top/7_1_eco.checked build/zws_top/7_1_eco.odb THREADS=8``). With that cell's nets rerouted, 1,392 nets in all, the replay passed pin access and routed two passes with 7,881 and 296 violations. In its third pass it stopped the same way on another cell that the list had not touched, ``u_ingress.g_queue\[18\].stored\[34\]$_DFF_P_/D``, 30 minutes after loading. The rule read the pin, added it to the list, and started a second try with 1,397 nets. That try routed the replay with 0 violations in five passes (7,936, 300, 167, 2 and 0), 31.0 minutes from load at a peak of 26.4 GB, and the finish stage wrote ``7_eco`` with 116,154 cells. A stop in a later pass shows that the router can meet such a pin in any pass, not only in pin access before routing. Each stop costs 17 to 30 minutes, so a release run from empty should count on two stops here. ``7_eco`` was not extracted or signed off. Rerouting the nets of every cell beside a new one before the first try would avoid the stops, at the cost of more rerouted nets; it was not tried.
+The rule was tried on r14's build folder, whose change list equals the release run's, with the release run's pin written into ``7_1_eco.extra_pins`` beforehand (``make -o build/zws_top/7_1_eco.checked build/zws_top/7_1_eco.odb THREADS=8``). With that cell's nets rerouted, 1,392 nets in all, the replay passed pin access and routed two passes with 7,881 and 296 violations. In its third pass it stopped the same way on another cell that the list had not touched, ``u_ingress.g_queue\[18\].stored\[34\]$_DFF_P_/D``, 30 minutes after loading. The rule read the pin, added it to the list, and started a second try with 1,397 nets. That try routed the replay with 0 violations in five passes (7,936, 300, 167, 2 and 0), 31.0 minutes from load at a peak of 26.4 GB, and the finish stage wrote ``7_eco`` with 116,154 cells. ``flow/views.tcl`` (through make, at 4 threads) read its extraction at +9.4 ps of setup and +20.3 ps of hold at SS and +10.3 ps of hold at FF on ``clk_core`` in func mode (``clk_rrb`` +210.6 and +11.3 ps, ``clk_reg`` +5,335.2 and +13.0 ps). A stop in a later pass shows that the router can meet such a pin in any pass, not only in pin access before routing. Each stop costs 17 to 30 minutes, so a release run from empty should count on two stops here. ``7_eco`` was not run through the sign-off command, and shift mode was not timed on it. Rerouting the nets of every cell beside a new one before the first try would avoid the stops, at the cost of more rerouted nets; it was not tried.
 
 Not run or not checked
 ----------------------
 
-* Detailed routing and extraction were not run on r14a. The ECO's replay finished on r14 only on its retry, with two pins written in by the rule (the first from the release run's log); ``7_eco`` was not extracted, and the sign-off command ran on no layout of this flow after an ECO; only r14b's layout before any ECO was timed by it (``--only timing``).
+* Detailed routing and extraction were not run on r14a. The ECO's replay finished on r14 only on its retry, with two pins written in by the rule (the first from the release run's log); ``7_eco`` was timed only by ``flow/views.tcl`` in func mode, and the sign-off command ran on no layout of this flow after an ECO; only r14b's layout before any ECO was timed by it (``--only timing``).
 * The shift-mode hold repair after the tree spends func setup: ``5_cts_shift_func`` reads -23.8 ps, which the global-route stage repairs. It keeps a setup margin of 0, and it was not changed.
 * The eight staging SRAMs lead their registers by 81 to 98 ps at SS, more than the 40 ps that the specification allows for an SRAM, as in r12.
 * Hops inside a leaf are longer than in the location order (53% more hop wire). No slew repair runs on the new scan nets before global route.
