@@ -75,17 +75,20 @@ $(OUT)/6_final.odb: $(OUT)/.final.stamp
 # Its detailed routing loads the whole layout (25 GB), so run make eco alone or under the heavy lock.
 HOLD_REPAIR ?=
 export HOLD_REPAIR
-ECO_SCRIPTS := flow/eco_plan.tcl flow/eco_fix.tcl flow/eco_lib.tcl flow/eco_apply.tcl scripts/eco_check.tcl flow/eco.tcl
+ECO_SCRIPTS := flow/eco_plan.tcl flow/eco_fix.tcl flow/eco_shift.tcl flow/eco_lib.tcl flow/eco_apply.tcl scripts/eco_check.tcl flow/eco.tcl
 $(OUT)/.eco.stamp: $(ECO_SCRIPTS) $(BACKEND_COMMON) $(OUT)/6_final.odb $(OUT)/6_final.SS.spef $(OUT)/6_final.FF.spef FORCE
 	$(call stamp,$(SETUP_REPAIR) $(HOLD_REPAIR))
 $(OUT)/7_1_eco_plan.changes: $(OUT)/.eco.stamp
 	rm -f $(OUT)/7_1_eco.extra_pins
 	$(call run_openroad,flow/eco_plan.tcl,7_1_eco_plan)
-$(OUT)/7_1_eco.changes: $(OUT)/7_1_eco_plan.changes
+$(OUT)/7_1_eco_fix.changes: $(OUT)/7_1_eco_plan.changes
 	$(call run_openroad,flow/eco_fix.tcl,7_1_eco_fix)
-# The check fails on any hold miss or slew violation, and the replay waits for it
+$(OUT)/7_1_eco.changes: $(OUT)/7_1_eco_fix.changes
+	$(call run_openroad,flow/eco_shift.tcl,7_1_eco_shift)
+# The check fails on any hold miss or slew violation in either mode, and the replay waits for it
 $(OUT)/7_1_eco.checked: $(OUT)/7_1_eco.changes
-	$(call run_openroad,scripts/eco_check.tcl,eco_check)
+	$(call run_openroad,scripts/eco_check.tcl,eco_check,ECO_CHECK_MODE=func)
+	$(call run_openroad,scripts/eco_check.tcl,eco_check_shift,ECO_CHECK_MODE=shift)
 	touch $@
 eco-check: $(OUT)/7_1_eco.checked
 # The replay. The router can stop on a pin without an access point (DRT-1231) on a cell that the list left alone;

@@ -35,50 +35,6 @@ report_stage 7_1_eco_fix_start
 # Hold target at both corners. The sign-off gap on the path that this repair was made for was 0.14 ps
 # (-0.24 ps on a fresh load with e4's list applied, -0.1 ps in sign-off, r12-eco4); 5 ps leaves room for the replay's routing of the changed nets.
 set hold_target 5.0
-set hold_variants {}
-foreach size {1 2 3 4} {
-    foreach flavour {SL L R} {
-        if {"HB${size}xp67_ASAP7_75t_$flavour" in $hold_cells} {
-            lappend hold_variants HB${size}xp67_ASAP7_75t_$flavour
-        }
-    }
-}
-proc pin_slack {pin side {scenes ""}} {
-    if {$scenes eq ""} {
-        set paths [find_timing_paths -to $pin -path_delay $side -group_path_count 1]
-    } else {
-        set paths [find_timing_paths -to $pin -path_delay $side -scenes $scenes -group_path_count 1]
-    }
-    if {[llength $paths] == 0} {
-        return 1e9
-    }
-    return [sta::time_sta_ui [[lindex $paths 0] slack]]
-}
-
-# Put a delay cell in front of a register or SRAM input pin, and estimate the two nets that it changes
-set hold_added 0
-proc insert_hold_cell {pin master} {
-    global block hold_added
-    set iterm [sta::sta_to_db_pin $pin]
-    set net [$iterm getNet]
-    set name holdbuf_eco_$hold_added
-    set new_net net_eco_hold_$hold_added
-    incr hold_added
-    [odb::dbNet_create $block $new_net] setSigType SIGNAL
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    lassign [pin_xy $iterm] x y
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    connect_pin [get_nets [$net getName]] [get_pins $name/A]
-    connect_pin [get_nets $new_net] [get_pins $name/Y]
-    disconnect_pin [get_nets [$net getName]] $pin
-    connect_pin [get_nets $new_net] $pin
-    est::estimate_parasitic_net [get_nets [$net getName]]
-    est::estimate_parasitic_net [get_nets $new_net]
-    touch_net [$net getName]
-    touch_net $new_net
-    return $name
-}
 
 # Faster threshold-voltage variants of a cell, in the order tried
 proc faster_variants {master} {
@@ -145,48 +101,6 @@ proc fix_setup {target} {
     return $swaps
 }
 
-# Each endpoint under the target at either corner takes the first delay cell, from the fastest, that brings it to the target
-# while its setup slack stays at 0 ps or more; where none does, the slowest that keeps setup, and a later pass adds another.
-set hold_cells_added {}
-proc fix_hold {target} {
-    global hold_variants hold_cells_added
-    for {set pass 1} {$pass <= 3} {incr pass} {
-        set endpoints {}
-        foreach path_end [find_timing_paths -path_delay min -slack_max $target -group_path_count 100000 -endpoint_path_count 1] {
-            set pin [$path_end pin]
-            if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL"} {
-                puts [format "eco_fix: hold %.2f ps at port %s, left" [sta::time_sta_ui [$path_end slack]] [get_full_name $pin]]
-                continue
-            }
-            lappend endpoints [list $pin [sta::time_sta_ui [$path_end slack]]]
-        }
-        puts "eco_fix: pass $pass, [llength $endpoints] endpoints under $target ps of hold slack"
-        if {[llength $endpoints] == 0} break
-        foreach endpoint $endpoints {
-            lassign $endpoint pin before
-            set setup_before [pin_slack $pin max]
-            set name [insert_hold_cell $pin [lindex $hold_variants 0]]
-            set sta_inst [sta::find_instance $name]
-            set kept ""
-            foreach variant $hold_variants {
-                replace_cell $sta_inst $variant
-                set hold [pin_slack $pin min]
-                set setup [pin_slack $pin max]
-                if {$setup < 0.0} break
-                set kept $variant
-                if {$hold >= $target} break
-            }
-            if {$kept eq ""} {
-                error "eco_fix: a delay cell in front of [get_full_name $pin] breaks its setup ($setup_before ps before)"
-            }
-            replace_cell $sta_inst $kept
-            lappend hold_cells_added $name
-            puts [format "eco_fix: %s in front of %s, hold %.2f to %.2f ps, setup %.2f to %.2f ps" $kept [get_full_name $pin] \
-                $before [pin_slack $pin min] $setup_before [pin_slack $pin max]]
-        }
-    }
-}
-
 # Read the extraction again and estimate every changed net, so that no net keeps an estimate that a swap or a repair left on it
 proc refresh_parasitics {} {
     global out
@@ -224,4 +138,4 @@ foreach name $hold_cells_added {
 }
 report_check_types -max_slew -max_capacitance -violators
 report_stage 7_1_eco_fix
-write_changes base $out/7_1_eco.changes flow/eco_fix.tcl
+write_changes base $out/7_1_eco_fix.changes flow/eco_fix.tcl

@@ -1,9 +1,11 @@
 # Procedures shared by the ECO stages: the plan (flow/eco_plan.tcl), its hold and slew repair on a fresh load (flow/eco_fix.tcl),
-# the check of the change list (scripts/eco_check.tcl) and the replay (flow/eco.tcl)
+# the shift-mode hold repair (flow/eco_shift.tcl), the check of the change list (scripts/eco_check.tcl) and the replay (flow/eco.tcl)
 
-# Slew is repaired to 10% under the 320 ps limit. In r12-eco4 _114081_/B read 301.4 ps at SS on 6_final, under the 304 ps that a 5% margin repairs to,
+# Slew is repaired to 15% under the 320 ps limit. In r12-eco4 _114081_/B read 301.4 ps at SS on 6_final, under the 304 ps that a 5% margin repairs to,
 # and 323.2 ps in sign-off: the replay's routing around new cells put 19.8 fF of wire on its net against 18.4 fF, and its driver's slew rose 7%.
-set eco_slew_margin 10
+# In r14 the replay rerouted two nets that the list left alone, 60 um from their AO21x1 drivers to _114127_/B and _114060_/B, with 20% more wire,
+# and their slew rose from 279.7 and 274.6 ps, under the 288 ps of a 10% margin, to 334.5 and 328.0 ps. No other such pin rose more than 7.2%.
+set eco_slew_margin 15
 
 proc find_inst {name} {
     set inst [[ord::get_db_block] findInst $name]
@@ -55,6 +57,18 @@ proc read_eco_timing {} {
     set_propagated_clock [all_clocks]
     unset_case_analysis [get_ports scan_en]
     set_false_path -setup -from [get_ports scan_in*] -to [get_clocks clk_rrb]
+}
+
+# Read the finished layout's extraction at each corner, then the shift constraints, in the same order as read_eco_timing.
+# The func constraints leave the paths between the core and register clocks to a bound without hold, while shift times them;
+# on r14's 6_final, shift hold was -7.4 ps at SS at reg_rdata[9], which no ECO stage timed and sign-off found at -4.5 ps after the replay.
+proc read_eco_shift_timing {} {
+    global out
+    set_estimates
+    read_spef -corner slow $out/6_final.SS.spef
+    read_spef -corner fast $out/6_final.FF.spef
+    read_constraints $::env(SDC_SHIFT)
+    set_propagated_clock [all_clocks]
 }
 
 # Note every net, and every cell's master, place and pin nets, in the global dicts named by prefix
@@ -215,4 +229,95 @@ proc write_changes {prefix file writer} {
         error "eco: $removed cells removed, which the replay cannot carry"
     }
     puts "eco: wrote $file"
+}
+
+# Delay cells for hold repair, from the fastest
+set hold_variants {}
+foreach size {1 2 3 4} {
+    foreach flavour {SL L R} {
+        if {"HB${size}xp67_ASAP7_75t_$flavour" in $hold_cells} {
+            lappend hold_variants HB${size}xp67_ASAP7_75t_$flavour
+        }
+    }
+}
+proc pin_slack {pin side {scenes ""}} {
+    if {$scenes eq ""} {
+        set paths [find_timing_paths -to $pin -path_delay $side -group_path_count 1]
+    } else {
+        set paths [find_timing_paths -to $pin -path_delay $side -scenes $scenes -group_path_count 1]
+    }
+    if {[llength $paths] == 0} {
+        return 1e9
+    }
+    return [sta::time_sta_ui [[lindex $paths 0] slack]]
+}
+
+# Put a delay cell in front of a register or SRAM input pin, and estimate the two nets that it changes
+# A stage names its cells and nets with its own prefix (hold_prefix), so that the stages' additions never share a name.
+set hold_added 0
+set hold_prefix hold
+proc insert_hold_cell {pin master} {
+    global hold_added hold_prefix
+    set block [ord::get_db_block]
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set name ${hold_prefix}buf_eco_$hold_added
+    set new_net net_eco_${hold_prefix}_$hold_added
+    incr hold_added
+    [odb::dbNet_create $block $new_net] setSigType SIGNAL
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    lassign [pin_xy $iterm] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    connect_pin [get_nets [$net getName]] [get_pins $name/A]
+    connect_pin [get_nets $new_net] [get_pins $name/Y]
+    disconnect_pin [get_nets [$net getName]] $pin
+    connect_pin [get_nets $new_net] $pin
+    est::estimate_parasitic_net [get_nets [$net getName]]
+    est::estimate_parasitic_net [get_nets $new_net]
+    touch_net [$net getName]
+    touch_net $new_net
+    return $name
+}
+
+# Each endpoint under the target at either corner takes the first delay cell, from the fastest, that brings it to the target
+# while its setup slack stays at 0 ps or more; where none does, the slowest that keeps setup, and a later pass adds another.
+set hold_cells_added {}
+proc fix_hold {target} {
+    global hold_variants hold_cells_added
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set endpoints {}
+        foreach path_end [find_timing_paths -path_delay min -slack_max $target -group_path_count 100000 -endpoint_path_count 1] {
+            set pin [$path_end pin]
+            if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL"} {
+                puts [format "eco: hold %.2f ps at port %s, left" [sta::time_sta_ui [$path_end slack]] [get_full_name $pin]]
+                continue
+            }
+            lappend endpoints [list $pin [sta::time_sta_ui [$path_end slack]]]
+        }
+        puts "eco: pass $pass, [llength $endpoints] endpoints under $target ps of hold slack"
+        if {[llength $endpoints] == 0} break
+        foreach endpoint $endpoints {
+            lassign $endpoint pin before
+            set setup_before [pin_slack $pin max]
+            set name [insert_hold_cell $pin [lindex $hold_variants 0]]
+            set sta_inst [sta::find_instance $name]
+            set kept ""
+            foreach variant $hold_variants {
+                replace_cell $sta_inst $variant
+                set hold [pin_slack $pin min]
+                set setup [pin_slack $pin max]
+                if {$setup < 0.0} break
+                set kept $variant
+                if {$hold >= $target} break
+            }
+            if {$kept eq ""} {
+                error "eco: a delay cell in front of [get_full_name $pin] breaks its setup ($setup_before ps before)"
+            }
+            replace_cell $sta_inst $kept
+            lappend hold_cells_added $name
+            puts [format "eco: %s in front of %s, hold %.2f to %.2f ps, setup %.2f to %.2f ps" $kept [get_full_name $pin] \
+                $before [pin_slack $pin min] $setup_before [pin_slack $pin max]]
+        }
+    }
 }

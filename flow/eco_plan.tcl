@@ -401,14 +401,6 @@ report_check_types -max_slew -max_capacitance -violators
 # Speed up the hold cells on paths that miss setup, as far as hold at the fast corner allows.
 # In r12 global-route hold repair put HB4xp67 cells of up to 241 ps on the long branch of three endpoints that also had short paths, leaving setup -136 ps.
 # Each cell takes the fastest hold cell that improves setup TNS and keeps fast-corner hold at 5 ps or at its old figure if that was lower.
-set hold_variants {}
-foreach size {1 2 3 4} {
-    foreach flavour {SL L R} {
-        if {"HB${size}xp67_ASAP7_75t_$flavour" in $hold_cells} {
-            lappend hold_variants HB${size}xp67_ASAP7_75t_$flavour
-        }
-    }
-}
 # Worst core-clock hold slack at the fast corner on paths that do not start at a scan input, which hold repair serves below
 proc register_hold {} {
     foreach path_end [find_timing_paths -path_group clk_core -path_delay min -scenes fast -group_path_count 50 -endpoint_path_count 1] {

@@ -2,7 +2,7 @@
 # The plan's own session times the nets that its repairs touched on other parasitics than their extraction, even where a repair was undone;
 # this session touches only the nets that the list changes, so every other net keeps its extraction.
 # Fails when setup misses at SS, hold misses at either corner or a pin is over the slew limit. Every changed net, clock nets included, is timed on its placement estimate.
-# Environment as for flow/eco_plan.tcl; ECO_CHANGES names the list (default $OUT_DIR/7_1_eco.changes).
+# Environment as for flow/eco_plan.tcl; ECO_CHANGES names the list (default $OUT_DIR/7_1_eco.changes), and ECO_CHECK_MODE the mode (func, the default, or shift).
 
 set flow_dir [file join [file dirname [info script]] .. flow]
 source [file join $flow_dir stages.tcl]
@@ -19,8 +19,19 @@ if {![file exists $changes_file]} {
     error "eco_check: no change list $changes_file"
 }
 
-# Extraction, then the constraints with hold from the scan inputs timed, as the plan reads them
-read_eco_timing
+# Extraction, then the constraints of the mode that ECO_CHECK_MODE names: func with hold from the scan inputs timed, as the plan reads them, or shift
+set mode func
+if {[info exists ::env(ECO_CHECK_MODE)]} {
+    set mode $::env(ECO_CHECK_MODE)
+}
+if {$mode eq "func"} {
+    read_eco_timing
+} elseif {$mode eq "shift"} {
+    read_eco_shift_timing
+} else {
+    error "eco_check: ECO_CHECK_MODE is $mode, not func or shift"
+}
+puts "eco_check: $mode mode"
 est::set_parasitics_src placement
 source $changes_file
 puts "eco_check: applied $changes_file"
