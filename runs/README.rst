@@ -357,5 +357,14 @@ Each run below was made from the commit that its record names, with the project'
      - -
      - -
      - -
+   * - r14-eco-signoff
+     - ``signoff run`` on r14's ``7_eco``, killed for memory after 6,657 s with 24 checks reported; electrical (4 pins to 334.5 ps at SS on two untouched nets that the replay rerouted), slack (shift hold -4.5 ps at SS at ``reg_rdata[9]``, untimed by the ECO) and clocks (110.7 ps at TT on one leaf that the plan only rerouted) failed
+     - 116,154
+     - +9.4 at SS on the flow's extraction
+     - -
+     - -4.5 at SS in shift mode
+     - -
+     - 0 (sign-off DRC)
+     - -
 
 Records: :doc:`r01-r03-synthesis`, :doc:`r04-r05-placement`, :doc:`r06-placement`, :doc:`r07-placement`, :doc:`r08-clock-tree`, :doc:`r09-global-route`, :doc:`r10-first-full-run`, :doc:`rc11-density-estimate`, :doc:`e10-eco-on-r10`, :doc:`r11-closure-run`, :doc:`r12-closure-run`, :doc:`r13-margin-attempt`, :doc:`r14-margin-run`.

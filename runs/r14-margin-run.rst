@@ -274,6 +274,35 @@ The replay stopped after 16.7 minutes, before routing, with ``[ERROR DRT-1231] P
 
 The rule was tried on r14's build folder, whose change list equals the release run's, with the release run's pin written into ``7_1_eco.extra_pins`` beforehand (``make -o build/zws_top/7_1_eco.checked build/zws_top/7_1_eco.odb THREADS=8``). With that cell's nets rerouted, 1,392 nets in all, the replay passed pin access and routed two passes with 7,881 and 296 violations. In its third pass it stopped the same way on another cell that the list had not touched, ``u_ingress.g_queue\[18\].stored\[34\]$_DFF_P_/D``, 30 minutes after loading. The rule read the pin, added it to the list, and started a second try with 1,397 nets. That try routed the replay with 0 violations in five passes (7,936, 300, 167, 2 and 0), 31.0 minutes from load at a peak of 26.4 GB, and the finish stage wrote ``7_eco`` with 116,154 cells. ``flow/views.tcl`` (through make, at 4 threads) read its extraction at +9.4 ps of setup and +20.3 ps of hold at SS and +10.3 ps of hold at FF on ``clk_core`` in func mode (``clk_rrb`` +210.6 and +11.3 ps, ``clk_reg`` +5,335.2 and +13.0 ps). A stop in a later pass shows that the router can meet such a pin in any pass, not only in pin access before routing. Each stop costs 17 to 30 minutes, so a release run from empty should count on two stops here. ``7_eco`` was not run through the sign-off command, and shift mode was not timed on it. Rerouting the nets of every cell beside a new one before the first try would avoid the stops, at the cost of more rerouted nets; it was not tried.
 
+Sign-off preview of r14's ECO layout (r14-eco-signoff)
+------------------------------------------------------
+
+``signoff run signoff/zws_top.toml -D final=7_eco`` ran on r14's ``7_eco`` after its GDS was streamed with ``flow/stream.py``, in r14's build folder, beside the second release run's early stages. It was killed by the kernel's out-of-memory handler after 6,657 s, when the release run's detailed route and an ECO test had grown beside it (the command's own process held 18.7 GB), so it gave no verdict. 24 checks had reported by then, and 21 of them passed, DRC, LVS, equivalence, gate simulation, mutants, crossings and power among them. Three failed:
+
+.. list-table:: r14-eco-signoff failures
+   :header-rows: 1
+
+   * - Check
+     - Finding
+     - Cause
+   * - electrical
+     - 4 pins over 320 ps at SS, worst ``_114127_/B`` at 334.5 ps
+     - two nets that the change list left alone, 60 um from AO21x1 drivers, were rerouted by the replay with 20% more wire (16.6 to 19.9 fF); on ``6_final`` their loads read 279.7 and 274.6 ps, under the 288 ps that the 10% margin repairs to
+   * - slack
+     - shift hold -4.5 ps at SS, ``u_regs.core_read_data[9]`` to ``reg_rdata[9]``
+     - already -7.4 ps on ``6_final`` (and -2.8 ps at ``reg_rdata[18]``); the ECO timed func mode only, where these core-to-register paths have a bound without hold
+   * - clocks
+     - 4 register clock pins over 60 ps at TT, worst 110.7 ps at ``u_desc_cache.g_zone[131].zone_tag[0]``
+     - the plan found the leaf at 94.4 ps at SS, but its 10 sinks made one group beside the buffer, so it was only rerouted, and came out at 117.7 ps at SS; the plan timed the renewed net without wire and read 54.0 ps
+
+The flow's own extraction of ``7_eco`` gives the same figures (334.5 ps at ``_114127_/B``, -4.47 ps at ``reg_rdata[9]``, 117.7 ps at SS on the clock pin), read with short OpenSTA sessions on r14's SPEF. The checks after ``placement`` (routing and IR drop among them) did not report.
+
+Three changes followed, each tried on r14's ``6_final`` through the ECO's plan, repair and check (outside make, in build folders of their own):
+
+* ``flow/eco_shift.tcl`` applies the repaired list to a fresh load, times it in shift mode and puts a delay cell in front of each endpoint under 5 ps of hold at either corner. On r14 it added two (``reg_rdata[9]`` from -7.43 to +7.85 ps, ``reg_rdata[18]`` from -2.78 to +10.98 ps). ``scripts/eco_check.tcl`` now runs once in each mode, and in shift mode it failed r14's old list at -7.43 ps, then passed the new one.
+* Slew is repaired to 15% under the limit (272 ps) instead of 10%. The plan then split 365 data nets with 580 buffers (252 with 399 before), both nets above among them, and the check passed with setup +10.82 ps at SS, the same as before. Of the 630 pins over 256 ps on both layouts, only these two rose more than 7.2% in the replay.
+* A clock leaf over 69 ps at SS whose sinks form one group beside its buffer now gets a buffer for each group of its sinks more than 15 um from the group's centre, whatever their count.
+
 Not run or not checked
 ----------------------
 

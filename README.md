@@ -52,7 +52,7 @@ The test command, which continuous integration runs through `.ci/run`, is:
 make ci
 ```
 
-It runs `signoff run signoff/zws_top.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement and chain stitching (`4_1_global`), then the floorplan and scan target check and `signoff run --early` on that database. Its global placement runs without timing weights (`GLOBAL_TIMING_DRIVEN=0`), because its checks judge constraints, taps, supplies, keep-outs and chains, which the weights do not change; `make global` and the rest of the flow place timing-driven. On a global placement the check judges the keep-outs by the rows, which legalization keeps to, and `make check` judges cell positions after legalization. `.ci/run` on a clean clone of commit d2f4039 with an empty home folder took 2,357 s (39 minutes). The function checks, which run beside the flow, took 8.2 minutes when run alone, timing-driven global placement about 26 minutes of the flow, and the early check 2.6 minutes, so CI still misses its 20-minute aim; with the full placement it last took 2,392 s. Other targets:
+It runs `signoff run signoff/zws_top.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement and chain stitching (`4_1_global`), then the floorplan and scan target check and `signoff run --early` on that database. Its global placement runs without timing weights (`GLOBAL_TIMING_DRIVEN=0`), because its checks judge constraints, taps, supplies, keep-outs and chains, which the weights do not change; `make global` and the rest of the flow place timing-driven. On a global placement the check judges the keep-outs by the rows, which legalization keeps to, and `make check` judges cell positions after legalization. `.ci/run` on a clean clone of commit 1397982 with an empty home folder and an empty build folder took 1,082 s (18 minutes), at 8 threads and lowered priority beside a detailed route of another run. The function checks ran beside the flow (mutants alone took 702 s), and the early check took 2.4 minutes after them. With timing-driven global placement it took 2,357 s (commit d2f4039). Other targets:
 
 | Target | What it does |
 |---|---|
