@@ -146,6 +146,7 @@ proc worst_sink_slew {net} {
 # every other group gets a buffer of the leaf's cell at its centre, driven by the leaf. The leaf buffer and its input net stay as routed.
 # A clock gate takes the smallest larger gate of its threshold voltage that brings its sinks under the target.
 set clock_target 55.0
+set clock_limit_slow 69.0
 set group_span 40.0
 set group_least 4
 set near_reach 15.0
@@ -235,6 +236,27 @@ foreach candidate $candidates {
     # one buffer delay more for that group, in place of the long wire that it had.
     set groups [leaf_groups $sinks]
     lassign [pin_xy $driver] driver_x driver_y
+
+    # Split off the outlying sinks of a one-group leaf over the limit, in groups of any size.
+    # In r14, clknet_1_0__leaf_u_desc_cache.g_zone[131].u_zone_gate.gated_clk read 94.4 ps at SS with 10 sinks in one group beside its buffer,
+    # so it was only rerouted, and sign-off found up to 110.7 ps at TT on its sinks 27 and 30 um from the group's centre.
+    if {[llength $groups] == 1 && $worst > $clock_limit_slow} {
+        lassign [centre [lindex $groups 0]] centre_x centre_y
+        set near {}
+        set far {}
+        foreach sink $sinks {
+            set distance [expr {(abs([lindex $sink 1] - $centre_x) + abs([lindex $sink 2] - $centre_y)) / 1000.0}]
+            if {$distance > $near_reach} {
+                lappend far $sink
+            } else {
+                lappend near $sink
+            }
+        }
+        if {[llength $far] > 0 && [llength $near] > 0} {
+            set count [expr {min(4, max(1, int(ceil([span_um $far] / $group_span))))}]
+            set groups [concat [list $near] [group_sinks $far $count]]
+        }
+    }
     set near_index -1
     set near_distance ""
     set index 0

@@ -301,7 +301,9 @@ Three changes followed, each tried on r14's ``6_final`` through the ECO's plan, 
 
 * ``flow/eco_shift.tcl`` applies the repaired list to a fresh load, times it in shift mode and puts a delay cell in front of each endpoint under 5 ps of hold at either corner. On r14 it added two (``reg_rdata[9]`` from -7.43 to +7.85 ps, ``reg_rdata[18]`` from -2.78 to +10.98 ps). ``scripts/eco_check.tcl`` now runs once in each mode, and in shift mode it failed r14's old list at -7.43 ps, then passed the new one.
 * Slew is repaired to 15% under the limit (272 ps) instead of 10%. The plan then split 365 data nets with 580 buffers (252 with 399 before), both nets above among them, and the check passed with setup +10.82 ps at SS, the same as before. Of the 630 pins over 256 ps on both layouts, only these two rose more than 7.2% in the replay.
-* A clock leaf over 69 ps at SS whose sinks form one group beside its buffer now gets a buffer for each group of its sinks more than 15 um from the group's centre, whatever their count.
+* A clock leaf over 69 ps at SS whose sinks form one group beside its buffer now gets a buffer for each group of its sinks more than 15 um from the group's centre, whatever their count. On r14 the ``g_zone[131]`` leaf got two (for 2 sinks and 1 sink) and ``clknet_leaf_13_u_drain.g_fifo[0].entry_clk`` (74.9 ps) one for 3 sinks, 26 clock buffers in all (20 before). With all three changes the list adds 953 cells and passes the check in both modes: setup +10.82 ps and hold met at SS and FF in func mode, shift hold met at both corners, 0 slew violations.
+
+The replay of that list and sign-off on its layout were not run in this session.
 
 Not run or not checked
 ----------------------
