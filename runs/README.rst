@@ -366,5 +366,14 @@ Each run below was made from the commit that its record names, with the project'
      - -
      - 0 (sign-off DRC)
      - -
+   * - r14-release-2
+     - ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean clone of 6a22619 with an empty build folder, stopped by hand once ``6_final`` and its extraction were written (3 hours 9 minutes), so that the ECO of the later commit runs on that folder; every database equal to r14's by MD5 through ``6_final``; no ECO and no sign-off
+     - 115,394 finished
+     - as r14
+     - as r14
+     - as r14
+     - 0
+     - 0 (router)
+     - -
 
 Records: :doc:`r01-r03-synthesis`, :doc:`r04-r05-placement`, :doc:`r06-placement`, :doc:`r07-placement`, :doc:`r08-clock-tree`, :doc:`r09-global-route`, :doc:`r10-first-full-run`, :doc:`rc11-density-estimate`, :doc:`e10-eco-on-r10`, :doc:`r11-closure-run`, :doc:`r12-closure-run`, :doc:`r13-margin-attempt`, :doc:`r14-margin-run`.
