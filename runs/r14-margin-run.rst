@@ -310,7 +310,7 @@ Second release run (r14-release-2)
 
 ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` ran on a clean clone of 6a22619 with an empty build folder. It wrote every database equal to r14's by MD5 (``4_place``, ``5_cts``, ``5_cts_shift``, ``6_2_drt`` and ``6_final`` were compared) and took 3 hours 9 minutes to the extraction of ``6_final``, with detailed routing at 81.6 minutes (slowed by the runs beside it) and a peak of 24.2 GB. It was stopped by hand when the ECO's stamp was written, since the preview above had shown the ECO of that commit to fail sign-off. The build folder is kept for the release of the ECO changes: only the ECO's stamp differs between the two commits.
 
-In that folder, a first ``make`` of a later commit rewrote the global stage's stamp, because untimed global placement for CI had changed ``flow/global_place.tcl``. It was stopped before it wrote any database, the change was held back on main, and the stamp was written again by hand with the content of 6a22619's (equal to r14's) and a date before ``4_1_global.odb``. A clean clone of commit 5eb65c7 then started the ECO's plan, repair, shift repair and check there (``make build/zws_top/7_1_eco.checked THREADS=8``); its replay and sign-off were not run in this session.
+In that folder, a first ``make`` of a later commit rewrote the global stage's stamp, because untimed global placement for CI had changed ``flow/global_place.tcl``. It was stopped before it wrote any database, the change was held back on main, and the stamp was written again by hand with the content of 6a22619's (equal to r14's) and a date before ``4_1_global.odb``. A clean clone of commit 5eb65c7 then ran the ECO's plan, repair, shift repair and check there (``make build/zws_top/7_1_eco.checked THREADS=8``, 19 minutes). Only the ECO's stamp had changed. Its change lists equal those of the test on r14 by MD5, and the check passed in both modes. The replay and sign-off were not run in this session.
 
 Not run or not checked
 ----------------------
