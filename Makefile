@@ -15,6 +15,7 @@ PYTHON_EXE ?= python3
 # Set the flow's targets
 CORE_PERIOD_PS ?= 1176
 PLACE_DENSITY ?= 0.70
+GLOBAL_TIMING_DRIVEN ?= 1
 
 SDC_FUNC := constraints/$(DESIGN).func.sdc
 SDC_SHIFT := constraints/$(DESIGN).shift.sdc
@@ -23,7 +24,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 
 export OUT_DIR := $(OUT)
 export TECH_DIR := $(TECH)
-export THREADS RTL_LIST CORE_PERIOD_PS PLACE_DENSITY SDC_FUNC
+export THREADS RTL_LIST CORE_PERIOD_PS PLACE_DENSITY GLOBAL_TIMING_DRIVEN SDC_FUNC
 
 .PHONY: all tech synth floorplan pdn global place check flow-ci early clean function model ci picture FORCE
 all: flow-ci
@@ -74,7 +75,7 @@ $(OUT)/3_pdn.odb: $(OUT)/.pdn.stamp
 # Place globally and stitch the scan chains, which is as far as continuous integration goes
 global: $(OUT)/4_1_global.odb
 $(OUT)/.global.stamp: flow/global_place.tcl flow/place_setup.tcl flow/scan_chains.tcl flow/load.tcl $(SDC_FUNC) $(OUT)/3_pdn.odb $(TECH)/rc.tcl FORCE
-	$(call stamp,$(PLACE_DENSITY))
+	$(call stamp,$(PLACE_DENSITY) $(GLOBAL_TIMING_DRIVEN))
 $(OUT)/4_1_global.odb: $(OUT)/.global.stamp
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(OUT)/logs/4_1_global.log
 
@@ -111,8 +112,9 @@ model:
 	$(MAKE) -C model
 
 # Continuous integration: function checks beside the flow through global placement, then the early constraint check on that database
+# Its global placement leaves out the timing weights, which take most of the stage's time and change no check that it makes.
 ci:
-	$(MAKE) -j2 function flow-ci
+	$(MAKE) -j2 function flow-ci GLOBAL_TIMING_DRIVEN=0
 	signoff run signoff/$(DESIGN).toml --early $(OUT)/4_1_global.odb --out build/signoff/early
 
 # Clock tree, routing, finishing, views, ECO and the project's own checks

@@ -12,7 +12,12 @@ clock_gates_early
 
 # Place globally, timing-driven at the core period, with the shift enable left open until the chains are stitched, because its 25,000 loads stalled every repair pass.
 # Its rebuffering passes are what build the synthesized fanout chains into trees: without them the core reset reached 1.9 ns, and repair after legalization made no progress in 25 minutes.
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+# Continuous integration places without timing weights (GLOBAL_TIMING_DRIVEN=0) to save time.
+if {$::env(GLOBAL_TIMING_DRIVEN)} {
+    global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+} else {
+    global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+}
 
 # Stitch the scan chains on the global positions
 source [file join [file dirname [info script]] scan_chains.tcl]

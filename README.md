@@ -52,7 +52,7 @@ The test command, which continuous integration runs through `.ci/run`, is:
 make ci
 ```
 
-It runs `signoff run signoff/zws_top.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement and chain stitching (`4_1_global`), then the floorplan and scan target check and `signoff run --early` on that database. On a global placement the check judges the keep-outs by the rows, which legalization keeps to, and `make check` judges cell positions after legalization. `.ci/run` on a clean clone of commit d2f4039 with an empty home folder took 2,357 s (39 minutes), of which timing-driven global placement took about 26 minutes, so CI misses its 20-minute aim. Global placement without timing weights, which change none of the checks that CI makes, brought `.ci/run` to 1,082 s on a clean clone of commit 1397982 (at 8 threads and lowered priority beside a detailed route). That change alters the global stage's stamp, so it is held back until release 1.1 has been built from the build folder that its run reproduced up to the ECO. Other targets:
+It runs `signoff run signoff/zws_top.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement and chain stitching (`4_1_global`), then the floorplan and scan target check and `signoff run --early` on that database. Its global placement runs without timing weights (`GLOBAL_TIMING_DRIVEN=0`), because its checks judge constraints, taps, supplies, keep-outs and chains, which the weights do not change; `make global` and the rest of the flow place timing-driven. On a global placement the check judges the keep-outs by the rows, which legalization keeps to, and `make check` judges cell positions after legalization. `.ci/run` on a clean clone of commit d2f4039 with an empty home folder took 2,357 s (39 minutes), of which timing-driven global placement took about 26 minutes, so CI missed its 20-minute aim. Without the timing weights, `.ci/run` took 1,082 s on a clean clone of commit 1397982 (at 8 threads and lowered priority beside a detailed route). Other targets:
 
 | Target | What it does |
 |---|---|
