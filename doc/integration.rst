@@ -63,7 +63,7 @@ Each clock has its own active-low reset, which the block asserts asynchronously 
    * - ``rst_core_n``
      - ``clk_core``
      - 32 ``clk_core`` cycles (37.6 ns)
-     - Register values are kept, and a register access that needs the core completes after the core leaves reset
+     - Register values are kept. A register access that needs the core waits for the core to leave reset. An access that reaches the core just before the reset may complete during the reset, with its effect cleared by it, or be carried out again after the reset.
    * - ``rst_rrb_n``
      - ``clk_rrb``
      - 4 ``clk_rrb`` cycles
@@ -98,7 +98,7 @@ The AXI4 master issues only full-width INCR write bursts with every byte enabled
    * - ``ARID``
      - 0
 
-The interconnect must return one read beat for each read address. ``RLAST`` and ``RID`` are not read. Write responses may return in any order across IDs, and the block waits for every one of them.
+The interconnect must return one read beat for each read address. ``RLAST`` and ``RID`` are not read. Write responses may return in any order across IDs, and the block waits for every one of them. An error response to a descriptor read is handled like an uncorrectable descriptor but not counted. An error response to a descriptor write-back is ignored.
 
 Flash scheduler
 ---------------

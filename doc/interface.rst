@@ -44,7 +44,7 @@ While a domain is in reset, and until its synchronizer has released it, every va
      - Other domains
    * - ``rst_core_n``
      - Clears contexts, descriptor cache flags, tags, staging slots, group buffer state and counters. After release the core is halted: ``cmd_ready`` stays low until firmware writes RESUME. Descriptors are not written back, so firmware must flush before a planned core reset.
-     - Register values are kept. A register access that needs the core waits and completes after the core leaves reset. The through-bus is not affected.
+     - Register values are kept. A register access that needs the core waits for the core to leave reset. An access that reaches the core just before a core reset may complete during the reset, with its effect cleared by it, or be carried out again after the reset. The through-bus is not affected.
    * - ``rst_reg_n``
      - Registers return to their reset values. An access in progress is abandoned and ``reg_ack`` is low.
      - The core keeps running with the configuration that it copied at its last RESUME. The through-bus is not affected.
@@ -210,16 +210,16 @@ Append commands
      - reserved
      - Ignored
 
-Commands are taken in order, one per cycle when ``cmd_ready`` is high. Up to 32 commands can be accepted ahead of their data. A tag is in flight from the transfer of its command until the transfer of its completion. A command whose tag is already in flight is held inside the block, and no later command passes it, until that completion has been taken.
+Commands are taken in order when ``cmd_ready`` is high, one per cycle for appends with data. Length-0 appends that follow each other are taken at three in every four cycles. Up to 33 commands can be accepted ahead of their data. A tag is in flight from the transfer of its command until the transfer of its completion. A command whose tag is already in flight is held inside the block, and no later command passes it, until that completion has been taken.
 
-The data of every command with a non-zero length follows on ``s_axis_`` in command order: ``length x 128`` beats, with ``s_axis_tlast`` high on the last beat only. Data may arrive before, with or after its command is assigned. A command with length 0 has no data.
+The data of every command with a non-zero length follows on ``s_axis_`` in command order: ``length x 128`` beats, with ``s_axis_tlast`` high on the last beat only. Data may be offered before its command is transferred, and may arrive before, with or after the command is assigned. A command with length 0 has no data.
 
-The block checks the data length. If ``tlast`` comes early, the rest of the append's beats are filled with zeros inside the block and the next beat belongs to the next append. If the expected last beat arrives without ``tlast``, the beats that follow are discarded up to and including the one with ``tlast``. In both cases every assigned unit is still written, and the completion carries status 3.
+The block checks the data length. If ``tlast`` comes early, the rest of the append's beats are filled with zeros inside the block and the next beat belongs to the next append. Each missing beat takes one cycle, also when the append is rejected. If the expected last beat arrives without ``tlast``, the beats that follow are discarded up to and including the one with ``tlast``. In both cases every assigned unit is still written, and the completion carries status 3.
 
 Assignment
 ----------
 
-Each zone has a descriptor in DRAM (see below) with a write pointer, a capacity and a state. An append to zone *z* with length *L* is accepted if the zone is not full and ``write pointer + L <= capacity``. It is then given offset = write pointer, the write pointer becomes ``write pointer + L``, and the zone becomes full when the pointer reaches the capacity or the finish flag is set. Units of the append are written at zone offsets ``offset`` to ``offset + L - 1``. A rejected append leaves the write pointer unchanged, its data is taken and discarded, and it completes with an error.
+Each zone has a descriptor in DRAM (see below) with a write pointer, a capacity and a state. An append to zone *z* with length *L* is accepted if the zone is not full and ``write pointer + L <= capacity``. It is then given offset = write pointer, the write pointer becomes ``write pointer + L``, and the zone becomes full when the pointer reaches the capacity or the finish flag is set. Units of the append are written at zone offsets ``offset`` to ``offset + L - 1``. A rejected or length-0 append leaves the write pointer and the state unchanged, whatever its finish flag. The data of a rejected append is taken and discarded, and it completes with an error.
 
 Appends to one zone are assigned strictly in command order, and appends to the same zone can be accepted back to back, one per cycle. An append to a zone that holds a context reaches the tag store with its offset at most five cycles after its command transfer. Opening a zone that has no context stalls the assigner while its descriptor is found or filled, but ingress keeps taking data.
 
@@ -288,7 +288,7 @@ Group buffers in DRAM
 
 A QLC group is 16 units (64 KiB) of one zone, the units whose zone offsets share bits 23:4. The DRAM holds up to 128 group buffers of 64 KiB at ``GROUP_BASE + buffer x 65,536``. Register GROUP_BUFFERS sets how many are used (buffers 0 to GROUP_BUFFERS - 1). Unit *u* of a group (offset bits 3:0) is written as one 128-beat burst (``awlen`` 127) to ``GROUP_BASE + buffer x 65,536 + u x 4,096``.
 
-A zone takes a free buffer when it writes the first unit of a group that has no buffer. Once all units of the group have their write responses, the block sends a QLC program request. A group also ends at the zone's last unit, when an append reaches the capacity or carries the finish flag; its request then names fewer than 16 units. A buffer stays allocated until the flash scheduler releases it on ``prog_rel_``, and the scheduler may read the buffer from DRAM until it releases it. The block never writes a buffer between its program request and its release.
+A zone takes a free buffer when it writes the first unit of a group that has no buffer. Once all units of the group have their write responses, the block sends a QLC program request. A group also ends at the zone's last unit, when an append reaches the capacity or carries the finish flag. Its request then has last set and names up to 16 units. A buffer stays allocated until the flash scheduler releases it on ``prog_rel_``, and the scheduler may read the buffer from DRAM until it releases it. The block never writes a buffer between its program request and its release.
 
 Drain writes use AXI IDs 0 to 7, with at most one write outstanding on each ID. Write responses may return in any order. A program request and a completion wait for the write responses of all the units they cover, not just the last one.
 
@@ -376,19 +376,19 @@ Zone *z* has a 32-byte descriptor at ``DESC_BASE + z x 32``, read with one singl
 
 Each codeword is a (64,57) extended Hamming code. Number the bits of the 64-bit word 0 to 63. Bits 1 to 63 form a Hamming code in which bit *p* is code position *p*. The positions that are powers of two (1, 2, 4, 8, 16, 32) hold check bits, and the other 57 positions hold data bits 0 to 56 in increasing order (data bit 0 at position 3, bit 1 at 5, bit 2 at 6, bit 3 at 7, bit 4 at 9). Check bit 2\ :sup:`k` makes the XOR of all positions whose number has bit *k* set equal to zero. Bit 0 makes the XOR of all 64 bits zero. On a read, a non-zero overall parity with syndrome *s* is a single error at position *s* (bit 0 when *s* is 0) and is corrected. A non-zero syndrome with zero overall parity is an uncorrectable double error.
 
-A corrected descriptor is used and counted, and it is written back corrected when it leaves the cache. An uncorrectable descriptor is counted and not used. The append that needed it completes with status 4, and the zone is tried again from DRAM by its next append.
+A corrected descriptor is used and is dirty, so it is written back corrected when it leaves the cache and by a flush. An uncorrectable descriptor is not used. The append that needed it completes with status 4, and the zone is tried again from DRAM by its next append. Each read counts once, in ECC_UNCORRECTABLE when either codeword is uncorrectable and otherwise in ECC_CORRECTED when either was corrected.
 
 Descriptor cache
 ----------------
 
-The block holds up to 256 zone descriptors, and DRAM is read only when a zone that is not held is opened. A descriptor leaves the cache only when its slot is needed for a new zone. The slot is chosen among those that no open zone context uses, that have no append in flight and that hold no partial group. A free slot is taken first, then the slot of a full zone, then one that has not been used recently. The choice among equal candidates is free. A dirty descriptor is written back before its slot is filled again. A read of a descriptor whose write-back still waits for its write response is held until that response arrives.
+The block holds up to 256 zone descriptors, and DRAM is read only when a zone that is not held is opened. A descriptor leaves the cache only when its slot is needed for a new zone. The slot is chosen among those that no open zone context uses, that have no accepted append in flight and that hold no partial group. A free slot is taken first, then the slot of a full zone, then one that has not been used recently. The choice among equal candidates is free. A dirty descriptor is written back before its slot is filled again. A read of a descriptor whose write-back still waits for its write response is held until that response arrives.
 
 Firmware must not change a descriptor in DRAM while the zone may be held by the block. Descriptors are current in DRAM only after a flush.
 
 Registers
 ---------
 
-Registers are 32 bits wide at byte addresses. A read of an unmapped address returns 0, and a write to it is ignored. Both are acknowledged.
+Registers are 32 bits wide at byte addresses. An address that is not a multiple of 4 is unmapped. A read of an unmapped address returns 0, and a write to it is ignored. Both are acknowledged. In DESC_BASE_HI, GROUP_BASE_HI, GROUP_BUFFERS and SPILL_REFERENCE, bits outside the listed fields read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -407,7 +407,7 @@ Registers are 32 bits wide at byte addresses. A read of an unmapped address retu
      - CONTROL
      - WO
      -
-     - Bit 0 RESUME, bit 1 FLUSH. Writing 1 starts the command. Reads return 0.
+     - Bit 0 RESUME, bit 1 FLUSH. Writing 1 starts the command. If both bits are written, FLUSH starts and RESUME is ignored. Reads return 0.
    * - 0x008
      - STATUS
      - RO
@@ -442,7 +442,7 @@ Registers are 32 bits wide at byte addresses. A read of an unmapped address retu
      - GROUP_BUFFERS
      - RW
      - 128
-     - Bits 7:0, group buffers used. 0 and values over 128 mean 128.
+     - Bits 7:0, group buffers used. 0 and values over 128 mean 128. Bits 7:0 read back as written.
    * - 0x024
      - SPILL_REFERENCE
      - RW
@@ -471,19 +471,19 @@ Registers are 32 bits wide at byte addresses. A read of an unmapped address retu
 
 ID, the four address registers, GROUP_BUFFERS and SPILL_REFERENCE live in the register domain and keep their values through a core reset. CONTROL, STATUS, FREE_BUFFERS and the counters are in the core domain, so an access to them crosses to ``clk_core`` and back. The counters, STATUS and FREE_BUFFERS return to their reset values on a core reset. FREE_BUFFERS is 0 while the core is halted after a reset.
 
-The core copies DESC_BASE, GROUP_BASE and GROUP_BUFFERS when it executes RESUME, and uses those copies until the next RESUME. Writes to them at other times take effect at the next RESUME. A descriptor read or write-back that the core has already started when it executes RESUME keeps the address that it was started with.
+The core copies DESC_BASE, GROUP_BASE and GROUP_BUFFERS when it executes RESUME, and uses those copies until the next RESUME. Writes to them at other times take effect at the next RESUME. Change GROUP_BASE only while every group buffer is free, after FLUSH_DONE or a core reset. A descriptor read or write-back that the core has already started when it executes RESUME keeps the address that it was started with.
 
-RESUME clears HALTED and FLUSH_DONE, and the core starts taking commands. The first RESUME after a core reset also frees group buffers 0 to GROUP_BUFFERS - 1 and loads the next spill reference from SPILL_REFERENCE. Spill references must stay unique while a pSLC part waits to be merged, so before a planned core reset firmware sets SPILL_REFERENCE to its old value plus SPILLS. FLUSH sets FLUSH_BUSY and HALTED, stops taking commands, waits until every accepted append has completed, writes every context back to the cache and every dirty descriptor to DRAM (a descriptor's pending spill reference goes into it), and sends a pSLC request for every partial group. The flush ends when the flash scheduler has released every group buffer, because a reset must not free a buffer that the scheduler still reads. FLUSH_BUSY then clears and FLUSH_DONE is set. RESUME during a flush is ignored. A zone that needs a buffer during a flush is still served.
+RESUME clears HALTED and FLUSH_DONE, and the core starts taking commands. The first RESUME after a core reset also frees group buffers 0 to GROUP_BUFFERS - 1 and loads the next spill reference from SPILL_REFERENCE. Spill references must stay unique while a pSLC part waits to be merged, so before a planned core reset firmware sets SPILL_REFERENCE to its old value plus SPILLS. FLUSH sets FLUSH_BUSY and HALTED, stops taking commands, waits until every accepted append has completed and its completion has been taken, writes every context back to the cache and every dirty descriptor to DRAM (a descriptor's pending spill reference goes into it), and sends a pSLC request for every partial group. The flush ends when the flash scheduler has released every group buffer, because a reset must not free a buffer that the scheduler still reads. FLUSH_BUSY then clears and FLUSH_DONE is set. RESUME during a flush is ignored. A zone that needs a buffer during a flush is still served.
 
 Register handshake
 ------------------
 
-An access starts when ``reg_req`` rises with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable. The block raises ``reg_ack`` when the write is done or ``reg_rdata`` is valid. The host then lowers ``reg_req``, and the block lowers ``reg_ack``. A new access may start once ``reg_ack`` is low. A register-domain access takes two to three ``clk_reg`` cycles from ``reg_req`` to ``reg_ack``. A core-domain access takes up to about six ``clk_reg`` cycles, and longer while the core is in reset, because it waits for the core. If ``rst_reg_n`` is asserted during an access, the access is abandoned, and the host must lower ``reg_req`` and start again after the reset.
+An access starts when ``reg_req`` rises with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable. The block raises ``reg_ack`` when the write is done or ``reg_rdata`` is valid. The host then lowers ``reg_req``, and the block lowers ``reg_ack``. A new access may start once ``reg_ack`` is low. A register-domain access takes two to three ``clk_reg`` cycles from ``reg_req`` to ``reg_ack``. A core-domain access takes at most six ``clk_reg`` cycles while the core is out of reset, and waits for the core while it is in reset. If ``rst_reg_n`` is asserted during an access, the access is abandoned, and the host must lower ``reg_req`` and start again after the reset.
 
 Read-return bus
 ---------------
 
-The bus passes through two pipeline stages on ``clk_rrb``, so ``rrb_out_data`` and ``rrb_out_side`` equal ``rrb_in_data`` and ``rrb_in_side`` two ``clk_rrb`` cycles earlier. ``rrb_in_side[0]`` is the beat valid. The data and the other sideband bits of a stage load only with a valid beat, so while ``rrb_out_side[0]`` is low the other output bits hold the last valid beat. Only the valid bits are reset.
+The bus passes through two pipeline stages on ``clk_rrb``, so ``rrb_out_data`` and ``rrb_out_side`` equal ``rrb_in_data`` and ``rrb_in_side`` two ``clk_rrb`` cycles earlier. ``rrb_in_side[0]`` is the beat valid. The data and the other sideband bits of a stage load only with a valid beat, so while ``rrb_out_side[0]`` is low the other output bits hold the last valid beat. Only the valid bits are reset. From the assertion of ``rst_rrb_n`` until the next valid beat leaves the bus, the data and the other sideband outputs are undefined.
 
 Order and contention
 --------------------
@@ -512,4 +512,4 @@ Order and contention
    * - A register write to CONTROL while a flush runs
      - RESUME is ignored, FLUSH is ignored
    * - A core reset during a register access to the core
-     - The access completes after the core leaves reset
+     - The access completes after the core leaves reset. For an access that reached the core just before the reset, see the table Effect of one reset alone.
