@@ -84,6 +84,11 @@
       "+test=ecc",
       "+test=capacity",
       "+test=spill",
+      "+test=pool",
+      "+test=pool_retire",
+      "+test=early_release",
+      "+test=spill_names",
+      "+test=spill_reset",
       "+test=rrb",
       "+test=reset_beats",
       "+test=resets"

@@ -107,6 +107,8 @@ The flash scheduler receives program requests on ``prog_`` and returns buffers o
 
 * Read a group buffer from DRAM only between accepting its program request and sending its release. The block writes the buffer again soon after the release.
 * Merge pSLC parts as the request says. When merge is set, units 0 to ``first unit - 1`` are in pSLC under the merge reference, and a pSLC request with merge set must combine the earlier part into its new reference.
+* Name each pSLC part by its zone and spill reference together. The spill reference alone repeats across zones, and after a core reset.
+* Release a buffer only after its request has been transferred. An earlier release is ignored, and the buffer stays held.
 * Always release every buffer that a request names, for QLC and pSLC requests alike. A buffer that is never released is lost to the block, and once every buffer is held the drain stops.
 * Finish or drop every request from before a core reset before firmware writes RESUME, because RESUME after a core reset frees every group buffer.
 
@@ -122,7 +124,9 @@ After power-up, and after any core reset, the block is halted and ``cmd_ready`` 
 
 Before a planned core reset, write FLUSH and wait for FLUSH_DONE in STATUS. The flush writes every zone's state to its descriptor in DRAM and sends a pSLC request for every partial group. The address and buffer registers keep their values through a core reset, so after the reset a RESUME alone restarts the block.
 
-After an unplanned core reset, the descriptors in DRAM can be behind the appends that were already completed. Correct the descriptors of the affected zones in DRAM before you write RESUME.
+After an unplanned core reset, the descriptors in DRAM can be behind the appends that were already completed. Correct the descriptors of the affected zones in DRAM before you write RESUME. The spill fields of each zone's descriptor must name the pSLC part that the flash scheduler holds for the zone and waits to merge, with its reference and unit count, or have spill valid clear when it holds none. The block then never gives a new part the name of a waiting one. Neither kind of reset needs SPILL_REFERENCE to change.
+
+Lowering GROUP_BUFFERS at a RESUME takes the buffers above the new count out of use. Such a buffer that still holds a group leaves the pool only at its release. To hand that DRAM to another user at once, lower the count at a RESUME after FLUSH_DONE, when every buffer is free.
 
 Edges and pins
 --------------

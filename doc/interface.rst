@@ -295,9 +295,11 @@ Drain writes use AXI IDs 0 to 7, with at most one write outstanding on each ID. 
 Spill to pSLC
 -------------
 
-When a zone needs a buffer and none is free, the block chooses the partial group that was written least recently among those whose writes all have their responses, and sends a pSLC program request for it. That request carries a new 16-bit spill reference, counted up from SPILL_REFERENCE after a core reset. The block records the reference and the number of units that the pSLC copy holds for the zone, and it reuses the buffer only after the flash scheduler has released it. If no partial group can be spilled, the zone waits until a buffer is released.
+When a zone needs a buffer and none is free, the block chooses the partial group that was written least recently among those whose writes all have their responses, and sends a pSLC program request for it. That request carries a new 16-bit spill reference, counted up from SPILL_REFERENCE after a core reset and wrapping. The block records the reference and the number of units that the pSLC copy holds for the zone, and it reuses the buffer only after the flash scheduler has released it. If no partial group can be spilled, the zone waits until a buffer is released.
 
 When the spilled zone writes its next unit of that group, it takes a new buffer, and the units before it are not written again. The QLC request for the group then carries the spill reference with merge set, and the flash scheduler must merge the pSLC units (0 to ``first unit - 1``) with the buffer's units. If the same group is spilled a second time, the pSLC request carries the earlier reference with merge set as well, and the scheduler must merge both parts into the new reference, which then covers units 0 to ``first unit + unit count - 1``.
+
+A pSLC part is named by its zone and its spill reference together, and the flash scheduler must find the part that a request merges by both. A part waits from the transfer of its pSLC request until a request of its zone that names it as merge reference is transferred. A zone has at most one waiting part, because the zone's next request for that group merges it. When the counted reference equals the merge reference of the pSLC request that takes it, the request takes the next value instead, so a new part never has the name of a waiting part, however the count was loaded. The 16 bits alone are not unique, since every open zone can hold a waiting part.
 
 .. list-table:: ``prog_data``
    :header-rows: 1
@@ -339,7 +341,7 @@ When the spilled zone writes its next unit of that group, it takes a new buffer,
      - reserved
      - Zero
 
-A release names a buffer. ``prog_rel_ready`` is high whenever the core is out of reset. A release of a buffer that has no request outstanding is ignored.
+A release names a buffer. ``prog_rel_ready`` is high whenever the core is out of reset. A release of a buffer that has no request outstanding is ignored. A request is outstanding from its transfer until the release of its buffer, so a release transferred before the request, or at the same edge, is ignored.
 
 Zone descriptors
 ----------------
@@ -473,7 +475,7 @@ ID, the four address registers, GROUP_BUFFERS and SPILL_REFERENCE live in the re
 
 The core copies DESC_BASE, GROUP_BASE and GROUP_BUFFERS when it executes RESUME, and uses those copies until the next RESUME. Writes to them at other times take effect at the next RESUME. Change GROUP_BASE only while every group buffer is free, after FLUSH_DONE or a core reset. A descriptor read or write-back that the core has already started when it executes RESUME keeps the address that it was started with.
 
-RESUME clears HALTED and FLUSH_DONE, and the core starts taking commands. The first RESUME after a core reset also frees group buffers 0 to GROUP_BUFFERS - 1 and loads the next spill reference from SPILL_REFERENCE. Spill references must stay unique while a pSLC part waits to be merged, so before a planned core reset firmware sets SPILL_REFERENCE to its old value plus SPILLS. FLUSH sets FLUSH_BUSY and HALTED, stops taking commands, waits until every accepted append has completed and its completion has been taken, writes every context back to the cache and every dirty descriptor to DRAM (a descriptor's pending spill reference goes into it), and sends a pSLC request for every partial group. The flush ends when the flash scheduler has released every group buffer, because a reset must not free a buffer that the scheduler still reads. FLUSH_BUSY then clears and FLUSH_DONE is set. RESUME during a flush is ignored. A zone that needs a buffer during a flush is still served.
+RESUME clears HALTED and FLUSH_DONE, and the core starts taking commands. Every RESUME applies the copied GROUP_BUFFERS. A buffer below it that is not in use joins the pool. A buffer at or above it leaves the pool, at once when it is free and at its release when a group still uses it, and is not granted again. FREE_BUFFERS follows. The first RESUME after a core reset also loads the next spill reference from SPILL_REFERENCE. FLUSH sets FLUSH_BUSY and HALTED, stops taking commands, waits until every accepted append has completed and its completion has been taken, writes every context back to the cache and every dirty descriptor to DRAM (a descriptor's pending spill reference goes into it), and sends a pSLC request for every partial group. The flush ends when the flash scheduler has released every group buffer, because a reset must not free a buffer that the scheduler still reads. FLUSH_BUSY then clears and FLUSH_DONE is set. RESUME during a flush is ignored. A zone that needs a buffer during a flush is still served.
 
 Register handshake
 ------------------
@@ -507,6 +509,8 @@ Order and contention
      - Order free
    * - A release and an allocation of group buffers in the same cycle
      - The released buffer is free from the next cycle
+   * - A release and the transfer of the request for its buffer at the same edge
+     - The release is ignored
    * - Two zones waiting for a buffer
      - Served in drain order (the order of their data)
    * - A register write to CONTROL while a flush runs

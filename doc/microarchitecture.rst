@@ -257,7 +257,7 @@ Drain to group buffer manager (``zws_spill``)
      - pulse, 7
      - A unit written to the buffer has its write response
 
-The manager keeps, for each buffer, its owner slot, group, first unit, units requested, units done and whether the group is closed, and for each slot the buffer that holds its open group. It sends the QLC request once a closed group has all its units done. ``slot_has_group[255:0]`` tells the cache which slots hold a partial group. The spill map, indexed by slot, holds ``{valid, reference[15:0], units[4:0]}``.
+The manager keeps, for each buffer, its owner slot, group, first unit, units requested, units done and whether the group is closed, and for each slot the buffer that holds its open group. It sends the QLC request once a closed group has all its units done. A buffer whose request has been sent counts as taken one cycle after the transfer on ``prog_``, and only a taken buffer is freed by a release. A buffer outside the pool of the last RESUME is marked to retire, and its release returns it to unused instead of free. Such a release also ends the wait for a spilled buffer, so that a zone still waiting for a buffer starts another spill. ``slot_has_group[255:0]`` tells the cache which slots hold a partial group. The spill map, indexed by slot, holds ``{valid, reference[15:0], units[4:0]}``.
 
 Descriptor cache to group buffer manager (spill map)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -337,7 +337,7 @@ Core control (``zws_regs``)
      - Core copies made at RESUME; ``cfg_group_buffers`` is already limited to 1 to 128
    * - ``resume``
      - pulse
-     - RESUME executed; after the first one that follows a core reset the manager frees buffers 0 to ``cfg_group_buffers - 1`` and loads its spill reference counter from ``cfg_spill_reference``
+     - RESUME executed. Each one sets the buffer pool to buffers 0 to ``cfg_group_buffers - 1``, and the first one that follows a core reset also loads the spill reference counter from ``cfg_spill_reference``
    * - ``cfg_spill_reference``
      - 16
      - Core copy of SPILL_REFERENCE

@@ -628,7 +628,7 @@ Flush and buffer release
    The message model showed that a flush which ends at its last pSLC request lets a following core reset and RESUME free a buffer that the flash scheduler has not read yet. A flush therefore ends only when every group buffer has been released.
 
 Spill references across a core reset
-   The message model also showed that a spill reference counted from 0 after every core reset can repeat a reference that a descriptor in DRAM still holds for an unmerged pSLC part. The first RESUME after a core reset loads the counter from SPILL_REFERENCE, which firmware advances by SPILLS before a planned reset.
+   The message model also showed that a spill reference counted from 0 after every core reset can repeat a reference that a descriptor in DRAM still holds for an unmerged pSLC part. No 16-bit count can stay clear of every waiting part, because each open zone can hold one for as long as it stays open. A part is therefore named by its zone and reference together. A zone has at most one waiting part, and its next pSLC request merges it, so that request skips the merged reference when the counter reaches it. This holds after a planned reset, where the flush has written every part into its descriptor, and after an unplanned one, where firmware corrects the descriptors to name the parts that the flash scheduler holds. The first RESUME after a core reset loads the counter from SPILL_REFERENCE.
 
 Slots, contexts and buffers
    A slot stays pinned while a context uses it or its zone holds a partial group, and a spill is started only when a buffer is needed, never when a slot is. The cache can therefore always find a victim only while its slots outnumber the contexts plus the group buffers. At 256 slots, at most 40 contexts and 128 buffers this holds, and the model deadlocked when it was broken on purpose.

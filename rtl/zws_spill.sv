@@ -50,6 +50,7 @@ module zws_spill (
     localparam logic [2:0] BUFFER_CLOSED = 3'd3;
     localparam logic [2:0] BUFFER_READY  = 3'd4;
     localparam logic [2:0] BUFFER_SENT   = 3'd5;
+    localparam logic [2:0] BUFFER_TAKEN  = 3'd6;
 
     typedef enum logic [3:0] {
         STEP_IDLE,
@@ -100,6 +101,7 @@ module zws_spill (
     // Per-buffer state
     logic [2:0]  buffer_state [128];
     logic [127:0] buffer_hold;
+    logic [127:0] buffer_retire;
     logic [127:0] buffer_old;
     logic [15:0] buffer_time [128];
     logic [15:0] now;
@@ -143,19 +145,41 @@ module zws_spill (
     // Take the first RESUME after a core reset
     assign initialize = resume & ~initialized;
 
-    // Register the release port
+    // Hold grants while a RESUME changes the pool, until the free pick is taken from the new states
+    logic resume_held;
+    logic pool_settle;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            resume_held <= 1'b0;
+        end else begin
+            resume_held <= resume;
+        end
+    end
+
+    assign pool_settle = resume | resume_held;
+
+    // Register the release port and the transfer of each request.
+    // A release and a request transferred at the same edge reach the
+    // buffer states in the same cycle, and the release is then ignored,
+    // because it was not taken after the request.
     logic       release_valid;
     logic [6:0] release_buffer;
+    logic       taken_valid;
+    logic [6:0] taken_buffer;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             prog_rel_ready <= 1'b0;
             release_valid <= 1'b0;
+            taken_valid <= 1'b0;
         end else begin
             prog_rel_ready <= 1'b1;
             release_valid <= prog_rel_valid & prog_rel_ready;
+            taken_valid <= prog_valid & prog_ready;
         end
         release_buffer <= prog_rel_buffer;
+        taken_buffer <= prog_data[8:2];
     end
 
     // Summaries of the buffer states
@@ -163,7 +187,7 @@ module zws_spill (
     logic [127:0] ready_mask;
     logic [127:0] open_mask;
     logic [127:0] used_mask;
-    logic [127:0] sent_mask;
+    logic [127:0] taken_mask;
     logic [127:0] candidate_mask;
     logic         open_any;
     logic         used_any;
@@ -182,7 +206,7 @@ module zws_spill (
             free_mask[b] = buffer_state[b] == BUFFER_FREE;
             ready_mask[b] = buffer_state[b] == BUFFER_READY;
             open_mask[b] = buffer_state[b] == BUFFER_OPEN;
-            sent_mask[b] = buffer_state[b] == BUFFER_SENT;
+            taken_mask[b] = buffer_state[b] == BUFFER_TAKEN;
             used_mask[b] = (buffer_state[b] != BUFFER_FREE) & (buffer_state[b] != BUFFER_UNUSED);
             candidate_mask[b] = open_mask[b] & ~buffer_hold[b];
         end
@@ -230,6 +254,7 @@ module zws_spill (
     logic [6:0]  request_buffer;
     logic        request_spill;
     logic        spill_pending;
+    logic        release_retired;
     logic        scan_blocked;
     logic        scan_dirty;
     logic        buffer_event;
@@ -323,6 +348,13 @@ module zws_spill (
 
     assign new_merge = map_word.valid & ~map_word.pending;
 
+    // Skip the reference of the part that a spill merges, since the scheduler names a part by zone and reference
+    logic [15:0] spill_reference;
+
+    assign spill_reference = (page_word.merge && next_reference == map_word.spill_reference)
+                             ? next_reference + 16'd1
+                             : next_reference;
+
     always_comb begin
         new_page.spare = '0;
         new_page.zone_last = grp_req_zone_last;
@@ -353,7 +385,7 @@ module zws_spill (
             request_map.open = 1'b0;
             request_map.valid = 1'b1;
             request_map.buffer = '0;
-            request_map.spill_reference = next_reference;
+            request_map.spill_reference = spill_reference;
             request_map.units = {1'b0, page_word.last_unit} + 5'd1;
         end else begin
             request_map.pending = 1'b0;
@@ -389,7 +421,7 @@ module zws_spill (
                 if (map_word.open) begin
                     page_enable = 1'b1;
                     page_address = map_word.buffer;
-                end else if (free_any) begin
+                end else if (free_any && !pool_settle) begin
                     page_enable = 1'b1;
                     page_write = 1'b1;
                     page_address = free_index;
@@ -459,13 +491,14 @@ module zws_spill (
             end else if (buffer_event) begin
                 scan_dirty <= 1'b1;
             end
-            if (grant_now) begin
+            // A spilled buffer that leaves the pool at its release frees nothing, so let the next spill start
+            if (grant_now || release_retired) begin
                 spill_pending <= 1'b0;
             end
             if (initialize) begin
                 next_reference <= cfg_spill_reference;
             end else if (send_now && request_spill) begin
-                next_reference <= next_reference + 16'd1;
+                next_reference <= spill_reference + 16'd1;
             end
             case (step)
                 STEP_IDLE: begin
@@ -500,7 +533,7 @@ module zws_spill (
                 STEP_GROUP_DECIDE: begin
                     if (map_word.open) begin
                         step <= STEP_GROUP_PAGE_WAIT;
-                    end else if (free_any) begin
+                    end else if (free_any || pool_settle) begin
                         step <= STEP_SETTLE;
                     end else if (!spill_pending && !scan_blocked) begin
                         scan_flush <= 1'b0;
@@ -602,7 +635,7 @@ module zws_spill (
             prog_data[61:57] <= {1'b0, page_word.last_unit - page_word.first_unit} + 5'd1;
             prog_data[62] <= page_word.merge;
             prog_data[78:63] <= page_word.merge ? map_word.spill_reference : 16'd0;
-            prog_data[94:79] <= request_spill ? next_reference : 16'd0;
+            prog_data[94:79] <= request_spill ? spill_reference : 16'd0;
             prog_data[95] <= page_word.zone_last & ~request_spill;
             prog_data[127:96] <= '0;
         end
@@ -699,7 +732,6 @@ module zws_spill (
     // Buffer states, write order and free count
     logic [15:0] now_next;
     logic        quarter;
-    logic        release_hit;
 
     // Register a grant before it reaches the per-buffer state, to keep the
     // grant decision out of the 128-way decode. The state and the write
@@ -722,6 +754,7 @@ module zws_spill (
     logic [127:0] grant_select;
     logic [127:0] send_select;
     logic [127:0] release_select;
+    logic [127:0] taken_select;
     logic [127:0] done_select;
     logic [127:0] unhold_select;
     logic         unhold;
@@ -730,24 +763,48 @@ module zws_spill (
     assign grant_select = grant_held ? (128'd1 << grant_buffer_held) : '0;
     assign send_select = send_now ? (128'd1 << request_buffer) : '0;
     assign release_select = release_valid ? (128'd1 << release_buffer) : '0;
+    assign taken_select = taken_valid ? (128'd1 << taken_buffer) : '0;
     assign done_select = (grp_done & ~done_others) ? (128'd1 << grp_done_buffer) : '0;
     assign unhold_select = unhold ? (128'd1 << map_word.buffer) : '0;
 
     assign now_next = now + 16'd1;
     assign quarter = grant_held & (now_next[13:0] == 14'd0);
-    assign release_hit = |(release_select & sent_mask);
+    // Count the free buffers in two registered steps, sixteen groups of eight first
+    logic [3:0] free_part [16];
+    logic [7:0] free_total;
 
-    // Count a release a cycle after it frees its buffer, to keep the
-    // 128-way select out of the counter add
-    logic release_hit_held;
+    always_comb begin
+        free_total = '0;
+        for (int part = 0; part < 16; part++) begin
+            free_total = free_total + 8'(free_part[part]);
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            release_hit_held <= 1'b0;
+            for (int part = 0; part < 16; part++) begin
+                free_part[part] <= '0;
+            end
+            free_buffers <= '0;
         end else begin
-            release_hit_held <= release_hit;
+            for (int part = 0; part < 16; part++) begin
+                free_part[part] <= 4'($countones(free_mask[part * 8 +: 8]));
+            end
+            free_buffers <= free_total;
         end
     end
+
+    // Buffers inside the pool that the last RESUME set up
+    logic [127:0] pool_mask;
+
+    always_comb begin
+        for (int b = 0; b < 128; b++) begin
+            pool_mask[b] = 8'(b) < cfg_group_buffers;
+        end
+    end
+
+    // Flag a release that takes its buffer out of the pool
+    assign release_retired = |(release_select & taken_mask & (resume ? ~pool_mask : buffer_retire));
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -756,29 +813,34 @@ module zws_spill (
             end
             buffer_hold <= '0;
             buffer_old <= '0;
+            buffer_retire <= '0;
             now <= '0;
             initialized <= 1'b0;
-            free_buffers <= '0;
         end else begin
             if (grant_held) begin
                 now <= now_next;
             end
             if (initialize) begin
                 initialized <= 1'b1;
-                free_buffers <= cfg_group_buffers;
-            end else begin
-                free_buffers <= free_buffers + {7'd0, release_hit_held} - {7'd0, grant_new_held};
             end
             for (int b = 0; b < 128; b++) begin
-                // Free the pool on the first RESUME
-                if (initialize && 8'(b) < cfg_group_buffers) begin
-                    buffer_state[b] <= BUFFER_FREE;
-                end else if (grant_select[b]) begin
+                // Every RESUME sets the pool. A buffer outside it that a group
+                // still uses leaves the pool at its release.
+                if (resume) begin
+                    buffer_retire[b] <= ~pool_mask[b];
+                end
+                if (grant_select[b]) begin
                     buffer_state[b] <= grant_close_held ? BUFFER_CLOSED : BUFFER_OPEN;
+                end else if (resume && pool_mask[b] && buffer_state[b] == BUFFER_UNUSED) begin
+                    buffer_state[b] <= BUFFER_FREE;
+                end else if (resume && !pool_mask[b] && buffer_state[b] == BUFFER_FREE) begin
+                    buffer_state[b] <= BUFFER_UNUSED;
                 end else if (send_select[b]) begin
                     buffer_state[b] <= BUFFER_SENT;
-                end else if (release_select[b] && sent_mask[b]) begin
-                    buffer_state[b] <= BUFFER_FREE;
+                end else if (taken_select[b] && buffer_state[b] == BUFFER_SENT) begin
+                    buffer_state[b] <= BUFFER_TAKEN;
+                end else if (release_select[b] && buffer_state[b] == BUFFER_TAKEN) begin
+                    buffer_state[b] <= (resume ? ~pool_mask[b] : buffer_retire[b]) ? BUFFER_UNUSED : BUFFER_FREE;
                 end else if (done_select[b] && buffer_state[b] == BUFFER_CLOSED) begin
                     buffer_state[b] <= BUFFER_READY;
                 end

@@ -7,8 +7,9 @@ TEST ?= workload
 PERIOD ?= 1.176
 
 # test=wrap takes about 4.3 million core cycles, far beyond the bench's time allowance,
-# so it is left out of TESTS and design.json and is run alone with make run TEST=wrap
-TESTS := workload registers descriptor ecc capacity spill rrb reset_beats resets
+# so it is left out of TESTS and design.json and is run alone with make run TEST=wrap.
+TESTS := workload registers descriptor ecc capacity spill pool pool_retire early_release spill_names \
+         spill_reset rrb reset_beats resets
 SEEDS ?= 1 2 3 4 5 6 7 8
 
 BENCH := tb/zws_tb_pkg.sv tb/zws_tb_model.sv tb/zws_tb_dram.sv tb/zws_tb_flash.sv \
@@ -47,7 +48,7 @@ all: build
 	    result=$$(grep '^BENCH' $(BUILD)/$$test.log | tail -1); \
 	    cycles=$$(grep -o '[0-9]* core cycles' $(BUILD)/$$test.log | tail -1); \
 	    seconds=$$(echo "$$end - $$start" | bc); total=$$(echo "$$total + $$seconds" | bc); \
-	    printf '%-12s %-12s %6.2f s  %s\n' $$test "$$result" $$seconds "$$cycles"; \
+	    printf '%-14s %-12s %6.2f s  %s\n' $$test "$$result" $$seconds "$$cycles"; \
 	    grep -q 'BENCH FAIL' $(BUILD)/$$test.log && status=1; \
 	    [ "$$result" = "BENCH PASS" ] || status=1; \
 	done; printf 'total %6.2f s\n' $$total; exit $$status

@@ -449,6 +449,228 @@ module zws_tb_cases;
         zws_tb.tests.flush();
     endtask
 
+    // Apply a new GROUP_BUFFERS with a RESUME
+    task automatic set_buffers(int count);
+        zws_tb.tests.setting_buffers = count;
+        zws_tb.regs.write(REG_GROUP_BUFFERS, 32'(count));
+        zws_tb.tests.resume(0);
+    endtask
+
+    task automatic check_free(int count, string label);
+        bit [31:0] free;
+        zws_tb.regs.read(REG_FREE_BUFFERS, free);
+        $display("[%0d] zws_tb: FREE_BUFFERS %0d %s", cycle, free[7:0], label);
+        if (free[7:0] != count) fail($sformatf("FREE_BUFFERS reads %0d %s, expected %0d", free[7:0], label, count));
+    endtask
+
+    function automatic int buffer_of(int unsigned zone, int unsigned offset);
+        longint key = unit_key(zone, offset);
+        return units.exists(key) ? units[key].buffer : -1;
+    endfunction
+
+    // GROUP_BUFFERS lowered and raised at later RESUMEs
+    task automatic pool();
+        int unsigned held [6];
+        bit [127:0] used = '0;
+        int spills;
+        zws_tb.flash.read_delay_min = 200;
+        zws_tb.flash.read_delay_max = 400;
+        zws_tb.tests.start(8);
+
+        phase("12 zones over 8 buffers");
+        for (int index = 0; index < 12; index++) begin
+            init_zone(32'h900 + index, 0, 4096);
+            zws_tb.host.append(32'h900 + index, 1);
+        end
+        zws_tb.host.wait_idle();
+        zws_tb.tests.wait_quiet();
+        if (expect_spills == 0) fail("no spill with 12 zones over 8 buffers");
+        zws_tb.tests.flush(0);
+
+        // Drain writes to buffer 3 and above fail in the DRAM model
+        phase("GROUP_BUFFERS lowered to 3 after FLUSH_DONE");
+        set_buffers(3);
+        check_free(3, "after RESUME with GROUP_BUFFERS 3");
+        for (int index = 0; index < 6; index++) begin
+            init_zone(32'h910 + index, 0, 4096);
+            zws_tb.host.append(32'h910 + index, 1);
+        end
+        zws_tb.host.wait_idle();
+        zws_tb.tests.wait_quiet();
+        zws_tb.tests.flush(0);
+
+        phase("GROUP_BUFFERS raised to 6");
+        set_buffers(6);
+        check_free(6, "after RESUME with GROUP_BUFFERS 6");
+        spills = expect_spills;
+        foreach (held[index]) begin
+            held[index] = 32'h920 + index;
+            init_zone(held[index], 0, 4096);
+            zws_tb.host.append(held[index], 1);
+        end
+        zws_tb.host.wait_idle();
+        zws_tb.tests.wait_quiet();
+        foreach (held[index]) if (buffer_of(held[index], 0) >= 0) used[buffer_of(held[index], 0)] = 1;
+        if (used != 128'h3F) fail($sformatf("six zones took buffers %h, expected 0 to 5", used));
+        if (expect_spills != spills) fail("spill with a free buffer after GROUP_BUFFERS was raised");
+        check_free(0, "with six groups in six buffers");
+
+        // The groups above the new count keep their buffers until their QLC requests release them
+        phase("GROUP_BUFFERS lowered to 2 while six groups hold their buffers");
+        set_buffers(2);
+        check_free(0, "after RESUME with GROUP_BUFFERS 2");
+        foreach (held[index]) begin
+            if (buffer_of(held[index], 0) < 2) continue;
+            zws_tb.host.append(held[index], 1);
+            zws_tb.host.wait_idle();
+            if (buffer_of(held[index], 1) != buffer_of(held[index], 0))
+                fail($sformatf("zone %0d unit 1 written to buffer %0d, its group holds buffer %0d",
+                               held[index], buffer_of(held[index], 1), buffer_of(held[index], 0)));
+            zws_tb.host.append(held[index], 14);
+        end
+        zws_tb.host.wait_idle();
+        zws_tb.tests.wait_quiet();
+        check_free(0, "after the groups above 2 were programmed");
+
+        phase("four new zones served from buffers 0 and 1");
+        for (int index = 0; index < 4; index++) begin
+            init_zone(32'h930 + index, 0, 4096);
+            zws_tb.host.append(32'h930 + index, 1);
+            zws_tb.host.wait_idle();
+        end
+        zws_tb.tests.wait_quiet();
+        for (int index = 0; index < 4; index++)
+            if (buffer_of(32'h930 + index, 0) >= 2)
+                fail($sformatf("zone %0d granted buffer %0d after GROUP_BUFFERS 2",
+                               32'h930 + index, buffer_of(32'h930 + index, 0)));
+        zws_tb.tests.flush();
+        check_free(2, "after the last RESUME");
+    endtask
+
+    // GROUP_BUFFERS lowered while six groups hold their buffers, then new zones that can only
+    // be served by spills, some of them of groups above the new count
+    task automatic pool_retire();
+        int unsigned held [6];
+        zws_tb.flash.read_delay_min = 200;
+        zws_tb.flash.read_delay_max = 400;
+        zws_tb.tests.start(6);
+
+        phase("six zones over six buffers");
+        foreach (held[index]) begin
+            held[index] = 32'h940 + index;
+            init_zone(held[index], 0, 4096);
+            zws_tb.host.append(held[index], 1);
+        end
+        zws_tb.host.wait_idle();
+        zws_tb.tests.wait_quiet();
+
+        phase("GROUP_BUFFERS lowered to 2");
+        set_buffers(2);
+        check_free(0, "after RESUME with GROUP_BUFFERS 2");
+
+        phase("four new zones while the groups above 2 are spilled");
+        for (int index = 0; index < 4; index++) begin
+            init_zone(32'h950 + index, 0, 4096);
+            zws_tb.host.append(32'h950 + index, 1);
+            zws_tb.host.wait_idle(20000);
+        end
+        zws_tb.tests.wait_quiet(20000);
+        for (int index = 0; index < 4; index++)
+            if (buffer_of(32'h950 + index, 0) >= 2)
+                fail($sformatf("zone %0d granted buffer %0d after GROUP_BUFFERS 2",
+                               32'h950 + index, buffer_of(32'h950 + index, 0)));
+        zws_tb.tests.flush();
+        check_free(2, "after the last RESUME");
+    endtask
+
+    // Releases of buffer 0 before its request is transferred, with one buffer and two zones
+    task automatic early_release();
+        int modes [3] = '{EARLY_RISE, EARLY_OFFERED, EARLY_SAME_EDGE};
+        string names [3] = '{"up to the rise of prog_valid", "while the request is offered",
+                             "at the edge of the transfer"};
+        zws_tb.flash.read_delay_min = 100;
+        zws_tb.flash.read_delay_max = 300;
+        zws_tb.host.data_percent = 90;
+        zws_tb.tests.start(1);
+        init_zone(32'hA10, 0, 4096);
+        init_zone(32'hA11, 0, 4096);
+
+        foreach (modes[index]) begin
+            phase($sformatf("early releases %s", names[index]));
+            zws_tb.flash.early_mode = modes[index];
+            for (int count = 0; count < 8; count++) zws_tb.host.append(32'hA10 + count % 2, 1);
+            zws_tb.host.wait_idle();
+            zws_tb.tests.wait_quiet();
+        end
+        zws_tb.flash.early_mode = EARLY_NONE;
+        $display("zws_tb: %0d early releases, %0d at the rise of prog_valid, %0d while offered, %0d at the transfer",
+                 zws_tb.flash.early_releases, zws_tb.flash.early_at_rise, zws_tb.flash.early_while_offered,
+                 zws_tb.flash.early_same_edge);
+        if (zws_tb.flash.early_at_rise == 0) fail("no release at the edge after which prog_valid rose");
+        if (zws_tb.flash.early_while_offered == 0) fail("no release while a request was offered");
+        if (zws_tb.flash.early_same_edge == 0) fail("no release at the edge of a request transfer");
+        zws_tb.tests.flush();
+    endtask
+
+    // Spill reference of the newest pSLC request of a group, or -1
+    function automatic int last_spill_reference(int unsigned zone, int unsigned group);
+        Group entry = get_group(zone, group);
+        for (int index = entry.requests.size() - 1; index >= 0; index--)
+            if (entry.requests[index][1:0] == 1) return entry.requests[index][94:79];
+        return -1;
+    endfunction
+
+    // Counted spill references that meet a merge reference, and equal references in other zones
+    task automatic spill_names();
+        int unsigned zone_a = 32'hA20;
+        int unsigned zone_b = 32'hA21;
+        int unsigned turns [2] = '{32'hA31, 32'hA32};
+        int unsigned sharing = 32'hA30;
+        bit shared = 0;
+        zws_tb.flash.read_delay_min = 100;
+        zws_tb.flash.read_delay_max = 300;
+        zws_tb.tests.setting_spill_reference = 16'd5;
+        init_spilled_zone(zone_a, 3, 4096, 5, 3);
+        init_zone(zone_b, 0, 4096);
+        zws_tb.tests.start(1);
+
+        phase("zone with part 5 spilled again when the count is 5");
+        zws_tb.host.append(zone_a, 1);
+        zws_tb.host.wait_idle();
+        zws_tb.host.append(zone_b, 1);
+        zws_tb.host.wait_idle();
+        zws_tb.tests.wait_quiet();
+        expect_request(zone_a, 0, 0, 1, 3, 1, 1, "spill that merges part 5");
+        if (last_spill_reference(zone_a, 0) != 6)
+            fail($sformatf("spill that merges part 5 takes reference %0d, expected 6", last_spill_reference(zone_a, 0)));
+        zws_tb.tests.flush(0);
+
+        // Same SPILL_REFERENCE after the reset, so the count meets the references of the parts above
+        phase("planned core reset, SPILL_REFERENCE kept at 5");
+        zws_tb.reset_core();
+        zws_tb.tests.resume();
+
+        phase("two zones in turns while a third holds part 7");
+        init_spilled_zone(sharing, 3, 4096, 7, 3);
+        foreach (turns[index]) init_zone(turns[index], 0, 4096);
+        for (int count = 0; count < 8; count++) begin
+            zws_tb.host.append(turns[count % 2], 1);
+            zws_tb.host.wait_idle();
+            foreach (turns[index])
+                if (last_spill_reference(turns[index], 0) == 7 && part_of(sharing) != null) shared = 1;
+        end
+        if (!shared) fail($sformatf("no part named 7 in another zone while zone %0d held part 7", sharing));
+
+        phase("third zone merges part 7");
+        zws_tb.host.append(sharing, 1);
+        zws_tb.host.wait_idle();
+        zws_tb.host.append(turns[0], 1);
+        zws_tb.host.wait_idle();
+        zws_tb.tests.wait_quiet();
+        expect_request(sharing, 0, 0, 1, 3, 1, 1, "spill that merges part 7");
+        zws_tb.tests.flush();
+    endtask
+
     // Spill victim after more than 32,768 unit writes, about 4.2 million core cycles. The write
     // times of the early groups are then half the counter's range old, where a buffer marked old
     // too soon would be spilled ahead of the group written first.

@@ -127,10 +127,12 @@ module zws_tb_dram (
             if (burst.id > 7) fail($sformatf("drain write with ID %0d", burst.id));
             if (burst.length != 128) fail($sformatf("drain write of %0d beats", burst.length));
             if (burst.address[11:0] != 0) fail($sformatf("drain write to unaligned address %h", burst.address));
-            if (buffer >= group_buffers) fail($sformatf("write to buffer %0d beyond GROUP_BUFFERS", buffer));
+            if (buffer >= group_buffers && !buffer_retiring[buffer])
+                fail($sformatf("write to buffer %0d beyond GROUP_BUFFERS", buffer));
             if (buffer_held[buffer]) fail($sformatf("write to buffer %0d between its program request and release", buffer));
             if (outstanding[burst.id] != 0) fail($sformatf("second write outstanding on ID %0d", burst.id));
             pending_buffer_writes[buffer]++;
+            buffer_in_use[buffer] = 1;
         end else if (zone >= 0) begin
             if (burst.id != 8) fail($sformatf("descriptor write with ID %0d", burst.id));
             if (burst.length != 1) fail($sformatf("descriptor write of %0d beats", burst.length));

@@ -31,6 +31,12 @@ package zws_tb_model;
     int pending_buffer_writes [0:127];
     bit buffer_held [0:127];
 
+    // Buffers written since their last release, and those that a RESUME took out of the pool
+    // while a group still used them. A grant shows only at its first write, so a test that
+    // lowers GROUP_BUFFERS must do it with no append in flight.
+    bit buffer_in_use [0:127];
+    bit buffer_retiring [0:127];
+
     // Expected register counters
     int expect_corrected = 0;
     int expect_uncorrectable = 0;
@@ -88,11 +94,24 @@ package zws_tb_model;
         bit [127:0] requests[$];
     endclass
 
+    // pSLC part that the flash scheduler holds, named by zone and spill reference
+    class Part;
+        int unsigned zone;
+        int unsigned group;
+        int reference;
+        int units;
+    endclass
+
     Zone zones [int unsigned];
     Unit units [longint];
     longint beat_keys [longint];
     Expect expected [int];
     Group groups [longint];
+    Part parts [longint];
+
+    function automatic longint part_key(int unsigned zone, int reference);
+        return (longint'(zone) << 16) | longint'(reference & 16'hFFFF);
+    endfunction
 
     // Stable unit seeds
     int unsigned seed_count = 0;
@@ -119,6 +138,24 @@ package zws_tb_model;
     function automatic void init_zone(int unsigned number, int unsigned wp, int unsigned cap,
                                       int state = ZS_OPEN);
         Reference::init_zone(number, wp, cap, state);
+    endfunction
+
+    // Set a descriptor whose group waits for the merge of a pSLC part that the flash scheduler holds
+    function automatic void init_spilled_zone(int unsigned number, int unsigned wp, int unsigned cap,
+                                              int reference, int units);
+        Reference::init_spilled_zone(number, wp, cap, reference, units);
+    endfunction
+
+    // Rewrite a descriptor from the part that the flash scheduler holds for the zone, as
+    // firmware does after an unplanned core reset. Returns 0 when it holds none.
+    function automatic bit restore_zone(int unsigned number, int unsigned cap);
+        return Reference::restore_zone(number, cap);
+    endfunction
+
+    function automatic Part part_of(int unsigned zone);
+        foreach (parts[key])
+            if (parts[key].zone == zone) return parts[key];
+        return null;
     endfunction
 
     // Flip bits of the DRAM copy of a descriptor
@@ -311,11 +348,13 @@ package zws_tb_model;
         bit last = request[95];
         Group group;
         int expect_first;
+        int expect_ref;
         string name = $sformatf("%s request zone %0d group %0d buffer %0d first %0d count %0d",
                                 kind == 0 ? "QLC" : "pSLC", zone, group_number, buffer, first, count);
         $display("[%0d] flash: %s merge %0d ref %0d/%0d last %0d", cycle, name, merge, merge_ref, spill_ref, last);
         if (request[127:96] != 0 || kind > 1) fail($sformatf("malformed program request %h", request));
-        if (buffer >= group_buffers) fail($sformatf("%s names a buffer beyond GROUP_BUFFERS %0d", name, group_buffers));
+        if (buffer >= group_buffers && !buffer_retiring[buffer])
+            fail($sformatf("%s names a buffer beyond GROUP_BUFFERS %0d", name, group_buffers));
         if (buffer_held[buffer]) fail($sformatf("%s names a buffer that is not released", name));
         if (pending_buffer_writes[buffer] != 0) fail($sformatf("%s with writes to its buffer outstanding", name));
         buffer_held[buffer] = 1;
@@ -346,16 +385,49 @@ package zws_tb_model;
             if (last != expect_last) fail($sformatf("%s: last %0d, expected %0d", name, last, expect_last));
             group.qlc_done = 1;
         end else begin
-            if (spill_ref != spill_next)
-                fail($sformatf("%s: spill reference %0d, expected %0d", name, spill_ref, spill_next));
+            // The count steps over the reference that the request merges
+            expect_ref = spill_next;
+            if (group.pslc_ref == expect_ref) expect_ref = (expect_ref + 1) & 16'hFFFF;
+            if (spill_ref != expect_ref)
+                fail($sformatf("%s: spill reference %0d, expected %0d", name, spill_ref, expect_ref));
             if (first + count >= 16) fail($sformatf("%s spills a complete group", name));
-            spill_next = (spill_next + 1) & 16'hFFFF;
+            spill_next = (expect_ref + 1) & 16'hFFFF;
             expect_spills++;
             group.pslc_ref = spill_ref;
         end
         group.covered = first + count;
         if (kind == 1) group.pslc_cover = first + count;
         void'(compare_buffer(buffer, zone, group_number, first, count, name));
+    endfunction
+
+    // Track pSLC parts at the transfer of a request. The part that a request merges still
+    // waits at that edge, so the new name is checked before the merge removes it.
+    function automatic void program_taken(bit [127:0] request);
+        int kind = request[1:0];
+        int unsigned zone = request[32:9];
+        int first = request[56:53];
+        int count = request[61:57];
+        bit merge = request[62];
+        int merge_ref = request[78:63];
+        int spill_ref = request[94:79];
+        int waiting = 0;
+        string name = $sformatf("%s request zone %0d buffer %0d", kind == 0 ? "QLC" : "pSLC", zone, request[8:2]);
+        if (kind == 1 && parts.exists(part_key(zone, spill_ref)))
+            fail($sformatf("%s takes spill reference %0d, the name of a waiting part", name, spill_ref));
+        if (merge) begin
+            if (parts.exists(part_key(zone, merge_ref))) parts.delete(part_key(zone, merge_ref));
+            else fail($sformatf("%s merges reference %0d, which names no waiting part of the zone", name, merge_ref));
+        end
+        if (kind == 1) begin
+            Part part = new;
+            part.zone = zone;
+            part.group = request[52:33];
+            part.reference = spill_ref;
+            part.units = first + count;
+            parts[part_key(zone, spill_ref)] = part;
+        end
+        foreach (parts[key]) if (parts[key].zone == zone) waiting++;
+        if (waiting > 1) fail($sformatf("zone %0d has %0d pSLC parts waiting", zone, waiting));
     endfunction
 
     // Check a buffer again when the flash scheduler reads it
@@ -371,6 +443,8 @@ package zws_tb_model;
     // Release a buffer and clear it so that a stale read shows
     function automatic void release_buffer(int buffer);
         buffer_held[buffer] = 0;
+        buffer_in_use[buffer] = 0;
+        buffer_retiring[buffer] = 0;
         for (int index = 0; index < 2048; index++)
             group_mem.delete(buffer * 2048 + index);
     endfunction
@@ -411,7 +485,7 @@ package zws_tb_model;
         Reference::core_reset();
     endfunction
 
-    // First RESUME after a core reset takes the spill reference from the register
+    // Set the pool at every RESUME, and the spill reference at the first after a core reset
     function automatic void resume_core();
         Reference::resume_core();
     endfunction
@@ -472,8 +546,46 @@ package zws_tb_model;
             Zone zone;
             desc_mem[number] = desc_encode(desc);
             if (zones.exists(number)) zones.delete(number);
+
+            // A fresh descriptor drops the pSLC part of the zone
+            begin
+                Part part = part_of(number);
+                if (part != null) parts.delete(part_key(number, part.reference));
+            end
             zone = get_zone(number);
             zone.dram_error = 0;
+        endfunction
+
+        static function automatic void init_spilled_zone(int unsigned number, int unsigned wp, int unsigned cap,
+                                                         int reference, int units);
+            desc_t desc = '{wp: wp, cap: cap, state: ZS_OPEN, spill_valid: 1, spill_ref: reference,
+                            spill_units: units};
+            Group group = new;
+            Part part = new;
+            init_zone(number, wp, cap);
+            desc_mem[number] = desc_encode(desc);
+
+            // Units before the write pointer are in pSLC under the reference
+            group.zone = number;
+            group.group = wp >> 4;
+            group.start_unit = 0;
+            group.assigned_mask = (1 << units) - 1;
+            group.covered = units;
+            group.pslc_ref = reference;
+            group.pslc_cover = units;
+            groups[group_key(number, wp >> 4)] = group;
+            part.zone = number;
+            part.group = wp >> 4;
+            part.reference = reference;
+            part.units = units;
+            parts[part_key(number, reference)] = part;
+        endfunction
+
+        static function automatic bit restore_zone(int unsigned number, int unsigned cap);
+            Part part = part_of(number);
+            if (part == null) return 0;
+            init_spilled_zone(number, part.group * 16 + part.units, cap, part.reference, part.units);
+            return 1;
         endfunction
 
         static function automatic void corrupt_zone(int unsigned number, int bit_a, int bit_b, int level);
@@ -536,6 +648,8 @@ package zws_tb_model;
             end
             for (int buffer = 0; buffer < 128; buffer++) begin
                 buffer_held[buffer] = 0;
+                buffer_in_use[buffer] = 0;
+                buffer_retiring[buffer] = 0;
                 pending_buffer_writes[buffer] = 0;
             end
             expect_corrected = 0;
@@ -546,6 +660,8 @@ package zws_tb_model;
         endfunction
 
         static function automatic void resume_core();
+            for (int buffer = 0; buffer < 128; buffer++)
+                buffer_retiring[buffer] = buffer >= group_buffers && buffer_in_use[buffer];
             if (spill_reload) spill_next = spill_reference;
             spill_reload = 0;
         endfunction

@@ -35,6 +35,14 @@ package zws_tb_pkg;
     localparam bit [31:0] CONTROL_RESUME = 32'h1;
     localparam bit [31:0] CONTROL_FLUSH = 32'h2;
 
+    // Early release modes of the flash scheduler model. A release of the buffer is sent up to
+    // the edge after which prog_valid rises (EARLY_RISE), at an edge while the request is offered
+    // with prog_ready low (EARLY_OFFERED), or at the edge that transfers it (EARLY_SAME_EDGE).
+    localparam int EARLY_NONE = 0;
+    localparam int EARLY_RISE = 1;
+    localparam int EARLY_OFFERED = 2;
+    localparam int EARLY_SAME_EDGE = 3;
+
     // Zone states in a descriptor
     localparam int ZS_EMPTY = 0;
     localparam int ZS_OPEN = 1;

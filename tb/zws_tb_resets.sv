@@ -232,6 +232,66 @@ module zws_tb_resets;
         victim_choice();
     endtask
 
+    // Unplanned core reset with pSLC parts waiting. Firmware rewrites each descriptor from the
+    // part that the flash scheduler holds and leaves SPILL_REFERENCE as it was, so the count
+    // starts again at the references of the waiting parts.
+    task automatic spill_reset();
+        int unsigned zone_list [5];
+        int unsigned restored [$];
+        int pslc;
+        int count = 0;
+        zws_tb.flash.read_delay_min = 100;
+        zws_tb.flash.read_delay_max = 300;
+        zws_tb.tests.setting_spill_reference = 16'hFFFE;
+        zws_tb.tests.start(1);
+
+        phase("four zones over one buffer, three spilled");
+        foreach (zone_list[index]) begin
+            zone_list[index] = 32'hB00 + index;
+            init_zone(zone_list[index], 0, 4096);
+        end
+        for (int index = 0; index < 4; index++) begin
+            zws_tb.host.append(zone_list[index], 1);
+            zws_tb.host.wait_idle();
+        end
+
+        phase("core reset in traffic after the next spill");
+        pslc = zws_tb.flash.pslc_requests;
+        zws_tb.host.append(zone_list[4], 1);
+        zws_tb.host.append(zone_list[3], 1);
+        zws_tb.host.append(zone_list[4], 1);
+        while (zws_tb.flash.pslc_requests == pslc && count < 20000) begin
+            @(posedge zws_tb.clk_core);
+            count++;
+        end
+        if (count >= 20000) fail("no spill in the traffic before the core reset");
+        repeat ($urandom_range(20, 200)) @(posedge zws_tb.clk_core);
+        zws_tb.reset_core();
+
+        phase("descriptors rewritten from the parts that the flash scheduler holds");
+        foreach (zone_list[index]) begin
+            if (!restore_zone(zone_list[index], 4096)) continue;
+            $display("[%0d] zws_tb: zone %0d restored with part %0d of %0d units", cycle, zone_list[index],
+                     part_of(zone_list[index]).reference, part_of(zone_list[index]).units);
+            restored.push_back(zone_list[index]);
+        end
+        if (restored.size() < 3) fail($sformatf("%0d zones hold a pSLC part, expected 3 or more", restored.size()));
+        check_settings();
+        zws_tb.tests.resume();
+
+        phase("each restored zone merges its part and is spilled again");
+        for (int round = 0; round < 2; round++) begin
+            foreach (restored[index]) begin
+                zws_tb.host.append(restored[index], 1);
+                zws_tb.host.wait_idle();
+            end
+        end
+        zws_tb.tests.wait_quiet();
+        foreach (restored[index])
+            if (part_of(restored[index]) == null) fail($sformatf("zone %0d holds no pSLC part", restored[index]));
+        zws_tb.tests.flush();
+    endtask
+
     // After a core reset the cache takes free slots from 0 up, and the assigner takes empty
     // contexts from 0 up and then evicts them in turn, so the zone opened k-th holds slot k
     // and, while it stays among the last 24 opened, context k mod 24.

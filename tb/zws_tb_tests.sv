@@ -352,17 +352,22 @@ module zws_tb_tests;
 
     task automatic run(string name);
         case (name)
-            "workload":    workload();
-            "registers":   registers();
-            "capacity":    capacity();
-            "descriptor":  cases.descriptor();
-            "ecc":         cases.ecc();
-            "spill":       cases.spill();
-            "wrap":        cases.wrap();
-            "rrb":         resets.rrb();
-            "reset_beats": resets.reset_beats();
-            "resets":      resets.resets();
-            default:       fail($sformatf("unknown test %s", name));
+            "workload":      workload();
+            "registers":     registers();
+            "capacity":      capacity();
+            "descriptor":    cases.descriptor();
+            "ecc":           cases.ecc();
+            "spill":         cases.spill();
+            "wrap":          cases.wrap();
+            "pool":          cases.pool();
+            "pool_retire":   cases.pool_retire();
+            "early_release": cases.early_release();
+            "spill_names":   cases.spill_names();
+            "spill_reset":   resets.spill_reset();
+            "rrb":           resets.rrb();
+            "reset_beats":   resets.reset_beats();
+            "resets":        resets.resets();
+            default:         fail($sformatf("unknown test %s", name));
         endcase
     endtask
 
