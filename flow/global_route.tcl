@@ -112,19 +112,36 @@ foreach halo {2 4 6} {
     global_route -end_incremental -congestion_report_file $congestion -allow_congestion
     set boxes [congested_edges $congestion]
 }
-set overflow [llength $boxes]
-puts "grt: $overflow congested edges remain"
+
+# Route every net again from scratch when edges stay marked, and judge by the overflow per layer.
+# FastRoute marks edges on its 2D grid, which sums the layers, while the guides that detailed routing follows come from its layer assignment.
+# In r15 one 2D edge beside a staging SRAM's corner stayed one track over through the spreading, with no layer over.
+set marked [llength $boxes]
+set overflow 0
+if {$marked > 0} {
+    file delete -force $congestion
+    utl::teeStringBegin
+    global_route -congestion_iterations 100 -congestion_report_file $congestion -allow_congestion -verbose
+    set summary [utl::teeStringEnd]
+    if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $summary -> horizontal vertical overflow]} {
+        error "grt: the full route printed no final congestion report"
+    }
+    set marked [llength [congested_edges $congestion]]
+    puts "grt: full route leaves $overflow overflow on the layers and $marked marked 2D edges"
+}
+puts "grt: $overflow overflow on the layers, $marked marked 2D edges remain"
 
 density_estimate $::env(SCRATCH_DIR)/6_1_grt
 report_stage 6_1_grt
 set handle [open $out/6_1_grt.rpt a]
 puts $handle "overflow $overflow"
+puts $handle "marked_edges $marked"
 puts $handle "antenna_rules $antenna_rules"
 close $handle
 
 write_guides $out/6_1_grt.guide
 if {$overflow > 0} {
     write_db $out/6_1_grt.failed.odb
-    error "grt: $overflow congested edges remain, see $congestion"
+    error "grt: $overflow overflow on the layers remains, see $congestion"
 }
 write_db $out/6_1_grt.odb
