@@ -56,7 +56,7 @@ The plan was reviewed before design work by working concrete cases through it, a
      - Note
      - No change. The setting is a ceiling on synthesis at twice the 48,000-cell estimate, because synthesis settings alone move the count by half. The size is held by choosing ``NUM_OPEN_ZONES`` at the first synthesis to come nearest 48,000 cells, and by the outline, which joins the limits at RTL freeze.
      - ``signoff run --only size`` on the first synthesis, and the outline in the limits
-     - The size check passes (run r10, 103,751 synthesized cells). The outline is stated with the RTL freeze in :doc:`spec`, ready to join the limits.
+     - The setting is now the requirements' 48,000, and the size check fails (run r16, 98,572 synthesized cells without buffers and ties against 72,000). The miss is listed as open in ``signoff/pending``. The outline is stated with the RTL freeze in :doc:`spec`, ready to join the limits.
    * - S1. A host tag was reused by an append to a zone that first had to be opened. While the open waited for a long fill, the unit was complete in staging, and the drain read the tag entry left by the tag's previous use.
      - Serious
      - Each tag has an assigned flag, set at C3 and cleared when the drain reads the entry for the append's last unit, so that a reused tag's next append waits for its own entry. The drain reads a tag entry only while the flag is set (``tag_rd_ready``).

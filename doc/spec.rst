@@ -3,7 +3,7 @@ Specification
 
 The zoned write staging unit (``zws_top``) sits between the NVMe front end and the DRAM of a QLC SSD controller. It takes zone-append commands and their data, gives each append its zone's write pointer, and holds the data in a 32 KiB buffer until every 4 KiB unit has been written to its zone's page-group buffer in DRAM. It then asks the flash scheduler to program each full QLC group, and it spills a partial group to pSLC when open zones outnumber the DRAM group buffers. A 552-bit read-return bus from the flash channels to the LDPC decoder passes through the block on its own clock.
 
-The block is implemented flat on ASAP7 at 850 MHz, with about 102,000 standard cells and 13 SRAM macros (the plan's 48,000 is corrected below). It moves one 256-bit beat per cycle, which is 128 cycles per 4 KiB unit or 27.2 GB/s, and the assigner takes one append per cycle. The sustained workload run of the testbench prints both figures, and they must not exceed 128.5 for ``cycles_per_4k`` and 1.0 for ``cycles_per_append``.
+The block is implemented flat on ASAP7 at 850 MHz, with 13 SRAM macros and 106,889 standard cells after synthesis, which misses the requirements' 48,000 (section Size estimate). It moves one 256-bit beat per cycle, which is 128 cycles per 4 KiB unit or 27.2 GB/s, and the assigner takes one append per cycle. The sustained workload run of the testbench prints both figures, and they must not exceed 128.5 for ``cycles_per_4k`` and 1.0 for ``cycles_per_append``.
 
 What is seen at the ports and registers is specified in :doc:`interface`, and the units and their internal interfaces in :doc:`microarchitecture`. All timing figures below are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV.
 
@@ -275,7 +275,7 @@ Floorplan
 Size estimate
 ~~~~~~~~~~~~~
 
-The plan estimated 48,000 cells, about 13,500 of them flops. The first synthesis of the complete RTL (run r01 in ``runs/``) gave 116,599 cells at ``NUM_OPEN_ZONES`` 32, because the descriptor cache, the group buffer manager and ingress keep far more state in flops than the estimate allowed for (see the run record). ``NUM_OPEN_ZONES`` is therefore 24, the accepted value nearest the plan, and the planned size is corrected to the measured one. The outline follows from it and is fixed at RTL freeze.
+The plan estimated 48,000 cells, about 13,500 of them flops. The first synthesis of the complete RTL (run r01 in ``runs/``) gave 116,599 cells at ``NUM_OPEN_ZONES`` 32, because the descriptor cache, the group buffer manager and ingress keep far more state in flops than the estimate allowed for (see the run record). ``NUM_OPEN_ZONES`` is therefore 24, the accepted value nearest the plan. The size is missed. The requirements give about 48,000 standard cells, and the sign-off size check allows 1.5 times that, 72,000 cells without buffers and ties. Run r16's synthesis of the current RTL gives 106,889 cells, 98,572 of them neither buffers nor ties, and 25,650 flops. The outline follows from the measured size and is fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1

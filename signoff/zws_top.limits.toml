@@ -4,9 +4,8 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling on synthesis: twice the 48,000-cell estimate, since synthesis
-# settings alone move the count by half
-cells = 96000
+# Planned size from the requirements: about 48,000 standard cells
+cells = 48000
 
 [limits]
 ir_drop_pct = 2.5

@@ -27,7 +27,7 @@ The RTL is frozen. An RTL change needs a reason from a report, a review or a fai
 | Throughput | at most 128.5 cycles per 4 KiB | 128.07 | sign-off bench check, `test=workload` on the RTL |
 | Assigner rate | 1 append per cycle to one zone | 1.00 | sign-off bench check, `test=workload` on the RTL |
 | Append to tag SRAM | at most 5 cycles | 4 edges, proved by k-induction at `NUM_OPEN_ZONES` 4 | `make formal` (passes on r12) |
-| Size | about 48,000 cells planned, corrected in the specification | 103,665 cells after synthesis with every register kept; 124,230 in the r12 final layout | r11 synthesis, r12-release |
+| Size | about 48,000 cells (the size check's bar is 72,000 without buffers and ties) | missed: 106,889 cells after synthesis, 98,572 without buffers and ties; 124,230 in the r12 final layout of the earlier RTL | r16 synthesis, r12-release |
 | Starting utilization | 52% | 52.0% at the floorplan, 56.9% after global route | r11, r12 |
 | SLVT share | at most 32% of cells | 4.5% | r12-release, `make slvt-share` |
 | Scan | 24 chains balanced within 5% | 24 chains of 1,057 to 1,104 flops (4.3% apart), 1 lockup latch; shift simulation passes on the routed netlist | r11 placement, r12-release `make scan-shift` |
