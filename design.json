@@ -84,11 +84,9 @@
       "+test=ecc",
       "+test=capacity",
       "+test=spill",
-      "+test=pool",
-      "+test=pool_retire",
+      "+test=pool,pool_retire",
       "+test=early_release",
-      "+test=spill_names",
-      "+test=spill_reset",
+      "+test=spill_names,spill_reset",
       "+test=rrb",
       "+test=reset_beats",
       "+test=resets"

@@ -280,7 +280,7 @@ module zws_tb;
         if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
         $display("zws_tb: test %s, clk_core period %0.3f ns", test_name, core_period);
         power_up();
-        tests.run(test_name);
+        tests.run_list(test_name);
         finish_run();
     end
 

@@ -350,6 +350,24 @@ module zws_tb_tests;
         flush();
     endtask
 
+    // Run a comma-separated list of tests, with a core reset after FLUSH_DONE between them.
+    // The sign-off bench allows twelve runs, so related tests share one.
+    task automatic run_list(string names);
+        int first = 0;
+        int count = 0;
+        for (int index = 0; index <= names.len(); index++) begin
+            if (index == names.len() || names[index] == ",") begin
+                if (count > 0) begin
+                    phase($sformatf("core reset before test %s", names.substr(first, index - 1)));
+                    zws_tb.reset_core();
+                end
+                run(names.substr(first, index - 1));
+                count++;
+                first = index + 1;
+            end
+        end
+    endtask
+
     task automatic run(string name);
         case (name)
             "workload":      workload();
