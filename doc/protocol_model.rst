@@ -40,7 +40,7 @@ Every append is one unit long. The victim slot and the spilled group are chosen 
 * order: the scheduler finds every unit of its request in the buffer with the right zone and group, and a QLC or second pSLC request chains to the earlier pSLC parts that hold units 0 to ``first unit - 1``;
 * progress: from every reachable state a state with no append, write, fill or program request outstanding can be reached (Rumur liveness), and no state is stuck.
 
-The model leaves out more than one context, lengths above one unit, zone finish, ECC errors, the staging buffer, the capacity of the flash scheduler and reference wrap after 65,536 spills.
+The model leaves out more than one context, lengths above one unit, zone finish, ECC errors, the staging buffer, the capacity of the flash scheduler and reference wrap after 65,536 spills. It names a pSLC part by its reference alone and has a fixed number of buffers, so the rules of the current RTL that a request skips the reference it merges, that every RESUME sets the pool and that a release counts only after its request's transfer are not in it. The model was not run again after those changes to the RTL.
 
 Pipeline model
 --------------

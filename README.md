@@ -12,7 +12,7 @@ The picture is the routed layout of run r12 after its sixth ECO (346.0 x 177.1 u
 
 The six scripted ECOs that led to this layout are recorded in `runs/`: the first met hold but left clock slew at 105 pins, the second moved clock leaves and missed hold by 82 ps, the third missed hold by 8.2 ps behind a new leaf buffer, the fourth by 0.1 ps on a path that its hold repair had timed on a parasitic other than the extraction, the fifth missed setup by 0.88 ps through a buffer that it had put on a net to repair slew, and the sixth keeps such a net whole when its driver has under 50 ps of setup slack and repairs setup by Vt swaps on a fresh load.
 
-The RTL is frozen. An RTL change needs a reason from a report, a review or a failing test, and its commit names that reason. Two were made after r10: each edge's port handshakes got a reset synchronizer of their own (r10 output setup at `m_axi_rready`), and the assigner's invariants are checked only after a reset has been seen. The outline is fixed: die 346.032 x 177.120 um, core 341.712 x 172.800 um (`flow/floorplan.tcl`), which is 52.0% starting utilization on the r11 netlist.
+The RTL is frozen. An RTL change needs a reason from a report, a review or a failing test, and its commit names that reason. Two were made after r10: each edge's port handshakes got a reset synchronizer of their own (r10 output setup at `m_axi_rready`), and the assigner's invariants are checked only after a reset has been seen. Three were made after release 1.0, in one change to the group buffer manager (commit 2786552), each for a failing test of the testbench: a GROUP_BUFFERS written before a later RESUME was never applied (`pool`, `pool_retire`), a release transferred before its program request freed the buffer (`early_release`), and a spill reference could repeat the name of a pSLC part that still waited for its merge (`spill_names`, `spill_reset`). Release 1.0 contains all three faults, and no layout of the repaired RTL is signed off yet. The outline is fixed: die 346.032 x 177.120 um, core 341.712 x 172.800 um (`flow/floorplan.tcl`), which is 52.0% starting utilization on the r11 netlist.
 
 ## Targets and results
 
