@@ -85,11 +85,23 @@ proc congested_edges {report} {
     return $boxes
 }
 
+# Read the overflow summed over the layers from the final report that a verbose route prints
+proc layer_overflow {summary} {
+    if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $summary -> horizontal vertical total]} {
+        error "grt: the route printed no final congestion report"
+    }
+    return $total
+}
+
 # Spread the cells under edges that the incremental routes after repair left congested, then route their nets again.
 # In r12 one edge stayed one track over after the repairs, under a cluster of spill-map time registers, and rerouting its nets alone did not clear it.
+# FastRoute marks edges on its 2D grid, which sums the layers, while the guides that detailed routing follows come from its layer assignment.
+# Edges that stay marked are therefore judged by the overflow per layer of the last route.
+# In r15 one marked edge beside a staging SRAM's corner stayed one track over with no layer over, and a full route to clear it cost 150 ps of setup.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set boxes [congested_edges $congestion]
+set overflow 0
 foreach halo {2 4 6} {
     if {[llength $boxes] == 0} break
     set cells {}
@@ -109,26 +121,12 @@ foreach halo {2 4 6} {
     set_placement_padding -instances $cells -left 1 -right 1
     detailed_placement
     file delete -force $congestion
-    global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+    utl::teeStringBegin
+    global_route -end_incremental -congestion_report_file $congestion -allow_congestion -verbose
+    set overflow [layer_overflow [utl::teeStringEnd]]
     set boxes [congested_edges $congestion]
 }
-
-# Route every net again from scratch when edges stay marked, and judge by the overflow per layer.
-# FastRoute marks edges on its 2D grid, which sums the layers, while the guides that detailed routing follows come from its layer assignment.
-# In r15 one 2D edge beside a staging SRAM's corner stayed one track over through the spreading, with no layer over.
 set marked [llength $boxes]
-set overflow 0
-if {$marked > 0} {
-    file delete -force $congestion
-    utl::teeStringBegin
-    global_route -congestion_iterations 100 -congestion_report_file $congestion -allow_congestion -verbose
-    set summary [utl::teeStringEnd]
-    if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $summary -> horizontal vertical overflow]} {
-        error "grt: the full route printed no final congestion report"
-    }
-    set marked [llength [congested_edges $congestion]]
-    puts "grt: full route leaves $overflow overflow on the layers and $marked marked 2D edges"
-}
 puts "grt: $overflow overflow on the layers, $marked marked 2D edges remain"
 
 density_estimate $::env(SCRATCH_DIR)/6_1_grt
