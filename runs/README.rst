@@ -375,5 +375,14 @@ Each run below was made from the commit that its record names, with the project'
      - 0
      - 0 (router)
      - -
+   * - r15
+     - clean clone of 6ca9fec with the first form of the spill repairs and an empty build folder, to global route, which stopped on one marked 2D edge (27 of 26 tracks) that no full route showed on any layer; started again from global route with a full route of every net, which cleared no edge and lost 150 ps; stopped there, before detailed routing, since the RTL changed again
+     - 106,566 synthesized, 129,736 after global route
+     - +20.4 after global route (first run), -129.5 after the full route
+     - 0.0 (first run)
+     - +8.4 at FF (first run), -79.0 at FF after the full route
+     - 1 marked 2D edge, 0 per layer
+     - -
+     - 56.5% with macros after global route
 
-Records: :doc:`r01-r03-synthesis`, :doc:`r04-r05-placement`, :doc:`r06-placement`, :doc:`r07-placement`, :doc:`r08-clock-tree`, :doc:`r09-global-route`, :doc:`r10-first-full-run`, :doc:`rc11-density-estimate`, :doc:`e10-eco-on-r10`, :doc:`r11-closure-run`, :doc:`r12-closure-run`, :doc:`r13-margin-attempt`, :doc:`r14-margin-run`.
+Records: :doc:`r01-r03-synthesis`, :doc:`r04-r05-placement`, :doc:`r06-placement`, :doc:`r07-placement`, :doc:`r08-clock-tree`, :doc:`r09-global-route`, :doc:`r10-first-full-run`, :doc:`rc11-density-estimate`, :doc:`e10-eco-on-r10`, :doc:`r11-closure-run`, :doc:`r12-closure-run`, :doc:`r13-margin-attempt`, :doc:`r14-margin-run`, :doc:`r15-r16-spill-repair`.
