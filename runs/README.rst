@@ -384,5 +384,14 @@ Each run below was made from the commit that its record names, with the project'
      - 1 marked 2D edge, 0 per layer
      - -
      - 56.5% with macros after global route
+   * - r16
+     - clean clone of ff3cad6, brought to 9ce4a22 before its global route, with an empty build folder; stopped by hand in the tree stage, whose trial global route ran 2 hours 35 minutes without finishing after one GRT-0273 (the rule of a clock trunk dropped)
+     - 106,889 synthesized, 123,242 after the tree
+     - +95.5 after placement, +9.3 after the tree before its trial route
+     - 0.0
+     - -
+     - -
+     - -
+     - 55.1% with macros after the tree
 
 Records: :doc:`r01-r03-synthesis`, :doc:`r04-r05-placement`, :doc:`r06-placement`, :doc:`r07-placement`, :doc:`r08-clock-tree`, :doc:`r09-global-route`, :doc:`r10-first-full-run`, :doc:`rc11-density-estimate`, :doc:`e10-eco-on-r10`, :doc:`r11-closure-run`, :doc:`r12-closure-run`, :doc:`r13-margin-attempt`, :doc:`r14-margin-run`, :doc:`r15-r16-spill-repair`.

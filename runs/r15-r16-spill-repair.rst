@@ -57,3 +57,11 @@ Run r16
 -------
 
 r16 began as a clean clone of ff3cad6, which has the repair in its current form, with an empty build folder. While its tree stage ran, the clone was brought to 9ce4a22, whose global-route stage judges marked edges as above. Of the flow's inputs only ``flow/global_route.tcl`` differs between the two commits, and the stage had not started. Its synthesis has 106,889 cells, 98,572 of them neither buffers nor ties, and 25,650 flops. The size check's bar is 72,000 cells, so the size is missed (specification, section Size estimate).
+
+Placement reached +95.5 ps on ``clk_core`` in three setup rounds from -2.7 ps, at 53.7% utilization. The tree stage built and balanced the tree and put 295 trunk nets on the double-spacing rule (r15: 261), and read +9.3 ps of setup before its trial global route. That trial route, which took 14 minutes in r15, had not finished after 2 hours 35 minutes (03:41 to 06:16). Its log had printed one line in that time:
+
+.. code-block:: text
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_2_0_0_clk_core_regs
+
+FastRoute drops the rule of a congested net and then starts its overflow iterations again, up to 100 in this flow, which is a known runtime problem of the installed OpenROAD. r16 was stopped by hand in its tree stage, so no layout of the current RTL exists. Nothing after the tree stage's trial route was run, and the global-route change above has not yet been tried in a full stage.
