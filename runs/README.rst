@@ -385,7 +385,7 @@ Each run below was made from the commit that its record names, with the project'
      - -
      - 56.5% with macros after global route
    * - r16
-     - clean clone of ff3cad6, brought to 9ce4a22 before its global route, with an empty build folder; stopped by hand in the tree stage, whose trial global route ran 2 hours 35 minutes without finishing after one GRT-0273 (the rule of a clock trunk dropped)
+     - clean clone of ff3cad6, brought to 9ce4a22 before its global route, with an empty build folder; stopped by hand in the tree stage, whose trial global route ran 2 hours 35 minutes without finishing; repeated with and without the trunks' spacing rule, it ran about one overflow iteration a minute in both
      - 106,889 synthesized, 123,242 after the tree
      - +95.5 after placement, +9.3 after the tree before its trial route
      - 0.0

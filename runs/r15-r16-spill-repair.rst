@@ -64,4 +64,4 @@ Placement reached +95.5 ps on ``clk_core`` in three setup rounds from -2.7 ps, a
 
    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_2_0_0_clk_core_regs
 
-FastRoute drops the rule of a congested net and then starts its overflow iterations again, up to 100 in this flow, which is a known runtime problem of the installed OpenROAD. r16 was stopped by hand in its tree stage, so no layout of the current RTL exists. Nothing after the tree stage's trial route was run, and the global-route change above has not yet been tried in a full stage.
+FastRoute drops the rule of a congested net and then starts its overflow iterations again, up to 100 in this flow, which is a known runtime problem of OpenROAD. That is not the whole cause here. The trial route was repeated on r16's balanced tree database (``5_cts_2_balanced.odb``) twice side by side on 4 threads, once as it is and once with the rule cleared from all 295 trunk nets. After 27 minutes they had run 26 and 27 overflow iterations, about one a minute, and neither had finished, where r15's first route in its global-route stage needed 14 iterations in 10 minutes. Overflow per iteration is not printed, so where the congestion lies is not known yet. r16 was stopped by hand in its tree stage, so no layout of the current RTL exists. Nothing after the tree stage's trial route was run, and the global-route change above has not yet been tried in a full stage.
