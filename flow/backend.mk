@@ -18,7 +18,7 @@ SETUP_REPAIR ?= -repair_tns 100
 export SCRATCH_DIR := $(SCRATCH)
 export SDC_SHIFT FLOW_HOME SETUP_REPAIR
 
-BACKEND_COMMON := flow/load.tcl flow/stages.tcl flow/margins.tcl flow/layer_rc.tcl scripts/rc_density.tcl scripts/rc_density.py $(TECH)/cells.tcl $(TECH)/rc.tcl $(SDC_FUNC) $(SDC_SHIFT)
+BACKEND_COMMON := flow/load.tcl flow/stages.tcl flow/route_layers.tcl flow/margins.tcl flow/layer_rc.tcl scripts/rc_density.tcl scripts/rc_density.py $(TECH)/cells.tcl $(TECH)/rc.tcl $(SDC_FUNC) $(SDC_SHIFT)
 
 # Run one OpenROAD script with its log, run time and peak memory
 # $(1): script, $(2): log name, $(3): environment settings

@@ -159,9 +159,7 @@ report_clock_skew -hold -scenes fast >> $out/5_cts.skew
 report_stage 5_cts_tree
 
 # Route a trial with the global-route stage's layer adjustments, so that repair sees the detours around the SRAM rows
-foreach layer {M2 M3 M4 M5 M6 M7} {
-    set_global_routing_layer_adjustment $layer 0.25
-}
+set_route_layers
 file mkdir $::env(SCRATCH_DIR)
 set congestion $::env(SCRATCH_DIR)/5_cts_trial.congestion
 file delete -force $congestion

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] eco_lib.tcl]
+source [file join [file dirname [info script]] route_layers.tcl]
 read_db $out/6_final.odb
 
 set block [ord::get_db_block]
@@ -107,10 +108,7 @@ proc eco_connect {name pin net_name} {
 
 # Replay the Vt swaps, then the other changes under the router's tracking
 source $out/7_1_eco.changes
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach layer {M2 M3 M4 M5 M6 M7} {
-    set_global_routing_layer_adjustment $layer 0.25
-}
+set_route_layers
 global_route -start_incremental
 set pass edits
 source $out/7_1_eco.changes

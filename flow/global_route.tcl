@@ -9,10 +9,7 @@ read_flow_constraints
 set_estimates
 
 # Route signals on M2 to M7 and clocks on M4 to M7, leaving M8 and M9 to the grid
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach layer {M2 M3 M4 M5 M6 M7} {
-    set_global_routing_layer_adjustment $layer 0.25
-}
+set_route_layers
 
 # Route, keeping a congested result so that its overflow can be reported
 set congestion $out/6_1_grt.congestion

@@ -57,10 +57,7 @@ if {$part eq "repair"} {
     set_propagated_clock [all_clocks]
     set_estimates
     if {$routed} {
-        set_routing_layers -signal $signal_layers -clock $clock_layers
-        foreach layer {M2 M3 M4 M5 M6 M7} {
-            set_global_routing_layer_adjustment $layer 0.25
-        }
+        set_route_layers
     }
 
     estimate ${stage}_shift_before

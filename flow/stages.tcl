@@ -1,6 +1,7 @@
 # Back-end stage set-up
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] route_layers.tcl]
 suppress_message STA 1111
 
 # Read the func constraints, then free the scan enable.
