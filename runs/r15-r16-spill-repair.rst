@@ -65,3 +65,40 @@ Placement reached +95.5 ps on ``clk_core`` in three setup rounds from -2.7 ps, a
    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_2_0_0_clk_core_regs
 
 FastRoute drops the rule of a congested net and then starts its overflow iterations again, up to 100 in this flow, which is a known runtime problem of OpenROAD. That is not the whole cause here. The trial route was repeated on r16's balanced tree database (``5_cts_2_balanced.odb``) twice side by side on 4 threads, once as it is and once with the rule cleared from all 295 trunk nets. After 27 minutes they had run 26 and 27 overflow iterations, about one a minute, and neither had finished, where r15's first route in its global-route stage needed 14 iterations in 10 minutes. Overflow per iteration is not printed, so where the congestion lies is not known yet. r16 was stopped by hand in its tree stage, so no layout of the current RTL exists. Nothing after the tree stage's trial route was run, and the global-route change above has not yet been tried in a full stage.
+
+Where r16's trial route was congested
+-------------------------------------
+
+The trial route was then run on r16's ``5_cts_2_balanced.odb`` with 3 overflow iterations instead of 100, on 4 threads, and beside it on r15's database of the same name. The first pass of FastRoute ended with these overflows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+     - Total
+   * - r15, 5_cts_2_balanced
+     - 0
+     - 0
+     - 22
+     - 1
+     - 132
+     - 0
+     - 155
+   * - r16, 5_cts_2_balanced
+     - 5
+     - 5
+     - 87
+     - 7
+     - 271
+     - 1
+     - 376
+
+Of r16's 376 overflows in the congestion report, 363 are on horizontal edges, and 354 lie over the eight staging SRAMs (r15: 152 of 155). The SRAMs block M1 to M4, so over them M6 is the only horizontal layer, with 6 tracks a routing cell after the 25% adjustment. The nets on those edges are mostly buffer and logic nets, with 185 entries of the SRAMs' read data: the read and write data that run along the row of banks cross the SRAMs between the channels. r15's placement had fewer of them, and its trial route ended in 728 s; r16's iterations did not converge, and FastRoute starts them again each time it gives up a net's spacing rule.
+
+Over the SRAMs, M6 has no pin access and no cells below it, so the adjustment there only withholds tracks. Two repeats with all 100 iterations took it from 25% to 10%, once on M6 alone and once on M5 to M7; each routed with 0 overflow on every layer in 208 s. The flow now holds back 10% on M6 and 25% on the other layers, in one procedure (``flow/route_layers.tcl``) that the tree stage's trial route, the global-route stage, the shift-mode repair and the ECO use alike.
