@@ -121,7 +121,7 @@ The plan was reviewed before design work by working concrete cases through it, a
      - Serious
      - ``test=descriptor`` checks that a descriptor access started before RESUME keeps its table address, a rule now stated in :doc:`interface`. ``test=wrap`` passes 32,768 unit writes for survivor 3 but takes 571 s, so it runs by hand.
      - Sign-off ``mutants``
-     - 26 of 30 (86.7%), control 19 of 20 (run tb12).
+     - 26 of 30 (86.7%), control 19 of 20 (run tb12). The five survivors are traced in run tb17: four change no port under legal inputs by that record's reasoning, and the fifth shows only in ``test=wrap``.
    * - C8. The assigner's invariants could fire before reset from a random start state.
      - Minor
      - The invariants are checked only after a reset has been seen, and every port reset now falls before the first clock in the testbench.
