@@ -393,5 +393,14 @@ Each run below was made from the commit that its record names, with the project'
      - -
      - -
      - 55.1% with macros after the tree
+   * - r17
+     - clean clone of ead8873 (10% held back on M6 in global routing), from r16's placement through the tree, global route, detailed route, finish and the ECO's plan and check; the ECO's replay stopped on a scan pin without an access point in each of its four tries, so no ``7_eco`` and no sign-off
+     - 118,648 finished
+     - +52.7 after the tree, +11.4 after global route, -46.1 extracted before the ECO, +10.22 in the ECO's check
+     - -3,351.9 extracted before the ECO
+     - +3.5 at FF extracted before the ECO, met in the ECO's check
+     - 0
+     - 0 (router)
+     - 56.1% with macros after global route
 
-Records: :doc:`r01-r03-synthesis`, :doc:`r04-r05-placement`, :doc:`r06-placement`, :doc:`r07-placement`, :doc:`r08-clock-tree`, :doc:`r09-global-route`, :doc:`r10-first-full-run`, :doc:`rc11-density-estimate`, :doc:`e10-eco-on-r10`, :doc:`r11-closure-run`, :doc:`r12-closure-run`, :doc:`r13-margin-attempt`, :doc:`r14-margin-run`, :doc:`r15-r16-spill-repair`, :doc:`tb17-mutant-survivors`.
+Records: :doc:`r01-r03-synthesis`, :doc:`r04-r05-placement`, :doc:`r06-placement`, :doc:`r07-placement`, :doc:`r08-clock-tree`, :doc:`r09-global-route`, :doc:`r10-first-full-run`, :doc:`rc11-density-estimate`, :doc:`e10-eco-on-r10`, :doc:`r11-closure-run`, :doc:`r12-closure-run`, :doc:`r13-margin-attempt`, :doc:`r14-margin-run`, :doc:`r15-r16-spill-repair`, :doc:`r17-spill-layout`, :doc:`tb17-mutant-survivors`.
