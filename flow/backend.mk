@@ -75,7 +75,7 @@ $(OUT)/6_final.odb: $(OUT)/.final.stamp
 # Its detailed routing loads the whole layout (25 GB), so run make eco alone or under the heavy lock.
 HOLD_REPAIR ?=
 export HOLD_REPAIR
-ECO_SCRIPTS := flow/eco_plan.tcl flow/eco_fix.tcl flow/eco_shift.tcl flow/eco_lib.tcl flow/eco_apply.tcl scripts/eco_check.tcl flow/eco.tcl
+ECO_SCRIPTS := flow/eco_plan.tcl flow/eco_fix.tcl flow/eco_shift.tcl flow/eco_lib.tcl flow/eco_apply.tcl scripts/eco_check.tcl
 $(OUT)/.eco.stamp: $(ECO_SCRIPTS) $(BACKEND_COMMON) $(OUT)/6_final.odb $(OUT)/6_final.SS.spef $(OUT)/6_final.FF.spef FORCE
 	$(call stamp,$(SETUP_REPAIR) $(HOLD_REPAIR))
 $(OUT)/7_1_eco_plan.changes: $(OUT)/.eco.stamp
@@ -91,13 +91,18 @@ $(OUT)/7_1_eco.checked: $(OUT)/7_1_eco.changes
 	$(call run_openroad,scripts/eco_check.tcl,eco_check_shift,ECO_CHECK_MODE=shift)
 	touch $@
 eco-check: $(OUT)/7_1_eco.checked
-# The replay. The router can stop on a pin without an access point (DRT-1231) on a cell that the list left alone;
+# The replay, whose own script follows a stamp of its own, so that a change to it leaves the plan alone.
+# ECO_REROUTE=all routes every net again on the kept global routes; ECO_REROUTE=changed routes only the changed nets.
+# The router can stop on a pin without an access point (DRT-1231) on a cell that the list left alone;
 # the pin then goes on 7_1_eco.extra_pins, whose cells' nets lose their wires too on the next try, up to ECO_ROUTE_TRIES.
+ECO_REROUTE ?= all
 ECO_ROUTE_TRIES ?= 4
-$(OUT)/7_1_eco.odb: $(OUT)/7_1_eco.checked
+$(OUT)/.eco_replay.stamp: flow/eco.tcl flow/eco_lib.tcl flow/load.tcl flow/route_layers.tcl $(OUT)/7_1_eco.checked FORCE
+	$(call stamp,$(ECO_REROUTE))
+$(OUT)/7_1_eco.odb: $(OUT)/.eco_replay.stamp
 	@mkdir -p $(OUT)/logs $(SCRATCH)
 	@for try in $$(seq $(ECO_ROUTE_TRIES)); do \
-	    if /usr/bin/time -f "7_1_eco: elapsed %e s, peak memory %M kB" -o $(OUT)/logs/7_1_eco.time \
+	    if ECO_REROUTE=$(ECO_REROUTE) /usr/bin/time -f "7_1_eco: elapsed %e s, peak memory %M kB" -o $(OUT)/logs/7_1_eco.time \
 	        $(OPENROAD) -threads $(THREADS) flow/eco.tcl 2>&1 | tee $(OUT)/logs/7_1_eco.log; then \
 	        cat $(OUT)/logs/7_1_eco.time; exit 0; \
 	    fi; \

@@ -165,6 +165,20 @@ if {[file exists $pin_list]} {
     }
     close $handle
 }
+# ECO_REROUTE=all drops the wires of every signal and clock net, and the router routes them all again on the
+# global routes that it keeps. The changed nets alone (ECO_REROUTE=changed) route fastest, but in run r17 the router
+# stopped in each of four tries on another pin without an access point, each on a cell that no change had touched.
+set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "changed"}]
+if {$reroute eq "all"} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+            dict set changed_nets [$net getName] 1
+        }
+    }
+    puts "eco: every signal and clock net loses its wires"
+} elseif {$reroute ne "changed"} {
+    error "eco: ECO_REROUTE is $reroute; it takes all or changed"
+}
 set rerouted 0
 dict for {name unused} $changed_nets {
     set net [$block findNet $name]
