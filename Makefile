@@ -123,8 +123,9 @@ include flow/backend.mk
 # Hand-off views and the flow release
 include flow/handoff.mk
 
-# Layout picture for the README, of the finished design unless PICTURE_STEM names another stage
+# Layout picture for the README, of the finished design unless PICTURE_STEM names another stage, to PICTURE_FILE
 PICTURE_STEM ?= $(FINAL_STEM)
+PICTURE_FILE ?= doc/img/layout.png
 picture: $(OUT)/$(PICTURE_STEM).odb
 	test -f $(OUT)/$(PICTURE_STEM).def -a -f $(OUT)/$(PICTURE_STEM).v || PICTURE_STEM=$(PICTURE_STEM) $(OPENROAD) flow/write_def.tcl
-	$(PYTHON_EXE) scripts/layout_picture.py $(OUT)/$(PICTURE_STEM).def doc/img/layout.png $$(tclsh <<< 'source $(TECH)/cells.tcl; puts [join [concat $$tech_lef $$cell_lefs $$macro_lefs]]')
+	$(PYTHON_EXE) scripts/layout_picture.py $(OUT)/$(PICTURE_STEM).def $(PICTURE_FILE) $$(tclsh <<< 'source $(TECH)/cells.tcl; puts [join [concat $$tech_lef $$cell_lefs $$macro_lefs]]')

@@ -394,7 +394,7 @@ Each run below was made from the commit that its record names, with the project'
      - -
      - 55.1% with macros after the tree
    * - r17
-     - clean clone of ead8873 (10% held back on M6 in global routing), from r16's placement through the tree, global route, detailed route, finish and the ECO's plan and check; the ECO's replay stopped on a scan pin without an access point in each of its four tries, so no ``7_eco`` and no sign-off
+     - clean clone of ead8873 (10% held back on M6 in global routing), from r16's placement through the tree, global route, detailed route, finish and the ECO's plan and check; the ECO's replay stopped on a scan pin without an access point in each of its four tries; on a clone of d597d8c the replay routed every net again with 0 violations in 90.7 min and wrote ``7_eco`` (119,529 cells)
      - 118,648 finished
      - +52.7 after the tree, +11.4 after global route, -46.1 extracted before the ECO, +10.22 in the ECO's check
      - -3,351.9 extracted before the ECO
@@ -402,5 +402,14 @@ Each run below was made from the commit that its record names, with the project'
      - 0
      - 0 (router)
      - 56.1% with macros after global route
+   * - r17-signoff
+     - ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean clone of d597d8c with r17's build folder, 5,491 s: SIGNOFF FAIL; slack (setup and hold), clocks (clock slew 91.5 ps at TT, port skew 62.9 ps at SS) and electrical (59 pins to 457.0 ps of slew at SS, worst at ECO data buffers) failed, 24 checks passed; figures not committed to ``signoff.csv``
+     - 119,529
+     - -52.9 at SS (122 endpoints)
+     - -1,661
+     - -33.7 at FF (9 endpoints), -12.9 at TT
+     - -
+     - 0 (sign-off DRC)
+     - 19,217.1
 
 Records: :doc:`r01-r03-synthesis`, :doc:`r04-r05-placement`, :doc:`r06-placement`, :doc:`r07-placement`, :doc:`r08-clock-tree`, :doc:`r09-global-route`, :doc:`r10-first-full-run`, :doc:`rc11-density-estimate`, :doc:`e10-eco-on-r10`, :doc:`r11-closure-run`, :doc:`r12-closure-run`, :doc:`r13-margin-attempt`, :doc:`r14-margin-run`, :doc:`r15-r16-spill-repair`, :doc:`r17-spill-layout`, :doc:`tb17-mutant-survivors`.

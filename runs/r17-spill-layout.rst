@@ -56,4 +56,32 @@ Setup fell by 45 ps from the global-route estimate after the shift-mode repair t
 
 The ECO's plan took setup to +10.2 ps with 881 new cells and hold met at SS and FF, and its check passed in func mode (setup +10.22 ps, hold met, 0 slew violations) and in shift mode (hold met). Its replay did not route. Each of its four tries stopped on a scan pin without an access point (DRT-1231) on a cell that the list had not touched, and each next try rerouted that cell's nets as well: the SE pin of ``u_regs.cfg_desc_base[23]``, then the SI pins of ``u_ingress.command[3]``, ``u_desc_cache.candidates_held[245]`` and ``u_desc_cache.g_zone[42].zone_tag[4]``. The last try had routed two passes (11,089 and 284 violations) before its stop. The stage ended with ``eco: no route after 4 tries`` at 13:47, so ``7_eco`` was not written, and no sign-off was run.
 
-Open: the replay's retry rule meets a new pin at each try, as r14's did twice. Rerouting the nets of every cell beside a new one before the first try, or raising the number of tries, was not tried. The 45 ps lost from global route to extraction is also open. r17's build folder keeps every database through ``6_final`` and the checked change list.
+The four pins were on flops that no change had touched, and no new cell stood within 3 um of any of them along its row or within two rows. Each of the four pins had a preferred access point in ``6_final`` (read with ``getPrefAccessPoints`` on a load of that database), so the stops did not come from access points missing in the stored layout; their cause inside the router was not found.
+
+ECO replay with every net routed again
+--------------------------------------
+
+Commit d597d8c makes the replay drop the wires of every signal and clock net and route them all again on the global routes that it keeps (``ECO_REROUTE=all``, the default now), and gives the replay's script a stamp of its own. Before the run, the line of ``flow/eco.tcl`` was taken out of the ECO plan's stamp in r17's build folder by hand, with its date kept, since that script no longer belongs to the plan's inputs; ``make build/zws_top/7_1_eco.checked`` then ran nothing. The list of pins from the four failed tries was moved out of the folder. ``make build/zws_top/7_eco.odb THREADS=8`` on a clone of d597d8c then ran the replay alone, from 20:13.
+
+The replay added the 881 cells, took 3,920 fillers out under them and routed 121,836 nets again. Pin access took 7.4 min, and the router's passes had 36,191, 5,998, 4,271, 99, 6, 2, 2 and 0 violations (81.1 min; the first route of ``6_2_drt``: 35,162 to 0 in 78.6 min). The stage took 90.7 min from load at a peak of 26.0 GB, and the finish stage wrote ``7_eco`` with 119,529 cells.
+
+Sign-off of ``7_eco`` (run r17-signoff)
+---------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` ran on a clean clone of d597d8c whose build folder was r17's, from 21:35. Only the GDS of ``7_eco`` was written before the command started; every stage stamp matched. The command took 5,491 s and gave ``SIGNOFF FAIL zws_top (not signed off): 24 passed; failed: slack, clocks, electrical; open: size``. DRC, LVS, equivalence, the comparison with the RTL, gate simulation, mutants, coverage, crossings, the power grid, IR drop, routing, the constraint checks and the exceptions passed. The failures:
+
+.. code-block:: text
+
+   setup/func/SS  -52.9 ps  u_desc_cache.slot_context[7] to u_desc_cache.candidates_held[132]; 122 of 53,145 endpoints, 1.661 ns in all
+   hold/func/FF   -33.7 ps  u_staging.stg_rd_data[249] to u_drain.g_fifo[1].stored[249]; 9 endpoints (TT: -12.9 ps, 4 endpoints; shift mode the same)
+   slew/func/SS   59 pins over 320 ps, worst databuf_eco_89/A at 457.0 ps (TT 32 pins, FF 33; shift mode the same)
+   clocks         clock slew 91.5 ps at TT on u_spill.spill_mark_slot[3]/CLK (60 allowed), 20 pins over;
+                  port skew 62.9 ps at SS on clk_core (58.8 allowed), 2 of 2,089 port registers over
+
+The ECO's check had read setup +10.22 ps, hold met and no slew violation on the same change list, with every changed net estimated and the others extracted from ``6_final``. Here every net was routed again, so both the changed nets and the rest carry new parasitics, and the run does not separate the two. The worst setup path runs through ``databuf_eco_145`` and ``databuf_eco_274``, data buffers that the ECO put in, and the four worst slew pins are inputs of such buffers (``databuf_eco_89``, ``_60``, ``_91``, ``_62``). Each hold miss ends on ``u_drain.g_fifo[1]``, whose clock leaf the ECO split, behind the new ``clkbuf_eco_10`` (62.4 ps at FF, 52.6 ps of slew at the registers).
+
+The project's own scripts beside it: the RC correlation failed (capacitance within 10% on 67.5% of 14,273 nets, 90% needed), and scan shift, reset X, formal, SLVT share (4.7%), the SRAM hold cells and the margin check passed. The margin check read +95.5, +52.7 and +11.4 ps on ``clk_core`` after placement, the tree and global route against 95, 35 and 10 ps.
+
+``--record`` wrote the run's figures to ``runs/signoff.csv`` in the clone (setup -0.052931 ns, hold -0.033695 ns, 106,889 synthesized cells, 19,217.1 um2 of cells, 43.29 mW). They were not committed, because that file holds the figures of the signed-off release 1.0 and these are of a layout that failed.
+
+Open: the misses are the ECO's (its data buffers, its split clock leaf) on a layout whose every net was routed again after the plan. Not tried: a second scripted ECO on ``7_eco`` and its extraction, planned on the routed parasitics and replayed with only its changed nets rerouted (``ECO_REROUTE=changed``).
