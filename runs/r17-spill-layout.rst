@@ -85,3 +85,5 @@ The project's own scripts beside it: the RC correlation failed (capacitance with
 ``--record`` wrote the run's figures to ``runs/signoff.csv`` in the clone (setup -0.052931 ns, hold -0.033695 ns, 106,889 synthesized cells, 19,217.1 um2 of cells, 43.29 mW). They were not committed, because that file holds the figures of the signed-off release 1.0 and these are of a layout that failed.
 
 Open: the misses are the ECO's (its data buffers, its split clock leaf) on a layout whose every net was routed again after the plan. Not tried: a second scripted ECO on ``7_eco`` and its extraction, planned on the routed parasitics and replayed with only its changed nets rerouted (``ECO_REROUTE=changed``).
+
+The flow's own extraction of ``7_eco`` (``make build/zws_top/7_eco.SS.spef`` and ``7_eco.FF.spef``, run after sign-off) read the same figures as the command: setup -52.9 ps with TNS -1,660.8 ps at SS, and hold -33.7 ps with TNS -144.8 ps at FF on ``clk_core``. A second ECO planned on that extraction would therefore start from the sign-off's figures. The ECO stages read ``6_final`` and name their new cells from counters that start at 0, so a second round on ``7_eco`` needs other base and cell names; that was not written.
