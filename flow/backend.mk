@@ -9,9 +9,9 @@ SCRATCH ?= build/backend
 FLOW_HOME ?= /opt/orfs/flow
 VIEW_CORNERS := SS TT FF
 
-# The layout that sign-off and the own checks judge: the finished layout after the scripted ECO.
-# FINAL_STEM=6_final judges the layout before it; the sign-off configuration then needs -D final=6_final.
-FINAL_STEM ?= 7_eco
+# The layout that sign-off and the own checks judge: the finished layout after the second scripted ECO round.
+# FINAL_STEM=6_final or 7_eco judges a layout before it.
+FINAL_STEM ?= 8_eco
 
 # Setup repair effort after the tree and after global routing; skip leaves it out
 SETUP_REPAIR ?= -repair_tns 100
@@ -70,53 +70,69 @@ $(OUT)/.final.stamp: flow/finish.tcl flow/load.tcl $(OUT)/6_2_drt.odb FORCE
 $(OUT)/6_final.odb: $(OUT)/.final.stamp
 	$(call run_openroad,flow/finish.tcl,6_final,FINISH_INPUT=6_2_drt FINISH_OUTPUT=6_final)
 
-# Scripted ECO: a change list from the extracted layout, a second hold and slew repair with that list applied to a fresh load,
+# Scripted ECO rounds: a change list from the extracted layout, a second hold and slew repair with that list applied to a fresh load,
 # a check of the whole list on another fresh load, then its replay and routing on a fresh load.
 # Its detailed routing loads the whole layout (25 GB), so run make eco alone or under the heavy lock.
 HOLD_REPAIR ?=
 export HOLD_REPAIR
 ECO_SCRIPTS := flow/eco_plan.tcl flow/eco_fix.tcl flow/eco_shift.tcl flow/eco_lib.tcl flow/eco_apply.tcl scripts/eco_check.tcl
-$(OUT)/.eco.stamp: $(ECO_SCRIPTS) $(BACKEND_COMMON) $(OUT)/6_final.odb $(OUT)/6_final.SS.spef $(OUT)/6_final.FF.spef FORCE
-	$(call stamp,$(SETUP_REPAIR) $(HOLD_REPAIR))
-$(OUT)/7_1_eco_plan.changes: $(OUT)/.eco.stamp
-	rm -f $(OUT)/7_1_eco.extra_pins
-	$(call run_openroad,flow/eco_plan.tcl,7_1_eco_plan)
-$(OUT)/7_1_eco_fix.changes: $(OUT)/7_1_eco_plan.changes
-	$(call run_openroad,flow/eco_fix.tcl,7_1_eco_fix)
-$(OUT)/7_1_eco.changes: $(OUT)/7_1_eco_fix.changes
-	$(call run_openroad,flow/eco_shift.tcl,7_1_eco_shift)
-# The check fails on any hold miss or slew violation in either mode, and the replay waits for it
-$(OUT)/7_1_eco.checked: $(OUT)/7_1_eco.changes
-	$(call run_openroad,scripts/eco_check.tcl,eco_check,ECO_CHECK_MODE=func)
-	$(call run_openroad,scripts/eco_check.tcl,eco_check_shift,ECO_CHECK_MODE=shift)
-	touch $@
-eco-check: $(OUT)/7_1_eco.checked
+
 # The replay, whose own script follows a stamp of its own, so that a change to it leaves the plan alone.
 # ECO_REROUTE=all routes every net again on the kept global routes; ECO_REROUTE=changed routes only the changed nets.
 # The router can stop on a pin without an access point (DRT-1231) on a cell that the list left alone;
-# the pin then goes on 7_1_eco.extra_pins, whose cells' nets lose their wires too on the next try, up to ECO_ROUTE_TRIES.
-ECO_REROUTE ?= all
+# the pin then goes on the round's extra_pins list, whose cells' nets lose their wires too on the next try, up to ECO_ROUTE_TRIES.
 ECO_ROUTE_TRIES ?= 4
-$(OUT)/.eco_replay.stamp: flow/eco.tcl flow/eco_lib.tcl flow/load.tcl flow/route_layers.tcl $(OUT)/7_1_eco.checked FORCE
-	$(call stamp,$(ECO_REROUTE))
-$(OUT)/7_1_eco.odb: $(OUT)/.eco_replay.stamp
+
+# One round: $(1) the layout that it starts from, $(2) the stem of its stages, $(3) its finished layout,
+# $(4) the tag of its stamps, logs and new names, $(5) how much the replay routes again, $(6) settings of its stages
+define eco_round
+$(OUT)/.$(4).stamp: $(ECO_SCRIPTS) $(BACKEND_COMMON) $(OUT)/$(1).odb $(OUT)/$(1).SS.spef $(OUT)/$(1).FF.spef FORCE
+	$$(call stamp,$(SETUP_REPAIR) $(HOLD_REPAIR) $(6))
+$(OUT)/$(2)_plan.changes: $(OUT)/.$(4).stamp
+	rm -f $(OUT)/$(2).extra_pins
+	$$(call run_openroad,flow/eco_plan.tcl,$(2)_plan,ECO_BASE=$(1) ECO_STEM=$(2) ECO_NAME=$(4) $(6))
+$(OUT)/$(2)_fix.changes: $(OUT)/$(2)_plan.changes
+	$$(call run_openroad,flow/eco_fix.tcl,$(2)_fix,ECO_BASE=$(1) ECO_STEM=$(2) ECO_NAME=$(4) $(6))
+$(OUT)/$(2).changes: $(OUT)/$(2)_fix.changes
+	$$(call run_openroad,flow/eco_shift.tcl,$(2)_shift,ECO_BASE=$(1) ECO_STEM=$(2) ECO_NAME=$(4) $(6))
+
+# The check fails on any hold miss or slew violation in either mode, and the replay waits for it
+$(OUT)/$(2).checked: $(OUT)/$(2).changes
+	$$(call run_openroad,scripts/eco_check.tcl,$(4)_check,ECO_BASE=$(1) ECO_STEM=$(2) ECO_NAME=$(4) $(6) ECO_CHECK_MODE=func)
+	$$(call run_openroad,scripts/eco_check.tcl,$(4)_check_shift,ECO_BASE=$(1) ECO_STEM=$(2) ECO_NAME=$(4) $(6) ECO_CHECK_MODE=shift)
+	touch $$@
+$(OUT)/.$(4)_replay.stamp: flow/eco.tcl flow/eco_lib.tcl flow/load.tcl flow/route_layers.tcl $(OUT)/$(2).checked FORCE
+	$$(call stamp,$(5))
+$(OUT)/$(2).odb: $(OUT)/.$(4)_replay.stamp
 	@mkdir -p $(OUT)/logs $(SCRATCH)
-	@for try in $$(seq $(ECO_ROUTE_TRIES)); do \
-	    if ECO_REROUTE=$(ECO_REROUTE) /usr/bin/time -f "7_1_eco: elapsed %e s, peak memory %M kB" -o $(OUT)/logs/7_1_eco.time \
-	        $(OPENROAD) -threads $(THREADS) flow/eco.tcl 2>&1 | tee $(OUT)/logs/7_1_eco.log; then \
-	        cat $(OUT)/logs/7_1_eco.time; exit 0; \
+	@for try in $$$$(seq $(ECO_ROUTE_TRIES)); do \
+	    if ECO_BASE=$(1) ECO_STEM=$(2) ECO_NAME=$(4) ECO_REROUTE=$(5) /usr/bin/time -f "$(2): elapsed %e s, peak memory %M kB" -o $(OUT)/logs/$(2).time \
+	        $(OPENROAD) -threads $(THREADS) flow/eco.tcl 2>&1 | tee $(OUT)/logs/$(2).log; then \
+	        cat $(OUT)/logs/$(2).time; exit 0; \
 	    fi; \
-	    pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(OUT)/logs/7_1_eco.log | head -1); \
-	    if [ -z "$$pin" ]; then echo "eco: the replay failed, and not on a pin without an access point"; exit 1; fi; \
-	    cp $(OUT)/logs/7_1_eco.log $(OUT)/logs/7_1_eco.try$$try.log; \
-	    echo "$$pin" >> $(OUT)/7_1_eco.extra_pins; \
-	    echo "eco: try $$try stopped at $$pin, which had no access point; its cell's nets lose their wires on the next try"; \
+	    pin=$$$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(OUT)/logs/$(2).log | head -1); \
+	    if [ -z "$$$$pin" ]; then echo "eco: the replay failed, and not on a pin without an access point"; exit 1; fi; \
+	    cp $(OUT)/logs/$(2).log $(OUT)/logs/$(2).try$$$$try.log; \
+	    echo "$$$$pin" >> $(OUT)/$(2).extra_pins; \
+	    echo "eco: try $$$$try stopped at $$$$pin, which had no access point; its cell's nets lose their wires on the next try"; \
 	done; \
 	echo "eco: no route after $(ECO_ROUTE_TRIES) tries"; exit 1
-$(OUT)/.eco_final.stamp: flow/finish.tcl flow/load.tcl $(OUT)/7_1_eco.odb FORCE
-	$(call stamp,)
-$(OUT)/7_eco.odb: $(OUT)/.eco_final.stamp
-	$(call run_openroad,flow/finish.tcl,7_eco,FINISH_INPUT=7_1_eco FINISH_OUTPUT=7_eco)
+$(OUT)/.$(4)_final.stamp: flow/finish.tcl flow/load.tcl $(OUT)/$(2).odb FORCE
+	$$(call stamp,)
+$(OUT)/$(3).odb: $(OUT)/.$(4)_final.stamp
+	$$(call run_openroad,flow/finish.tcl,$(3),FINISH_INPUT=$(2) FINISH_OUTPUT=$(3))
+endef
+
+# The first round starts from 6_final and routes every net again, since routing only the changed nets stopped in all four
+# of run r17's tries on pins without access points. The second starts from its result, planned on that layout's own extraction,
+# and routes only the nets that it changes, so that every other wire keeps the timing that the plan read.
+# Since every other wire is kept, it repairs slew to 5% under the limit rather than 15%.
+# It also brings the port registers within 45 ps of the mean clock arrival, 13.8 ps inside the specification's 58.8 ps.
+ECO_REROUTE ?= all
+ECO2_REROUTE ?= changed
+$(eval $(call eco_round,6_final,7_1_eco,7_eco,eco,$(ECO_REROUTE)))
+$(eval $(call eco_round,7_eco,8_1_eco,8_eco,eco2,$(ECO2_REROUTE),ECO_PORT_REACH=45 ECO_SLEW_MARGIN=5))
+eco-check: $(OUT)/8_1_eco.checked
 
 # GDS from the DEF with the platform's layer map, cells kept as instances.
 # The GDS and the views below follow a stamp of their inputs' content, like the stages, so that a fresh
@@ -180,6 +196,6 @@ signoff: final
 finish: $(OUT)/6_final.odb $(OUT)/6_final.gds
 views: finish $(foreach corner,$(VIEW_CORNERS),$(OUT)/6_final.$(corner).lib)
 final: $(OUT)/$(FINAL_STEM).odb $(OUT)/$(FINAL_STEM).gds
-eco: $(OUT)/7_eco.odb $(OUT)/7_eco.gds $(foreach corner,$(VIEW_CORNERS),$(OUT)/7_eco.$(corner).lib)
+eco: $(OUT)/8_eco.odb $(OUT)/8_eco.gds $(foreach corner,$(VIEW_CORNERS),$(OUT)/8_eco.$(corner).lib)
 backend: views
 backend-checks: scan-shift rc-correlation margin-check slvt-share sram-hold reset-x formal check

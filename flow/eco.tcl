@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] eco_lib.tcl]
 source [file join [file dirname [info script]] route_layers.tcl]
-read_db $out/6_final.odb
+read_db $out/$eco_base.odb
 
 set block [ord::get_db_block]
 set start [clock seconds]
@@ -107,12 +107,12 @@ proc eco_connect {name pin net_name} {
 }
 
 # Replay the Vt swaps, then the other changes under the router's tracking
-source $out/7_1_eco.changes
+source $out/$eco_stem.changes
 set_route_layers
 global_route -start_incremental
 set pass edits
-source $out/7_1_eco.changes
-puts "eco: replayed $out/7_1_eco.changes, [llength $new_insts] cells added"
+source $out/$eco_stem.changes
+puts "eco: replayed $out/$eco_stem.changes, [llength $new_insts] cells added"
 
 # Take out the fillers under new and moved cells, whose gaps the finish fills again
 set rows {}
@@ -140,7 +140,7 @@ global_connect
 check_placement -verbose
 
 # Drop the wires of exactly the changed nets, and of any net that the router could not reach on an earlier try
-set extra_list $out/7_1_eco.extra_nets
+set extra_list $out/$eco_stem.extra_nets
 if {[file exists $extra_list]} {
     set handle [open $extra_list]
     foreach name [split [string trim [read $handle]] \n] {
@@ -151,7 +151,7 @@ if {[file exists $extra_list]} {
 }
 # A pin that the router found without an access point on an earlier try (DRT-1231), on a cell that the list left alone:
 # the old wires around it block the access, so every net of that cell loses its wires too
-set pin_list $out/7_1_eco.extra_pins
+set pin_list $out/$eco_stem.extra_pins
 if {[file exists $pin_list]} {
     set handle [open $pin_list]
     foreach pin [split [string trim [read $handle]] \n] {
@@ -204,23 +204,23 @@ if {$unrouted > $rerouted} {
 }
 
 # Route the changed nets
-detailed_route -output_drc $out/7_1_eco.drc -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $out/$eco_stem.drc -droute_end_iter 64 -verbose 1
 set violations [drt::detailed_route_num_drvs]
-check_antennas -report_file $out/7_1_eco.antenna
+check_antennas -report_file $out/$eco_stem.antenna
 set minutes [expr {([clock seconds] - $start) / 60.0}]
 puts [format "eco: %d router violations, %.1f min from load" $violations $minutes]
 if {![design_is_routed]} {
     error "eco: some nets are left unrouted"
 }
 
-set report [open $out/7_1_eco.rpt w]
+set report [open $out/$eco_stem.rpt w]
 puts $report "cells_added [llength $new_insts]"
 puts $report "nets_rerouted $rerouted"
 puts $report "router_violations $violations"
 puts $report [format "eco_minutes %.1f" $minutes]
 close $report
 if {$violations > 0} {
-    write_db $out/7_1_eco.failed.odb
-    error "eco: $violations router violations remain, see $out/7_1_eco.drc"
+    write_db $out/$eco_stem.failed.odb
+    error "eco: $violations router violations remain, see $out/$eco_stem.drc"
 }
-write_db $out/7_1_eco.odb
+write_db $out/$eco_stem.odb

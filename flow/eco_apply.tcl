@@ -1,4 +1,4 @@
-# The commands of an ECO change list, applied to a fresh load of 6_final without routing, so that it can be timed and repaired.
+# The commands of an ECO change list, applied to a fresh load of the round's layout without routing, so that it can be timed and repaired.
 # A net that a command touches gets the placement estimate, with est::set_parasitics_src placement set before the list is read;
 # every other net keeps its extraction. The replay (flow/eco.tcl) has commands of the same names that also track its routing.
 # Each command notes the nets that it touches, and estimate_touched gives them their estimate.

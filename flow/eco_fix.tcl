@@ -1,4 +1,4 @@
-# Timing ECO repair on a fresh load: the plan's change list applied to 6_final with its extraction, slew and hold repaired again,
+# Timing ECO repair on a fresh load: the plan's change list applied to the round's layout with its extraction, slew and hold repaired again,
 # and the whole list written for the replay.
 # The plan's session times some nets on other parasitics than the ones the replay will give them:
 # - its hold repair's trial changes leave their placement estimate on nets that they touched and undid. In r12-eco4 it read
@@ -11,7 +11,7 @@
 source [file join [file dirname [info script]] stages.tcl]
 source [file join [file dirname [info script]] eco_lib.tcl]
 source [file join [file dirname [info script]] eco_apply.tcl]
-read_db $out/6_final.odb
+read_db $out/$eco_base.odb
 set ::clock_tree_built 1
 read_timing_views
 read_eco_timing
@@ -22,15 +22,15 @@ eco_snapshot base
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
 est::set_parasitics_src placement
-source $out/7_1_eco_plan.changes
-puts "eco_fix: applied $out/7_1_eco_plan.changes"
+source $out/${eco_stem}_plan.changes
+puts "eco_fix: applied $out/${eco_stem}_plan.changes"
 eco_snapshot planned
 
 # Slew to the plan's margin; the repair also estimates the data nets that the list changed
 repair_design -slew_margin $eco_slew_margin
 touch_changed planned
 estimate_touched
-report_stage 7_1_eco_fix_start
+report_stage ${eco_stem}_fix_start
 
 # Hold target at both corners. The sign-off gap on the path that this repair was made for was 0.14 ps
 # (-0.24 ps on a fresh load with e4's list applied, -0.1 ps in sign-off, r12-eco4); 5 ps leaves room for the replay's routing of the changed nets.
@@ -103,9 +103,9 @@ proc fix_setup {target} {
 
 # Read the extraction again and estimate every changed net, so that no net keeps an estimate that a swap or a repair left on it
 proc refresh_parasitics {} {
-    global out
-    read_spef -corner slow $out/6_final.SS.spef
-    read_spef -corner fast $out/6_final.FF.spef
+    global out eco_base
+    read_spef -corner slow $out/$eco_base.SS.spef
+    read_spef -corner fast $out/$eco_base.FF.spef
     estimate_touched
 }
 
@@ -137,5 +137,5 @@ foreach name $hold_cells_added {
     }
 }
 report_check_types -max_slew -max_capacitance -violators
-report_stage 7_1_eco_fix
-write_changes base $out/7_1_eco_fix.changes flow/eco_fix.tcl
+report_stage ${eco_stem}_fix
+write_changes base $out/${eco_stem}_fix.changes flow/eco_fix.tcl

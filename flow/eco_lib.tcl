@@ -5,12 +5,19 @@
 # and 323.2 ps in sign-off: the replay's routing around new cells put 19.8 fF of wire on its net against 18.4 fF, and its driver's slew rose 7%.
 # In r14 the replay rerouted two nets that the list left alone, 60 um from their AO21x1 drivers to _114127_/B and _114060_/B, with 20% more wire,
 # and their slew rose from 279.7 and 274.6 ps, under the 288 ps of a 10% margin, to 334.5 and 328.0 ps. No other such pin rose more than 7.2%.
-set eco_slew_margin 15
+# A later round that routes only the nets it changes keeps every other wire, and may set a smaller margin by ECO_SLEW_MARGIN.
+set eco_slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 15}]
+
+# Layout of this round, stem of its stages and tag of its new cells and nets.
+# A later round works on the finished layout of the round before, so its names must differ from that round's.
+set eco_base [expr {[info exists ::env(ECO_BASE)] ? $::env(ECO_BASE) : "6_final"}]
+set eco_stem [expr {[info exists ::env(ECO_STEM)] ? $::env(ECO_STEM) : "7_1_eco"}]
+set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco"}]
 
 proc find_inst {name} {
     set inst [[ord::get_db_block] findInst $name]
     if {$inst eq "NULL"} {
-        error "eco: no cell $name in 6_final.odb"
+        error "eco: no cell $name in $::eco_base.odb"
     }
     return $inst
 }
@@ -34,7 +41,7 @@ proc pin_xy {iterm} {
 # the plan took u_rrb_pipe.first_data[0] at 265.9 ps at FF for the through-bus inputs, where sign-off took rrb_out_data[484]
 # at 255.3 ps, so the plan timed their hold 10.6 ps better than sign-off (r12-eco3).
 proc read_eco_timing {} {
-    global out
+    global out eco_base
     set handle [open $::env(SDC_FUNC)]
     set func_sdc [read $handle]
     close $handle
@@ -50,8 +57,8 @@ proc read_eco_timing {} {
     close $handle
 
     set_estimates
-    read_spef -corner slow $out/6_final.SS.spef
-    read_spef -corner fast $out/6_final.FF.spef
+    read_spef -corner slow $out/$eco_base.SS.spef
+    read_spef -corner fast $out/$eco_base.FF.spef
     read_constraints $eco_sdc
     check_constrained
     set_propagated_clock [all_clocks]
@@ -63,10 +70,10 @@ proc read_eco_timing {} {
 # The func constraints leave the paths between the core and register clocks to a bound without hold, while shift times them;
 # on r14's 6_final, shift hold was -7.4 ps at SS at reg_rdata[9], which no ECO stage timed and sign-off found at -4.5 ps after the replay.
 proc read_eco_shift_timing {} {
-    global out
+    global out eco_base
     set_estimates
-    read_spef -corner slow $out/6_final.SS.spef
-    read_spef -corner fast $out/6_final.FF.spef
+    read_spef -corner slow $out/$eco_base.SS.spef
+    read_spef -corner fast $out/$eco_base.FF.spef
     read_constraints $::env(SDC_SHIFT)
     set_propagated_clock [all_clocks]
 }
@@ -106,7 +113,7 @@ proc hold_allowance {} {
     set pins 0
     foreach net [[ord::get_db_block] getNets] {
         set name [$net getName]
-        if {[$net getSigType] ne "CLOCK" || !([string match clknet_eco_* $name] || [string match net_eco_renew_* $name])} continue
+        if {[$net getSigType] ne "CLOCK" || !([string match clknet_${::eco_name}_* $name] || [string match net_${::eco_name}_renew_* $name])} continue
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
             if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
@@ -153,12 +160,12 @@ proc pin_boxes {master} {
     return [lsort $boxes]
 }
 
-# Write the changes against the snapshot prefix of 6_final as commands for the replay
+# Write the changes against the snapshot prefix of the round's layout as commands for the replay
 proc write_changes {prefix file writer} {
     upvar #0 ${prefix}_masters masters ${prefix}_places places ${prefix}_pin_nets pin_nets ${prefix}_nets old_nets
     set block [ord::get_db_block]
     set changes [open $file w]
-    puts $changes "# ECO changes on 6_final.odb, written by $writer"
+    puts $changes "# ECO changes on $::eco_base.odb, written by $writer"
     set counts [dict create swaps 0 repins 0 moves 0 adds 0 nets 0 connects 0 deleted_nets 0]
     set db [ord::get_db]
     foreach net [$block getNets] {
@@ -257,12 +264,12 @@ proc pin_slack {pin side {scenes ""}} {
 set hold_added 0
 set hold_prefix hold
 proc insert_hold_cell {pin master} {
-    global hold_added hold_prefix
+    global hold_added hold_prefix eco_name
     set block [ord::get_db_block]
     set iterm [sta::sta_to_db_pin $pin]
     set net [$iterm getNet]
-    set name ${hold_prefix}buf_eco_$hold_added
-    set new_net net_eco_${hold_prefix}_$hold_added
+    set name ${hold_prefix}buf_${eco_name}_$hold_added
+    set new_net net_${eco_name}_${hold_prefix}_$hold_added
     incr hold_added
     [odb::dbNet_create $block $new_net] setSigType SIGNAL
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] stages.tcl]
 source [file join [file dirname [info script]] eco_lib.tcl]
-read_db $out/6_final.odb
+read_db $out/$eco_base.odb
 set ::clock_tree_built 1
 read_timing_views
 
@@ -10,7 +10,7 @@ read_timing_views
 read_eco_timing
 
 set block [ord::get_db_block]
-report_stage 7_1_eco_start
+report_stage ${eco_stem}_start
 
 # Note every net, and every cell's master, place and pin nets, before any repair.
 # The repairs strip the wires of the nets that they touch, so this session only finds the changes,
@@ -31,14 +31,14 @@ est::set_parasitics_src placement
 # so a moved buffer would still be timed with its old wire (in r12, 123 ps at the sinks of a leaf whose buffer had moved 31.5 um to them).
 set renewed 0
 proc renew_net {net} {
-    global block renewed
-    if {[string match *_eco_* [$net getName]]} {
+    global block renewed eco_name
+    if {[string match *_${eco_name}_* [$net getName]]} {
         return $net
     }
     if {[llength [$net getBTerms]] > 0} {
         return $net
     }
-    set name net_eco_renew_$renewed
+    set name net_${eco_name}_renew_$renewed
     incr renewed
     set new_net [odb::dbNet_create $block $name]
     $new_net setSigType [$net getSigType]
@@ -279,8 +279,8 @@ foreach candidate $candidates {
             continue
         }
         incr index
-        set name clkbuf_eco_$clock_splits
-        set group_net clknet_eco_$clock_splits
+        set name clkbuf_${eco_name}_$clock_splits
+        set group_net clknet_${eco_name}_$clock_splits
         [odb::dbNet_create $block $group_net] setSigType CLOCK
         set new_inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
         $new_inst setLocation $x $y
@@ -311,6 +311,169 @@ foreach candidate $candidates {
     lappend clock_nets [[renew_net $net] getName]
 }
 puts "eco_plan: [llength $candidates] clock nets over $clock_target ps: $clock_leaves leaves rerouted, $clock_splits buffers added under them, $clock_gates gates sized up"
+
+# Bring the port registers that the tree clocks far from the mean arrival closer to it.
+# Port budgets count from the mean clock arrival, and every register on a port path must stay within 5% of the period of it (58.8 ps on clk_core).
+# In r17-signoff u_ingress.main_data[102] was clocked 62.9 ps ahead of the mean at SS, and u_core_west_reset_sync.sync[2] read 59.0 ps behind it here.
+# A register ahead of the mean gets a clock buffer of its own. A register behind it moves to the nearby leaf whose registers are clocked nearest the mean,
+# among the leaves under the same clock gate or port with the same polarity.
+# ECO_PORT_REACH sets how far from the mean a register may stay; without it the step is left out, as in the first round, whose layout predates it.
+set port_reach [expr {[info exists ::env(ECO_PORT_REACH)] ? $::env(ECO_PORT_REACH) : ""}]
+set port_buffers 0
+set port_moves 0
+if {$port_reach ne ""} {
+    set port_buffer BUFx4_ASAP7_75t_L
+    set leaf_reach 40.0
+    set core_ports [get_ports {cmd_* s_axis_* cpl_* m_axi_* prog_*}]
+    set port_insts {}
+    foreach sta_inst [concat [get_fanout -from [get_ports -filter "direction == input" $core_ports] -endpoints_only -only_cells] \
+            [get_fanin -to [get_ports -filter "direction == output" $core_ports] -startpoints_only -only_cells]] {
+        if {[catch {sta::sta_to_db_inst $sta_inst} inst] || $inst eq "NULL"} continue
+        if {[[$inst getMaster] isSequential]} {
+            dict set port_insts [$inst getName] $inst
+        }
+    }
+    lassign [::clock_arrival::measure clk_core] unused arrivals means
+
+    # Largest distance from the mean over the corners of a list of clock pins' arrivals, in ps, early positive
+    proc mean_offset {pins} {
+        upvar #0 arrivals arrivals means means
+        set worst 0.0
+        dict for {corner mean} $means {
+            set total 0.0
+            set count 0
+            foreach pin $pins {
+                if {![dict exists $arrivals $pin $corner]} continue
+                set total [expr {$total + [dict get $arrivals $pin $corner]}]
+                incr count
+            }
+            if {$count == 0} {
+                return ""
+            }
+            set offset [sta::time_sta_ui [expr {$mean - $total / $count}]]
+            if {abs($offset) > abs($worst)} {
+                set worst $offset
+            }
+        }
+        return $worst
+    }
+
+    # The clock gate or port at the root of a clock net, through buffers, and whether an odd number of inverters lies between
+    proc clock_root {net} {
+        set inverted 0
+        while {1} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver $iterm
+                }
+            }
+            if {$driver eq ""} {
+                return [list [$net getName] $inverted]
+            }
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match *INV* $master]} {
+                set inverted [expr {!$inverted}]
+            } elseif {![string match BUF* $master]} {
+                return [list [$inst getName] $inverted]
+            }
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set net [$iterm getNet]
+                }
+            }
+        }
+    }
+
+    # Leaves of the tree as they were routed: nets from a clock buffer to registers only
+    set leaves {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [string match *_${eco_name}_* [$net getName]] || [$net getName] in $clock_nets} continue
+        lassign [clock_net_pins $net] driver sinks
+        if {$driver eq "" || [[[$driver getInst] getMaster] getName] ni $clock_buffers} continue
+        set pins {}
+        foreach sink $sinks {
+            set iterm [lindex $sink 0]
+            if {![[[$iterm getInst] getMaster] isSequential]} {
+                set pins {}
+                break
+            }
+            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+        if {[llength $pins] > 0} {
+            lappend leaves [list $net $driver [mean_offset $pins]]
+        }
+    }
+
+    # Decide every register from the routed tree's timing, then change them
+    set early {}
+    set late {}
+    dict for {name inst} $port_insts {
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set offset [mean_offset [list [get_pins $name/CLK]]]
+        if {$offset eq "" || abs($offset) <= $port_reach} continue
+        if {[[$iterm getNet] getName] in $clock_nets || [string match *_${eco_name}_* [[$iterm getNet] getName]]} {
+            puts [format "eco_plan: port register %s %.1f ps from the mean, on %s, which this plan changed, left as it is" $name $offset [[$iterm getNet] getName]]
+        } elseif {$offset > 0} {
+            lappend early [list $name $iterm $offset]
+        } else {
+            lappend late [list $name $iterm $offset]
+        }
+    }
+    set renewed_nets {}
+    foreach register $early {
+        lassign $register name iterm offset
+        set net [$iterm getNet]
+        set buffer_name clkbuf_${eco_name}_port_$port_buffers
+        set buffer_net clknet_${eco_name}_port_$port_buffers
+        [odb::dbNet_create $block $buffer_net] setSigType CLOCK
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] $buffer_name]
+        $buffer setLocation {*}[pin_xy $iterm]
+        $buffer setPlacementStatus PLACED
+        connect_pin [get_nets [$net getName]] [get_pins $buffer_name/A]
+        connect_pin [get_nets $buffer_net] [get_pins $buffer_name/Y]
+        disconnect_pin [get_nets [$net getName]] [get_pins $name/CLK]
+        connect_pin [get_nets $buffer_net] [get_pins $name/CLK]
+        lappend clock_nets $buffer_net
+        lappend renewed_nets $net
+        incr port_buffers
+        puts [format "eco_plan: port register %s %.1f ps ahead of the mean, clocked through %s" $name $offset $buffer_name]
+    }
+    foreach register $late {
+        lassign $register name iterm offset
+        set net [$iterm getNet]
+        lassign [pin_xy $iterm] x y
+        set root [clock_root $net]
+        set best ""
+        foreach leaf $leaves {
+            lassign $leaf leaf_net driver leaf_offset
+            if {$leaf_net eq $net || $leaf_offset eq ""} continue
+            lassign [pin_xy $driver] driver_x driver_y
+            if {(abs($driver_x - $x) + abs($driver_y - $y)) / 1000.0 > $leaf_reach} continue
+            if {[clock_root $leaf_net] ne $root} continue
+            if {$best eq "" || abs($leaf_offset) < abs([lindex $best 1])} {
+                set best [list $leaf_net $leaf_offset]
+            }
+        }
+        if {$best eq "" || abs([lindex $best 1]) >= abs($offset) - 10.0} {
+            puts [format "eco_plan: port register %s %.1f ps behind the mean, no leaf within %.0f um clocked nearer the mean" $name [expr {-$offset}] $leaf_reach]
+            continue
+        }
+        lassign $best leaf_net leaf_offset
+        disconnect_pin [get_nets [$net getName]] [get_pins $name/CLK]
+        connect_pin [get_nets [$leaf_net getName]] [get_pins $name/CLK]
+        lappend renewed_nets $net $leaf_net
+        incr port_moves
+        puts [format "eco_plan: port register %s %.1f ps behind the mean, moved from %s to %s, whose registers are %.1f ps from it" \
+            $name [expr {-$offset}] [$net getName] [$leaf_net getName] $leaf_offset]
+    }
+    foreach net [lsort -unique $renewed_nets] {
+        lappend clock_nets [[renew_net $net] getName]
+    }
+    puts "eco_plan: [dict size $port_insts] port registers on clk_core, $port_buffers clocked through a buffer of their own, $port_moves moved to another leaf"
+}
 
 # Split the data nets whose routed wire takes their far loads over the slew limit, with a buffer halfway to those loads.
 # In r12, 416 pins were over 320 ps at SS in sign-off (570 ps at most), nearly all of them registers of staging banks 2 and 3 whose data nets start at a buffer beside bank 1
@@ -376,8 +539,8 @@ dict for {net_name net} $data_nets {
     set count [expr {min(4, max(1, int(ceil([span_um $far] / $group_span))))}]
     foreach group [group_sinks $far $count] {
         lassign [centre $group] far_x far_y
-        set name databuf_eco_$data_buffers
-        set far_net net_eco_data_$data_buffers
+        set name databuf_${eco_name}_$data_buffers
+        set far_net net_${eco_name}_data_$data_buffers
         [odb::dbNet_create $block $far_net] setSigType SIGNAL
         set new_inst [odb::dbInst_create $block [[ord::get_db] findMaster $data_buffer] $name]
         $new_inst setLocation [expr {($driver_x + $far_x) / 2}] [expr {($driver_y + $far_y) / 2}]
@@ -495,7 +658,7 @@ foreach corner {slow fast} {
     set paths [find_timing_paths -from [get_ports scan_in*] -path_delay min -scenes $corner -group_path_count 1]
     puts [format "eco_plan: hold from the scan inputs %.1f ps at the %s corner" [sta::time_sta_ui [[lindex $paths 0] slack]] $corner]
 }
-report_stage 7_1_eco_plan
+report_stage ${eco_stem}_plan
 
 # Write the kept changes for the repair on a fresh load (flow/eco_fix.tcl), which adds its own and writes the list that the replay reads
-write_changes base $out/7_1_eco_plan.changes flow/eco_plan.tcl
+write_changes base $out/${eco_stem}_plan.changes flow/eco_plan.tcl

@@ -1,11 +1,11 @@
 # Timing ECO shift-mode hold repair
-# The change list of flow/eco_fix.tcl is applied to a fresh load of 6_final with its extraction and timed in shift mode,
+# The change list of flow/eco_fix.tcl is applied to a fresh load of the round's layout with its extraction and timed in shift mode,
 # where a delay cell goes in front of each endpoint under the hold target at either corner. The whole list is written for the check and the replay.
 
 source [file join [file dirname [info script]] stages.tcl]
 source [file join [file dirname [info script]] eco_lib.tcl]
 source [file join [file dirname [info script]] eco_apply.tcl]
-read_db $out/6_final.odb
+read_db $out/$eco_base.odb
 set ::clock_tree_built 1
 read_timing_views
 read_eco_shift_timing
@@ -16,8 +16,8 @@ eco_snapshot base
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
 est::set_parasitics_src placement
-source $out/7_1_eco_fix.changes
-puts "eco_shift: applied $out/7_1_eco_fix.changes"
+source $out/${eco_stem}_fix.changes
+puts "eco_shift: applied $out/${eco_stem}_fix.changes"
 eco_snapshot repaired
 
 # The estimator needs a repair in the session; at no margin it must find nothing that the fix stage left
@@ -27,7 +27,7 @@ if {$repaired_masters ne $estimated_masters || $repaired_places ne $estimated_pl
     error "eco_shift: repair_design changed the list of the fix stage"
 }
 estimate_touched
-report_stage 7_1_eco_shift_start
+report_stage ${eco_stem}_shift_start
 
 # Hold to the fix stage's target at both corners, with cells and nets of their own names
 set hold_prefix shift_hold
@@ -46,5 +46,5 @@ foreach name $hold_cells_added {
         }
     }
 }
-report_stage 7_1_eco_shift
-write_changes base $out/7_1_eco.changes flow/eco_shift.tcl
+report_stage ${eco_stem}_shift
+write_changes base $out/$eco_stem.changes flow/eco_shift.tcl

@@ -1,17 +1,17 @@
-# Check of an ECO change list before its replay: load 6_final with its extraction, apply the list without routing, and time it.
+# Check of an ECO change list before its replay: load the round's layout with its extraction, apply the list without routing, and time it.
 # The plan's own session times the nets that its repairs touched on other parasitics than their extraction, even where a repair was undone;
 # this session touches only the nets that the list changes, so every other net keeps its extraction.
 # Fails when setup misses at SS, hold misses at either corner or a pin is over the slew limit. Every changed net, clock nets included, is timed on its placement estimate.
-# Environment as for flow/eco_plan.tcl; ECO_CHANGES names the list (default $OUT_DIR/7_1_eco.changes), and ECO_CHECK_MODE the mode (func, the default, or shift).
+# Environment as for flow/eco_plan.tcl; ECO_CHANGES names the list (default the round's stem with .changes), and ECO_CHECK_MODE the mode (func, the default, or shift).
 
 set flow_dir [file join [file dirname [info script]] .. flow]
 source [file join $flow_dir stages.tcl]
 source [file join $flow_dir eco_lib.tcl]
 source [file join $flow_dir eco_apply.tcl]
-read_db $out/6_final.odb
+read_db $out/$eco_base.odb
 set ::clock_tree_built 1
 read_timing_views
-set changes_file $out/7_1_eco.changes
+set changes_file $out/$eco_stem.changes
 if {[info exists ::env(ECO_CHANGES)]} {
     set changes_file $::env(ECO_CHANGES)
 }
