@@ -123,13 +123,13 @@ $(OUT)/$(3).odb: $(OUT)/.$(4)_final.stamp
 	$$(call run_openroad,flow/finish.tcl,$(3),FINISH_INPUT=$(2) FINISH_OUTPUT=$(3))
 endef
 
-# The first round starts from 6_final and routes every net again, since routing only the changed nets stopped in all four
-# of run r17's tries on pins without access points. The second starts from its result, planned on that layout's own extraction,
-# and routes only the nets that it changes, so that every other wire keeps the timing that the plan read.
-# Since every other wire is kept, it repairs slew to 5% under the limit rather than 15%.
+# The first round starts from 6_final. The second starts from its result, planned on that layout's own extraction.
+# Both route every net again, since routing only the changed nets stopped on pins without access points in all four
+# of run r17's tries in the first round and in the first try of the second (r17-eco2).
+# The second round repairs slew to 5% under the limit rather than 15%, to keep its changes few; see doc/flow_guide.rst.
 # It also brings the port registers within 45 ps of the mean clock arrival, 13.8 ps inside the specification's 58.8 ps.
 ECO_REROUTE ?= all
-ECO2_REROUTE ?= changed
+ECO2_REROUTE ?= all
 $(eval $(call eco_round,6_final,7_1_eco,7_eco,eco,$(ECO_REROUTE)))
 $(eval $(call eco_round,7_eco,8_1_eco,8_eco,eco2,$(ECO2_REROUTE),ECO_PORT_REACH=45 ECO_SLEW_MARGIN=5))
 eco-check: $(OUT)/8_1_eco.checked

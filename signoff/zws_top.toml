@@ -2,9 +2,9 @@ include = "signoff/zws_top.limits.toml"
 design = "design.json"
 patience = 4
 
-# The final layout is the finished layout after the scripted ECO; -D final=6_final judges the one before it
+# The final layout is the finished layout after the second ECO round; -D final=7_eco or 6_final judges one before it
 [vars]
-final = "7_eco"
+final = "8_eco"
 
 [files]
 synth = "build/zws_top/1_synth.v"

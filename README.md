@@ -67,8 +67,8 @@ It runs `signoff run signoff/zws_top.toml --only lock,design,bench,coverage,muta
 | `make function` | the sign-off function checks (lock, design, bench, coverage, mutants) |
 | `make cts`, `groute`, `droute`, `finish` | the back-end stages, to `6_final.odb`, its DEF, netlist, abstract and GDS; the tree and global-route stages are each followed by a shift-mode hold repair in a session of its own |
 | `make views` | extraction, a timing report and a Liberty model of the finished layout at SS, TT and FF, each in a session of its own |
-| `make eco` | the scripted timing ECO in four stages: a change list planned on the extracted layout (slew, clock leaves and gates, data net splits, hold cells made faster on setup paths, Vt swaps, hold repair including the scan inputs); the list applied to a fresh load of `6_final` with its extraction, where only the changed nets are estimated, slew repaired again, setup repaired to 10 ps by Vt swaps and a sized delay cell put in front of each endpoint under 5 ps of hold; the same hold repair in shift mode on another fresh load; a check of the whole list in both modes (`make eco-check`); then its replay on a fresh load that routes every signal and clock net again on the kept global routes (`ECO_REROUTE=all`, 90.7 min on r17; with `ECO_REROUTE=changed` only the changed nets, and after a stop on a pin without an access point also that pin's cell's nets, in up to four tries), and the same finish, to `7_eco.odb` (records e10 and r12); its routing loads the whole layout (25 GB), so run it alone. `7_eco` is the final layout that `make signoff`, the own checks (but the RC correlation and margin check, which compare the stages before it) and the hand-off take; `FINAL_STEM=6_final` names the layout before the ECO |
-| `make eco-check` | the ECO stage before the replay: the change list applied without routing to a fresh load of `6_final` with its extraction, every changed net estimated (clock nets too), and timed for setup at SS, hold at SS and FF and slew, in func mode and then in shift mode, each in a session of its own; it fails on any miss or slew violation, and the replay waits for it |
+| `make eco` | the scripted timing ECO, in two rounds of four stages each: a change list planned on the extracted layout (slew, clock leaves and gates, port registers far from the mean clock arrival in the second round, data net splits, hold cells made faster on setup paths, Vt swaps, hold repair including the scan inputs); the list applied to a fresh load of the round's layout with its extraction, where only the changed nets are estimated, slew repaired again, setup repaired to 10 ps by Vt swaps and a sized delay cell put in front of each endpoint under 5 ps of hold; the same hold repair in shift mode on another fresh load; a check of the whole list in both modes (`make eco-check`); then its replay on a fresh load and the same finish. The first round starts from `6_final` and writes `7_eco`, and the second starts from `7_eco` and writes `8_eco`. Each replay routes every signal and clock net again on the kept global routes (`ECO_REROUTE=all`, `ECO2_REROUTE=all`). With `changed` it routes only the changed nets, and after a stop on a pin without an access point it tries again with that pin's cell's nets rerouted, up to `ECO_ROUTE_TRIES` times. Each replay loads the whole layout (26 GB), so run it alone. `8_eco` is the final layout that `make signoff`, the own checks (but the RC correlation and margin check, which compare the stages before the ECO) and the hand-off take; `FINAL_STEM` names an earlier one |
+| `make eco-check` | the second ECO round up to its replay, with the first round before it where that is out of date: the change list applied without routing to a fresh load of the round's layout with its extraction, every changed net estimated (clock nets too), and timed for setup at SS, hold at SS and FF and slew, in func mode and then in shift mode, each in a session of its own; it fails on any miss or slew violation, and the replay waits for it |
 | `make handoff` | the hand-off views from the finished layout: abstract, Liberty model and SPEF at SS, TT and FF, netlist, GDS and SDC copies, with the model compared against the block and linked in an empty top |
 | `make flow-release` | the flow's first version from one run: technology set-up, cell lists, layer RC and margin table, in `build/flow_v1` |
 | `make signoff` | the layout to GDS and the ECO, then `signoff run` with every check and, beside it, every own script below; the command's output is kept in `build/zws_top/logs/signoff_run.log` and printed once both end. `SIGNOFF_FLAGS=--record` records the run's figures in `runs/signoff.csv` |
