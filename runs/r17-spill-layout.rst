@@ -84,6 +84,30 @@ The project's own scripts beside it: the RC correlation failed (capacitance with
 
 ``--record`` wrote the run's figures to ``runs/signoff.csv`` in the clone (setup -0.052931 ns, hold -0.033695 ns, 106,889 synthesized cells, 19,217.1 um2 of cells, 43.29 mW). They were not committed, because that file holds the figures of the signed-off release 1.0 and these are of a layout that failed.
 
-Open: the misses are the ECO's (its data buffers, its split clock leaf) on a layout whose every net was routed again after the plan. Not tried: a second scripted ECO on ``7_eco`` and its extraction, planned on the routed parasitics and replayed with only its changed nets rerouted (``ECO_REROUTE=changed``).
+The misses are the ECO's (its data buffers, its split clock leaf) on a layout whose every net was routed again after the plan.
 
-The flow's own extraction of ``7_eco`` (``make build/zws_top/7_eco.SS.spef`` and ``7_eco.FF.spef``, run after sign-off) read the same figures as the command: setup -52.9 ps with TNS -1,660.8 ps at SS, and hold -33.7 ps with TNS -144.8 ps at FF on ``clk_core``. A second ECO planned on that extraction would therefore start from the sign-off's figures. The ECO stages read ``6_final`` and name their new cells from counters that start at 0, so a second round on ``7_eco`` needs other base and cell names; that was not written.
+The flow's own extraction of ``7_eco`` (``make build/zws_top/7_eco.SS.spef`` and ``7_eco.FF.spef``, run after sign-off) read the same figures as the command: setup -52.9 ps with TNS -1,660.8 ps at SS, and hold -33.7 ps with TNS -144.8 ps at FF on ``clk_core``. A second ECO planned on that extraction would therefore start from the sign-off's figures.
+
+Second ECO round on ``7_eco`` (run r17-eco2)
+--------------------------------------------
+
+Commits 1e9f678 and 7d74eab run the ECO in two rounds. The stages take their layout, the stem of their files and the tag of their new names from the make rule, so the second round reads ``7_eco`` and its flow extraction and names its cells ``clkbuf_eco2_*``, ``databuf_eco2_*`` and so on, where the counters of the first round would have repeated ``clkbuf_eco_0``. The second round repairs slew to 5% under the limit and has one step of its own, which brings each port register on ``clk_core`` within 45 ps of the mean clock arrival. A register ahead of the mean gets a BUFx4 on its clock pin, and a register behind it moves to the nearby leaf under the same clock gate and polarity whose registers are clocked nearest the mean. The first round leaves that step out.
+
+The edits changed the hashes in the first round's stamps. Round 1's plan, fix and shift stages were run again with the final scripts in a scratch folder on r17's ``6_final`` (4 threads), and each change list came out byte for byte as r17's, and both checks passed. The two stamps ``.eco.stamp`` and ``.eco_replay.stamp`` in r17's build folder were then written again by ``make`` for the new scripts, and their dates were set back by hand, so that ``7_eco`` stands as it was routed. The replay of the first round was not run again.
+
+The plan's first report on ``7_eco`` equals the sign-off figures: setup -52.9 ps (TNS -1,660.8 ps) at SS, hold -33.7 ps at FF. The plan found six clock nets over 55 ps at SS (``net_eco_renew_3``, which clocks ``u_spill.spill_mark_slot[3]``, at 95.6 ps) and split three of them, gave 17 port registers that were 45.0 to 62.9 ps ahead of the mean a clock buffer each (``u_ingress.main_data[102]`` at 62.9 ps), and moved five that were 51.0 to 59.0 ps behind it (``u_core_west_reset_sync.sync[2]`` at 59.0 ps) to another leaf. It split 25 data nets over 304 ps with 29 buffers, kept one whole for setup, swapped 20 cells to a faster Vt and inserted 229 hold cells. The first try of the plan moved three registers onto the leaves of clock gates, which would have changed the function, and was stopped; the leaf search now follows each leaf to its gate or port.
+
+.. code-block:: text
+
+   stage               setup SS    hold SS    hold FF
+   8_1_eco_start        -52.9        0.4      -33.7
+   8_1_eco_plan          +5.6      +12.5      +10.1
+   8_1_eco_fix          +12.5      +12.5      +10.1
+   check, func         +10.28       met        met     0 slew violations
+   check, shift            -        met        met     (shift hold +7.7 in the shift stage)
+
+The list has 278 new cells, 25 Vt swaps, 3 swaps that change pins, 316 new nets and 1,190 pin connections. The stages took 6.5, 7.1 and 3.9 minutes and the checks 4.4 and 4.2 minutes, at 8.7 GB at most.
+
+The replay with only the changed nets rerouted (``ECO2_REROUTE=changed``) stopped in its first try in the router's first pass, 17 minutes after its start, on two scan enable pins without an access point (``u_desc_cache.slot_context[83]/SE`` on ``scan_enable_505`` and ``u_ingress.g_queue[3].stored[16]/SE`` on ``scan_enable_924``). Neither net nor cell was in the list. The second round's replay now routes every net again, as the first round's does.
+
+``make build/zws_top/8_eco.odb THREADS=8`` then ran the second round's replay with every net routed again, from 05:44.
