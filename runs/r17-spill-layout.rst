@@ -111,3 +111,19 @@ The list has 278 new cells, 25 Vt swaps, 3 swaps that change pins, 316 new nets 
 The replay with only the changed nets rerouted (``ECO2_REROUTE=changed``) stopped in its first try in the router's first pass, 17 minutes after its start, on two scan enable pins without an access point (``u_desc_cache.slot_context[83]/SE`` on ``scan_enable_505`` and ``u_ingress.g_queue[3].stored[16]/SE`` on ``scan_enable_924``). Neither net nor cell was in the list. The second round's replay now routes every net again, as the first round's does.
 
 ``make build/zws_top/8_eco.odb THREADS=8`` then ran the second round's replay with every net routed again, from 05:44.
+The replay added the 278 cells and routed 122,114 nets again. Pin access took 6.3 min, and the router's passes had 50,544, 7,027, 4,554, 133, 4, 1, 1 and 0 violations. The stage took 74.3 min from load at a peak of 26.5 GB, and the finish stage wrote ``8_eco`` with 119,807 cells. The flow's own extraction of ``8_eco`` read setup -0.3 ps (TNS -0.3 ps) at SS and hold +8.3 ps at FF on ``clk_core``; the worst path runs from ``u_desc_cache.slot_context[130]`` to ``u_desc_cache.candidates_held[199]`` through nine R-flavour cells.
+
+Sign-off of ``8_eco`` (run r17-eco2-signoff)
+--------------------------------------------
+
+``make signoff THREADS=8`` ran on a clean clone of 17202dd with r17's build folder, from 07:07, beside the hand-run stages below. It was stopped at 6,602 s, when the session ended, before the routing check and its verdict, so it is no sign-off. Every check that had reported passed but these, which the pending rows of that commit listed as open:
+
+.. code-block:: text
+
+   setup/func/SS  -0.3 ps  u_desc_cache.slot_context[130] to u_desc_cache.candidates_held[199]; 1 of 53,145 endpoints
+   slew/func/SS   1 pin over 320 ps, databuf_eco_72/A at 324.0 ps (shift mode the same)
+   clocks         clock slew 72.0 ps at TT on u_drain.g_fifo[1].stored[49]/CLK (60 allowed), 9 pins over
+
+Hold was met at every corner in both modes, and port skew passed at every corner. DRC, LVS, equivalence, the comparison with the RTL, gate simulation, mutants, coverage, crossings, the grid, power and IR drop passed. Of the project's own scripts beside it, the RC correlation failed as before and the others that ran passed; the make of the own scripts reported an error that was not traced before the stop.
+
+A third round of Vt swaps alone, on the extraction of ``8_eco``, was tried by hand in a scratch folder: three swaps took setup to +11.6 ps at SS, and the check failed on the one slew pin above, which the swaps do not touch. Its scripts were not committed. Open: setup by 0.3 ps, the slew pin ``databuf_eco_72/A`` and the clock leaf of ``u_drain.g_fifo[1]``, each on a net that the second round planned on its estimate or left whole, then a sign-off run to its verdict.
