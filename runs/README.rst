@@ -411,5 +411,14 @@ Each run below was made from the commit that its record names, with the project'
      - -
      - 0 (sign-off DRC)
      - 19,217.1
+   * - r17-eco2
+     - second ECO round on r17's ``7_eco`` (commits 1e9f678 to 17202dd): check +10.28 ps, hold met in both modes; replay with every net routed again, 0 violations in 74.3 min; ``make signoff`` on a clean clone of 17202dd stopped at 6,602 s before its verdict, with setup, one slew pin and clock slew open
+     - 119,807
+     - -0.3 at SS (1 endpoint)
+     - -0.3
+     - +8.3 at FF, met at every corner in sign-off
+     - -
+     - 0 (router), sign-off DRC passed
+     - -
 
 Records: :doc:`r01-r03-synthesis`, :doc:`r04-r05-placement`, :doc:`r06-placement`, :doc:`r07-placement`, :doc:`r08-clock-tree`, :doc:`r09-global-route`, :doc:`r10-first-full-run`, :doc:`rc11-density-estimate`, :doc:`e10-eco-on-r10`, :doc:`r11-closure-run`, :doc:`r12-closure-run`, :doc:`r13-margin-attempt`, :doc:`r14-margin-run`, :doc:`r15-r16-spill-repair`, :doc:`r17-spill-layout`, :doc:`tb17-mutant-survivors`.

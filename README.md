@@ -8,7 +8,7 @@ The picture is the routed layout of run r12 after its sixth ECO (346.0 x 177.1 u
 
 **Release 1.0: commit c63eb00, signed off (SIGNOFF PASS, run r12-release).** The release holds the design (`rtl/`, `constraints/`), the hand-off views that `make handoff` builds from the signed-off layout, and the flow's first version that `make flow-release` writes (technology set-up, cell lists, layer RC and margin table). `make signoff SIGNOFF_FLAGS=--record THREADS=8` on a clean clone of c63eb00 gives SIGNOFF PASS with 28 checks passed in 125 minutes. Its figures in `runs/signoff.csv` and every figure and verdict in its report equal those of run r12-eco6, the first run that passed on this layout. The clone's build folder began empty, and only `make final` from a clean clone of commit 5f43c39 had filled it (run r12-rebuild, 3 hours 50 minutes, whose stages have the same inputs as c63eb00's), so `make final` ran nothing in the release clone. Two view stamps in that folder were written again by hand after r12-rebuild, as its record says. Setup is met at every corner in both modes (+12.9 ps at SS, on `u_spill.slot_has_group[103]` to `u_desc_cache.candidates_held[152]`), hold too (+6.1 ps at FF), with clock slew at most 50.5 ps at TT, no data slew or capacitance violation (worst 317.9 ps against 320 ps), port registers within their skew limit, and DRC, LVS, equivalence, the comparison with the RTL, gate simulation, mutants, coverage, crossings, the power grid, IR drop and the constraint checks passing. The project's own scripts pass except two flow checks, which judge the flow's estimates and not the layout: the layer RC correlation (69.2% of nets within 10%, 90% needed) and the setup margin table (+56.0, +6.9 and -135.2 ps against 100, 250 and 35 ps). Both are listed in `signoff/pending` with their cause and attempts, and with either failing `make signoff` exits non-zero after the command's SIGNOFF PASS. The hand-off views were built with `make handoff` from the release layout; the model is within 0.37 ps of the block at SS, TT and FF, and it links and times in an empty top.
 
-**After release 1.0.** The flow on main has moved on toward release 1.1 and is not yet signed off. Placement repairs setup to the margin, the tree stage moves late SRAM clocks ahead of their registers, stitches the scan chains again along the built tree and repairs setup on live global routes, and the tree and global-route stages repair setup again after hold repair. The density values of the layer RC are fitted again on release 1.0's layout. Run r14 took this flow to global route and holds the margin table derived from r13 at every stage: +95.3, +47.9 and +20.9 ps on `clk_core` against 95, 35 and 10 ps, with one hold path at -7.6 ps at FF left for the ECO and 1,860 scan-only delay cells where r12 had 10,542 (r14b, with release 1.0's density values: +95.3, +37.8 and +18.2 ps). r14 was routed with 0 router violations and read -16.3 ps of setup at SS on its extraction before the ECO: global route lost 37.2 ps, more than its 10 ps margin, 6.4 ps of it to the shift-mode hold repair after global route. The ECO's plan, repair and check passed in one pass with +10.8 ps of setup and hold met at SS and FF. The first release run of this flow (r14-release-1, a clean clone of 5fec3fb with an empty build folder) reproduced r14 byte for byte and stopped 3 hours 23 minutes in, in the ECO's replay, on a pin without an access point (DRT-1231) on a cell that the ECO had not touched; the replay now reroutes that cell's nets and tries again by itself, up to four times. On r14, the replay with that cell's nets rerouted passed pin access and routed two passes (7,881 and 296 violations), then stopped the same way in its third pass on another untouched cell, `u_ingress.g_queue[18].stored[34]`; the rule started a second try with both cells' nets rerouted, which routed with 0 violations in 31.0 minutes (`7_eco`, 116,154 cells, +9.4 ps of setup at SS and hold met at SS and FF on its extraction in func mode, not through sign-off). The sign-off command on r14's `7_eco` (run r14-eco-signoff) was killed for memory before its verdict, after three checks had failed: 4 pins up to 334.5 ps of slew at SS on two nets that the replay had rerouted, shift hold -4.5 ps at `reg_rdata[9]`, which no ECO stage timed, and 110.7 ps of clock slew at TT on a leaf that the plan had only rerouted. The ECO now repairs slew to 15% under the limit, repairs and checks hold in shift mode, and splits off the outlying sinks of such a leaf; on r14's `6_final` its list passes the check in both modes with +10.82 ps of setup. A second release run on a clean clone of 6a22619 with an empty build folder reproduced r14 byte for byte to `6_final` and its extraction, and was stopped there so that the ECO of the later commit would run on it. No layout of this flow is signed off yet, and release 1.0 (commit c63eb00) still builds from its own commit. Those runs laid out the RTL before the spill repairs. Run r15 took the first form of the repairs to global route, which stopped on one edge of FastRoute's 2D grid one track over with no layer over; the stage now judges such edges by the overflow per layer of its last route. Run r16, of the current RTL, was stopped in the tree stage after its trial global route ran 2 hours 35 minutes without finishing. Its overflow lay over the staging SRAMs, where M6 is the only horizontal layer, and global routing now holds back 10% of M6 in place of 25% (`runs/r15-r16-spill-repair.rst`). Run r17 continued from r16's placement with that change. Its tree stage ended at +52.7 ps of setup on `clk_core`, and its global route had 0 overflow and ended at +11.4 ps, with hold met at SS and FF. It routed with 0 violations and read -46.1 ps of setup at SS on its extraction, and the ECO's check passed at +10.22 ps, but the ECO's replay, which rerouted only the changed nets, stopped in each of its four tries on a scan pin without an access point. The replay now routes every signal and clock net again on the global routes that it keeps (`ECO_REROUTE=all`); on r17 it routed with 0 violations in 90.7 minutes and wrote `7_eco` with 119,529 cells. The sign-off command on that layout (run r17-signoff, a clean clone of d597d8c with r17's build folder, 5,491 s) gave SIGNOFF FAIL: setup -52.9 ps at SS on 122 endpoints, hold -33.7 ps at FF on 9 endpoints behind a clock leaf that the ECO split, 59 pins up to 457.0 ps of slew at SS, the worst at inputs of the ECO's data buffers, clock slew 91.5 ps at TT and port skew 62.9 ps at SS; DRC, LVS, equivalence, gate simulation, mutants and the other 19 checks passed (`runs/r17-spill-layout.rst`). The ECO's check had read +10.22 ps on estimates of the changed nets, and every net of the layout was routed again after it; the run does not separate the two causes. No layout of the current RTL is signed off yet.
+**After release 1.0.** The flow on main has moved on toward release 1.1 and is not yet signed off. Placement repairs setup to the margin, the tree stage moves late SRAM clocks ahead of their registers, stitches the scan chains again along the built tree and repairs setup on live global routes, and the tree and global-route stages repair setup again after hold repair. The density values of the layer RC are fitted again on release 1.0's layout. Run r14 took this flow to global route and holds the margin table derived from r13 at every stage: +95.3, +47.9 and +20.9 ps on `clk_core` against 95, 35 and 10 ps, with one hold path at -7.6 ps at FF left for the ECO and 1,860 scan-only delay cells where r12 had 10,542 (r14b, with release 1.0's density values: +95.3, +37.8 and +18.2 ps). r14 was routed with 0 router violations and read -16.3 ps of setup at SS on its extraction before the ECO: global route lost 37.2 ps, more than its 10 ps margin, 6.4 ps of it to the shift-mode hold repair after global route. The ECO's plan, repair and check passed in one pass with +10.8 ps of setup and hold met at SS and FF. The first release run of this flow (r14-release-1, a clean clone of 5fec3fb with an empty build folder) reproduced r14 byte for byte and stopped 3 hours 23 minutes in, in the ECO's replay, on a pin without an access point (DRT-1231) on a cell that the ECO had not touched; the replay now reroutes that cell's nets and tries again by itself, up to four times. On r14, the replay with that cell's nets rerouted passed pin access and routed two passes (7,881 and 296 violations), then stopped the same way in its third pass on another untouched cell, `u_ingress.g_queue[18].stored[34]`; the rule started a second try with both cells' nets rerouted, which routed with 0 violations in 31.0 minutes (`7_eco`, 116,154 cells, +9.4 ps of setup at SS and hold met at SS and FF on its extraction in func mode, not through sign-off). The sign-off command on r14's `7_eco` (run r14-eco-signoff) was killed for memory before its verdict, after three checks had failed: 4 pins up to 334.5 ps of slew at SS on two nets that the replay had rerouted, shift hold -4.5 ps at `reg_rdata[9]`, which no ECO stage timed, and 110.7 ps of clock slew at TT on a leaf that the plan had only rerouted. The ECO now repairs slew to 15% under the limit, repairs and checks hold in shift mode, and splits off the outlying sinks of such a leaf; on r14's `6_final` its list passes the check in both modes with +10.82 ps of setup. A second release run on a clean clone of 6a22619 with an empty build folder reproduced r14 byte for byte to `6_final` and its extraction, and was stopped there so that the ECO of the later commit would run on it. No layout of this flow is signed off yet, and release 1.0 (commit c63eb00) still builds from its own commit. Those runs laid out the RTL before the spill repairs. Run r15 took the first form of the repairs to global route, which stopped on one edge of FastRoute's 2D grid one track over with no layer over; the stage now judges such edges by the overflow per layer of its last route. Run r16, of the current RTL, was stopped in the tree stage after its trial global route ran 2 hours 35 minutes without finishing. Its overflow lay over the staging SRAMs, where M6 is the only horizontal layer, and global routing now holds back 10% of M6 in place of 25% (`runs/r15-r16-spill-repair.rst`). Run r17 continued from r16's placement with that change. Its tree stage ended at +52.7 ps of setup on `clk_core`, and its global route had 0 overflow and ended at +11.4 ps, with hold met at SS and FF. It routed with 0 violations and read -46.1 ps of setup at SS on its extraction, and the ECO's check passed at +10.22 ps, but the ECO's replay, which rerouted only the changed nets, stopped in each of its four tries on a scan pin without an access point. The replay now routes every signal and clock net again on the global routes that it keeps (`ECO_REROUTE=all`); on r17 it routed with 0 violations in 90.7 minutes and wrote `7_eco` with 119,529 cells. The sign-off command on that layout (run r17-signoff, a clean clone of d597d8c with r17's build folder, 5,491 s) gave SIGNOFF FAIL: setup -52.9 ps at SS on 122 endpoints, hold -33.7 ps at FF on 9 endpoints behind a clock leaf that the ECO split, 59 pins up to 457.0 ps of slew at SS, the worst at inputs of the ECO's data buffers, clock slew 91.5 ps at TT and port skew 62.9 ps at SS; DRC, LVS, equivalence, gate simulation, mutants and the other 19 checks passed (`runs/r17-spill-layout.rst`). The ECO's check had read +10.22 ps on estimates of the changed nets, and every net of the layout was routed again after it; the run does not separate the two causes. The ECO now runs in two rounds, the second planned on `7_eco`'s own extraction. It writes `8_eco` (run r17-eco2, 119,807 cells, 0 router violations), whose sign-off run, stopped before its verdict, found setup -0.3 ps at SS on one endpoint, one pin at 324.0 ps of slew at SS and 9 clock pins at 72.0 ps at TT, with hold and port skew passing (`signoff/pending`). No layout of the current RTL is signed off yet.
 
 ![Routed layout of run r17 by unit](doc/img/layout-r17.png)
 
