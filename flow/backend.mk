@@ -179,17 +179,20 @@ formal:
 # Whole sign-off: every check of the command on the final layout, and beside it the project's own scripts.
 # The RC correlation and the margin check stay on the layout before the ECO, whose global route and extraction they compare.
 # The command's output goes to its own log, printed whole once both are done, so that the two do not interleave.
-# Every part runs even after a failure, and the target fails if any part failed.
+# Every part runs even after a failure, the last line names the own scripts that failed, and the target fails if any part failed.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, as a closing run needs.
+OWN_CHECKS := scan-shift rc-correlation margin-check slvt-share sram-hold reset-x formal check
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
 signoff: final
 	@mkdir -p $(OUT)/logs; status=0; \
 	signoff run signoff/$(DESIGN).toml -D final=$(FINAL_STEM) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
 	    > $(OUT)/logs/signoff_run.log 2>&1 & command=$$!; \
-	$(MAKE) -k backend-checks || status=1; \
+	failed=""; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
 	wait $$command || status=1; \
 	cat $(OUT)/logs/signoff_run.log; \
+	if [ -n "$$failed" ]; then echo "signoff: own scripts failed:$$failed"; status=1; else echo "signoff: own scripts passed"; fi; \
 	exit $$status
 
 .PHONY: cts groute droute finish final views eco eco-check backend backend-checks scan-shift rc-correlation margin-check slvt-share sram-hold scan-hold reset-x formal signoff
@@ -198,4 +201,4 @@ views: finish $(foreach corner,$(VIEW_CORNERS),$(OUT)/6_final.$(corner).lib)
 final: $(OUT)/$(FINAL_STEM).odb $(OUT)/$(FINAL_STEM).gds
 eco: $(OUT)/8_eco.odb $(OUT)/8_eco.gds $(foreach corner,$(VIEW_CORNERS),$(OUT)/8_eco.$(corner).lib)
 backend: views
-backend-checks: scan-shift rc-correlation margin-check slvt-share sram-hold reset-x formal check
+backend-checks: $(OWN_CHECKS)

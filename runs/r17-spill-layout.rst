@@ -86,6 +86,10 @@ The project's own scripts beside it: the RC correlation failed (capacitance with
 
 The misses are the ECO's (its data buffers, its split clock leaf) on a layout whose every net was routed again after the plan.
 
+.. image:: ../doc/img/layout-r17.png
+
+The picture is ``7_eco``, drawn by ``make picture PICTURE_STEM=7_eco PICTURE_FILE=doc/img/layout-r17.png`` in the same way as release 1.0's picture in the README.
+
 The flow's own extraction of ``7_eco`` (``make build/zws_top/7_eco.SS.spef`` and ``7_eco.FF.spef``, run after sign-off) read the same figures as the command: setup -52.9 ps with TNS -1,660.8 ps at SS, and hold -33.7 ps with TNS -144.8 ps at FF on ``clk_core``. A second ECO planned on that extraction would therefore start from the sign-off's figures.
 
 Second ECO round on ``7_eco`` (run r17-eco2)
