@@ -9,9 +9,9 @@ SCRATCH ?= build/backend
 FLOW_HOME ?= /opt/orfs/flow
 VIEW_CORNERS := SS TT FF
 
-# The layout that sign-off and the own checks judge: the finished layout after the second scripted ECO round.
-# FINAL_STEM=6_final or 7_eco judges a layout before it.
-FINAL_STEM ?= 8_eco
+# The layout that sign-off and the own checks judge: the finished layout after the third scripted ECO round.
+# FINAL_STEM=6_final, 7_eco or 8_eco judges a layout before it.
+FINAL_STEM ?= 9_eco
 
 # Setup repair effort after the tree and after global routing; skip leaves it out
 SETUP_REPAIR ?= -repair_tns 100
@@ -132,7 +132,29 @@ ECO_REROUTE ?= all
 ECO2_REROUTE ?= all
 $(eval $(call eco_round,6_final,7_1_eco,7_eco,eco,$(ECO_REROUTE)))
 $(eval $(call eco_round,7_eco,8_1_eco,8_eco,eco2,$(ECO2_REROUTE),ECO_PORT_REACH=45 ECO_SLEW_MARGIN=5))
-eco-check: $(OUT)/8_1_eco.checked
+eco-check: $(OUT)/9_1_eco.checked
+
+# The third round swaps threshold-voltage flavours alone, on 8_eco's extraction at each corner, so its replay keeps every wire.
+# It swaps the drivers of clock nets over the clock slew target at TT and of data nets over the slew target at SS, then cells on paths under the setup target.
+# Its check times the whole list on fresh loads in both modes and clock pin slew at TT, against the limits.
+SWAP_SETTINGS := ECO_BASE=8_eco ECO_STEM=9_1_eco ECO_NAME=eco3 ECO_SLEW_MARGIN=5
+$(OUT)/.eco3.stamp: flow/eco_swap.tcl flow/eco_lib.tcl flow/eco_apply.tcl scripts/eco_check.tcl $(BACKEND_COMMON) $(foreach corner,$(VIEW_CORNERS),$(OUT)/8_eco.$(corner).spef) $(OUT)/8_eco.odb FORCE
+	$(call stamp,$(SWAP_SETTINGS))
+$(OUT)/9_1_eco_clock.changes: $(OUT)/.eco3.stamp
+	$(call run_openroad,flow/eco_swap.tcl,9_1_eco_clock,$(SWAP_SETTINGS) ECO_SWAP_PART=clock)
+$(OUT)/9_1_eco.changes: $(OUT)/9_1_eco_clock.changes
+	$(call run_openroad,flow/eco_swap.tcl,9_1_eco_data,$(SWAP_SETTINGS) ECO_SWAP_PART=data)
+$(OUT)/9_1_eco.checked: $(OUT)/9_1_eco.changes
+	$(call run_openroad,scripts/eco_check.tcl,eco3_check,$(SWAP_SETTINGS) ECO_CHECK_MODE=func)
+	$(call run_openroad,scripts/eco_check.tcl,eco3_check_shift,$(SWAP_SETTINGS) ECO_CHECK_MODE=shift)
+	$(call run_openroad,flow/eco_swap.tcl,eco3_check_clock,$(SWAP_SETTINGS) ECO_SWAP_PART=check)
+	touch $@
+$(OUT)/9_1_eco.odb: $(OUT)/9_1_eco.checked
+	$(call run_openroad,flow/eco_swap.tcl,9_1_eco,$(SWAP_SETTINGS) ECO_SWAP_PART=replay)
+$(OUT)/.eco3_final.stamp: flow/finish.tcl flow/load.tcl $(OUT)/9_1_eco.odb FORCE
+	$(call stamp,)
+$(OUT)/9_eco.odb: $(OUT)/.eco3_final.stamp
+	$(call run_openroad,flow/finish.tcl,9_eco,FINISH_INPUT=9_1_eco FINISH_OUTPUT=9_eco)
 
 # GDS from the DEF with the platform's layer map, cells kept as instances.
 # The GDS and the views below follow a stamp of their inputs' content, like the stages, so that a fresh
@@ -199,6 +221,6 @@ signoff: final
 finish: $(OUT)/6_final.odb $(OUT)/6_final.gds
 views: finish $(foreach corner,$(VIEW_CORNERS),$(OUT)/6_final.$(corner).lib)
 final: $(OUT)/$(FINAL_STEM).odb $(OUT)/$(FINAL_STEM).gds
-eco: $(OUT)/8_eco.odb $(OUT)/8_eco.gds $(foreach corner,$(VIEW_CORNERS),$(OUT)/8_eco.$(corner).lib)
+eco: $(OUT)/9_eco.odb $(OUT)/9_eco.gds $(foreach corner,$(VIEW_CORNERS),$(OUT)/9_eco.$(corner).lib)
 backend: views
 backend-checks: $(OWN_CHECKS)

@@ -2,9 +2,9 @@ include = "signoff/zws_top.limits.toml"
 design = "design.json"
 patience = 4
 
-# The final layout is the finished layout after the second ECO round; -D final=7_eco or 6_final judges one before it
+# The final layout is the finished layout after the third ECO round; -D final=8_eco, 7_eco or 6_final judges one before it
 [vars]
-final = "8_eco"
+final = "9_eco"
 
 [files]
 synth = "build/zws_top/1_synth.v"

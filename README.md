@@ -10,7 +10,7 @@ The picture is the routed layout of release 1.0 (346.0 x 177.1 um), with the SRA
 
 **The last signed-off layout is release 1.0, commit c63eb00 (SIGNOFF PASS, run r12-release), and it contains three faults of the group buffer manager.** A spill reference can repeat the name of a pSLC part that still waits for its merge, a GROUP_BUFFERS written before a later RESUME is never applied, and a release transferred before its program request frees the buffer while the flash scheduler still reads it. The RTL on main repairs all three (commit 2786552). The testbench's `pool`, `early_release`, `spill_names` and `spill_reset` tests fail on the earlier RTL, and they and `pool_retire` pass on the repaired one. `make signoff SIGNOFF_FLAGS=--record THREADS=8` on a clean clone of c63eb00 gives SIGNOFF PASS with 28 checks passed, and the project's own scripts pass there except the layer RC correlation and the setup margin table, which `signoff/pending` lists.
 
-No layout of the repaired RTL is signed off. Its newest layout is `8_eco` of run r17 (119,807 cells, 0 router violations), after two scripted ECO rounds. A sign-off run on it was stopped before its verdict, and three of its checks had failed by small amounts: setup -0.3 ps at SS on one endpoint, one pin at 324.0 ps of slew against 320 ps, and 9 clock pins at 72.0 ps of slew at TT against 60 ps. `signoff/pending` lists each with its cause. Hold, port skew, DRC, LVS, equivalence, gate simulation and mutants had passed.
+No layout of the repaired RTL is signed off. Its newest layout is `8_eco` of run r17 (119,807 cells, 0 router violations), after two scripted ECO rounds. A sign-off run on it was stopped before its verdict, and three of its checks had failed by small amounts: setup -0.3 ps at SS on one endpoint, one pin at 324.0 ps of slew against 320 ps, and 9 clock pins at 72.0 ps of slew at TT against 60 ps. `signoff/pending` lists each with its cause. Hold, port skew, DRC, LVS, equivalence, gate simulation and mutants had passed. The flow now adds a third ECO round on `8_eco` that swaps threshold-voltage flavours alone and keeps every wire, and writes `9_eco`, the final layout; it has not yet run on `8_eco`, because the build of run r18, which rebuilds r17 from an empty folder, had not reached that layout (`runs/r18-rebuild.rst`).
 
 The hand-off views of release 1.0 are built by `make handoff` at commit c63eb00, from its signed-off layout. On main, `make handoff` builds them from the final layout (`FINAL_STEM`), which is not signed off.
 
@@ -65,8 +65,8 @@ It runs `signoff run signoff/zws_top.toml --only lock,design,bench,coverage,muta
 | `make function` | the sign-off function checks (lock, design, bench, coverage, mutants) |
 | `make cts`, `groute`, `droute`, `finish` | the back-end stages, to `6_final.odb`, its DEF, netlist, abstract and GDS; the tree and global-route stages are each followed by a shift-mode hold repair in a session of its own |
 | `make views` | extraction, a timing report and a Liberty model of the finished layout at SS, TT and FF, each in a session of its own |
-| `make eco` | the scripted timing ECO, in two rounds of four stages each: a change list planned on the extracted layout (slew, clock leaves and gates, port registers far from the mean clock arrival in the second round, data net splits, hold cells made faster on setup paths, Vt swaps, hold repair including the scan inputs); the list applied to a fresh load of the round's layout with its extraction, where only the changed nets are estimated, slew repaired again, setup repaired to 10 ps by Vt swaps and a sized delay cell put in front of each endpoint under 5 ps of hold; the same hold repair in shift mode on another fresh load; a check of the whole list in both modes (`make eco-check`); then its replay on a fresh load and the same finish. The first round starts from `6_final` and writes `7_eco`, and the second starts from `7_eco` and writes `8_eco`. Each replay routes every signal and clock net again on the kept global routes (`ECO_REROUTE=all`, `ECO2_REROUTE=all`). With `changed` it routes only the changed nets, and after a stop on a pin without an access point it tries again with that pin's cell's nets rerouted, up to `ECO_ROUTE_TRIES` times. Each replay loads the whole layout (26 GB), so run it alone. `8_eco` is the final layout that `make signoff`, the own checks (but the RC correlation and margin check, which compare the stages before the ECO) and the hand-off take; `FINAL_STEM` names an earlier one |
-| `make eco-check` | the second ECO round up to its replay, with the first round before it where that is out of date: the change list applied without routing to a fresh load of the round's layout with its extraction, every changed net estimated (clock nets too), and timed for setup at SS, hold at SS and FF and slew, in func mode and then in shift mode, each in a session of its own; it fails on any miss or slew violation, and the replay waits for it |
+| `make eco` | the scripted timing ECO in three rounds. The first two each plan a change list on the extracted layout (slew, clock leaves and gates, data net splits, Vt swaps, hold repair including the scan inputs, and in the second round port registers far from the mean clock arrival), apply it to a fresh load where only the changed nets are estimated and repair slew, setup and hold again there, repair shift-mode hold, check the whole list in both modes, and replay it with every net routed again (`ECO_REROUTE=all`, `ECO2_REROUTE=all`; with `changed` only the changed nets, with retries on a pin without an access point). The first starts from `6_final` and writes `7_eco`, the second writes `8_eco`. The third swaps Vt flavours alone on `8_eco`'s extraction (drivers of clock nets over the slew target at TT and of data nets over it at SS, then cells on paths under 10 ps of setup), checks the list in both modes and clock slew at TT, and replays it without routing into `9_eco`, the final layout that `make signoff`, the own checks and the hand-off take (`FINAL_STEM` names an earlier one). A routed replay loads the whole layout (26 GB), so run it alone |
+| `make eco-check` | the ECO rounds up to the third round's check, without its replay |
 | `make handoff` | the hand-off views from the finished layout: abstract, Liberty model and SPEF at SS, TT and FF, netlist, GDS and SDC copies, with the model compared against the block and linked in an empty top |
 | `make flow-release` | the flow's first version from one run: technology set-up, cell lists, layer RC and margin table, in `build/flow_v1` |
 | `make signoff` | the layout to GDS and the ECO, then `signoff run` with every check and, beside it, every own script below; the command's output is kept in `build/zws_top/logs/signoff_run.log` and printed once both end, and the last line names the own scripts that failed. `SIGNOFF_FLAGS=--record` records the run's figures in `runs/signoff.csv` |
