@@ -421,13 +421,13 @@ Each run below was made from the commit that its record names, with the project'
      - 0 (router), sign-off DRC passed
      - -
    * - r18
-     - clean clone of d6a3db9 with an empty build folder (``make final THREADS=8``); synthesis, placement, tree and global route equal to r16 and r17; stopped in detailed routing when the session ended
-     - 106,889 synthesized
-     - +95.5 after placement, +52.7 after the tree, +11.4 after global route
-     - 0.0
+     - clean clone of d6a3db9 with an empty build folder (``make final THREADS=8``); synthesis, placement, tree, global route and ``6_final`` equal to r16 and r17 (0 router violations); stopped when the first ECO round's plan began
+     - 118,648 finished
+     - +95.5 after placement, +52.7 after the tree, +11.4 after global route, -46.1 extracted
+     - -
      - +7.6 at FF after global route
      - 0
-     - -
+     - 0 (router)
      - 53.7% after placement
 
 Records: :doc:`r01-r03-synthesis`, :doc:`r04-r05-placement`, :doc:`r06-placement`, :doc:`r07-placement`, :doc:`r08-clock-tree`, :doc:`r09-global-route`, :doc:`r10-first-full-run`, :doc:`rc11-density-estimate`, :doc:`e10-eco-on-r10`, :doc:`r11-closure-run`, :doc:`r12-closure-run`, :doc:`r13-margin-attempt`, :doc:`r14-margin-run`, :doc:`r15-r16-spill-repair`, :doc:`r17-spill-layout`, :doc:`r18-rebuild`, :doc:`tb17-mutant-survivors`.

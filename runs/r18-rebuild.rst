@@ -26,7 +26,7 @@ Every stage that finished matched r17 (or r16, whose placement r17 took):
 
 The floorplan and scan target check (``scripts/check_floorplan.tcl``) passed on r18's placement, and the four-state reset run and the latency proof (``make reset-x formal`` in a scratch folder) passed.
 
-Detailed routing began at about 18:20. Its passes ended with 48,991, 6,663 and 4,505 violations, as r17's did, and the run was stopped in that stage when the session ended, so r18 wrote no routed layout. A later session can continue it where its build folder remains, or start it again from an empty one (about 3 hours 10 minutes to ``6_final``, and about 5 hours more through both routed ECO rounds at r17's pace).
+Detailed routing began at about 18:20 and ended with 0 violations after 10,042 s at a peak of 23.3 GB (r17: 88.2 min, without other runs beside it; here the tests below and a CI run shared the machine). Its passes had 48,991, 6,663 and 4,505 violations, as r17's did. The finish stage wrote ``6_final`` with 118,648 cells, and its extraction read setup -46.1 ps at SS on ``clk_core``, both as in r17. The run was stopped when the session ended, as the first ECO round's plan began, so r18 has no ECO layout yet. A later session can continue it where its build folder remains (about 5 hours more through both routed ECO rounds at r17's pace), or start it again from an empty one.
 
 The third round's script (``flow/eco_swap.tcl``) was run in a scratch folder on r18's ``6_1_grt_shift`` with SPEF files that hold no wires, to try its stages before any routed layout existed. With the round's targets nothing was over them, so its list was empty, and its check failed in func and shift mode on hold misses of up to -46.1 ps at FF at ``reg_rdata[17]``, which that database has without wires. Its figures there are not those of a layout, since the SPEF files hold no nets and the check's repair gives them estimates.
 
