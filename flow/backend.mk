@@ -136,7 +136,7 @@ eco-check: $(OUT)/9_1_eco.checked
 
 # The third round swaps threshold-voltage flavours alone, on 8_eco's extraction at each corner, so its replay keeps every wire.
 # It swaps the drivers of clock nets over the clock slew target at TT and of data nets over the slew target at SS, then cells on paths under the setup target.
-# Its check times the whole list on fresh loads in both modes and clock pin slew at TT, against the limits.
+# Its check times the whole list on fresh loads in both modes. Clock slew at TT is judged on the final layout by the own script clock-slew.
 SWAP_SETTINGS := ECO_BASE=8_eco ECO_STEM=9_1_eco ECO_NAME=eco3 ECO_SLEW_MARGIN=5
 $(OUT)/.eco3.stamp: flow/eco_swap.tcl flow/eco_lib.tcl flow/eco_apply.tcl scripts/eco_check.tcl $(BACKEND_COMMON) $(foreach corner,$(VIEW_CORNERS),$(OUT)/8_eco.$(corner).spef) $(OUT)/8_eco.odb FORCE
 	$(call stamp,$(SWAP_SETTINGS))
@@ -147,7 +147,6 @@ $(OUT)/9_1_eco.changes: $(OUT)/9_1_eco_clock.changes
 $(OUT)/9_1_eco.checked: $(OUT)/9_1_eco.changes
 	$(call run_openroad,scripts/eco_check.tcl,eco3_check,$(SWAP_SETTINGS) ECO_CHECK_MODE=func)
 	$(call run_openroad,scripts/eco_check.tcl,eco3_check_shift,$(SWAP_SETTINGS) ECO_CHECK_MODE=shift)
-	$(call run_openroad,flow/eco_swap.tcl,eco3_check_clock,$(SWAP_SETTINGS) ECO_SWAP_PART=check)
 	touch $@
 $(OUT)/9_1_eco.odb: $(OUT)/9_1_eco.checked
 	$(call run_openroad,flow/eco_swap.tcl,9_1_eco,$(SWAP_SETTINGS) ECO_SWAP_PART=replay)
@@ -189,6 +188,8 @@ margin-check: $(OUT)/4_place.odb $(OUT)/5_cts.odb $(OUT)/6_1_grt.odb
 	scripts/margin_check.tcl $(OUT) flow/margins.tcl 2>&1 | tee $(OUT)/logs/margin_check.log
 slvt-share: $(OUT)/$(FINAL_STEM).odb
 	scripts/slvt_share.tcl $(OUT)/$(FINAL_STEM).v 2>&1 | tee $(OUT)/logs/slvt_share.log
+clock-slew: $(OUT)/$(FINAL_STEM).TT.spef
+	CLOCK_SLEW_STEM=$(FINAL_STEM) $(OPENROAD) -threads $(THREADS) scripts/clock_slew.tcl 2>&1 | tee $(OUT)/logs/clock_slew.log
 sram-hold: $(OUT)/$(FINAL_STEM).odb
 	HOLD_STEM=$(FINAL_STEM) $(OPENROAD) scripts/sram_hold_cells.tcl 2>&1 | tee $(OUT)/logs/sram_hold.log
 scan-hold: $(OUT)/$(FINAL_STEM).odb
@@ -203,7 +204,7 @@ formal:
 # The command's output goes to its own log, printed whole once both are done, so that the two do not interleave.
 # Every part runs even after a failure, the last line names the own scripts that failed, and the target fails if any part failed.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, as a closing run needs.
-OWN_CHECKS := scan-shift rc-correlation margin-check slvt-share sram-hold reset-x formal check
+OWN_CHECKS := scan-shift rc-correlation margin-check clock-slew slvt-share sram-hold reset-x formal check
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
 signoff: final
@@ -217,7 +218,7 @@ signoff: final
 	if [ -n "$$failed" ]; then echo "signoff: own scripts failed:$$failed"; status=1; else echo "signoff: own scripts passed"; fi; \
 	exit $$status
 
-.PHONY: cts groute droute finish final views eco eco-check backend backend-checks scan-shift rc-correlation margin-check slvt-share sram-hold scan-hold reset-x formal signoff
+.PHONY: cts groute droute finish final views eco eco-check backend backend-checks scan-shift rc-correlation margin-check clock-slew slvt-share sram-hold scan-hold reset-x formal signoff
 finish: $(OUT)/6_final.odb $(OUT)/6_final.gds
 views: finish $(foreach corner,$(VIEW_CORNERS),$(OUT)/6_final.$(corner).lib)
 final: $(OUT)/$(FINAL_STEM).odb $(OUT)/$(FINAL_STEM).gds

@@ -6,8 +6,8 @@ read_db $out/$eco_base.odb
 set ::clock_tree_built 1
 set block [ord::get_db_block]
 set part [expr {[info exists ::env(ECO_SWAP_PART)] ? $::env(ECO_SWAP_PART) : "data"}]
-if {$part ni {clock data check replay}} {
-    error "eco_swap: ECO_SWAP_PART is $part, not clock, data, check or replay"
+if {$part ni {clock data replay}} {
+    error "eco_swap: ECO_SWAP_PART is $part, not clock, data or replay"
 }
 
 # Replay the list on the finished layout and keep every wire.
@@ -96,7 +96,7 @@ proc load_slew_miss {net target} {
 }
 
 # Clock pin slew is judged at the typical corner, in a session of that corner alone
-if {$part in {clock check}} {
+if {$part eq "clock"} {
     define_corners typical
     foreach lib [concat $libs_TT $macro_libs] {
         read_liberty $lib
@@ -106,10 +106,6 @@ if {$part in {clock check}} {
     set_propagated_clock [all_clocks]
     set clock_limit 60.0
     set clock_target [expr {$clock_limit * (1.0 - $eco_slew_margin / 100.0)}]
-    if {$part eq "check"} {
-        source $out/$eco_stem.changes
-        set clock_target $clock_limit
-    }
 
     # Find the clock nets over the target
     set over {}
@@ -124,14 +120,6 @@ if {$part in {clock check}} {
         }
     }
     puts [format "eco_swap: worst clock pin slew %.1f ps at TT, %d nets over %.1f ps" $worst [llength $over] $clock_target]
-    if {$part eq "check"} {
-        if {[llength $over] > 0} {
-            puts "eco_swap: FAIL"
-            exit 1
-        }
-        puts "eco_swap: PASS"
-        exit
-    }
 
     # Swap each such net's driver to a faster flavour.
     # A larger buffer would change the footprint, and its routing would move the wires of the tree.

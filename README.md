@@ -65,12 +65,12 @@ It runs `signoff run signoff/zws_top.toml --only lock,design,bench,coverage,muta
 | `make function` | the sign-off function checks (lock, design, bench, coverage, mutants) |
 | `make cts`, `groute`, `droute`, `finish` | the back-end stages, to `6_final.odb`, its DEF, netlist, abstract and GDS; the tree and global-route stages are each followed by a shift-mode hold repair in a session of its own |
 | `make views` | extraction, a timing report and a Liberty model of the finished layout at SS, TT and FF, each in a session of its own |
-| `make eco` | the scripted timing ECO in three rounds. The first two each plan a change list on the extracted layout (slew, clock leaves and gates, data net splits, Vt swaps, hold repair including the scan inputs, and in the second round port registers far from the mean clock arrival), apply it to a fresh load where only the changed nets are estimated and repair slew, setup and hold again there, repair shift-mode hold, check the whole list in both modes, and replay it with every net routed again (`ECO_REROUTE=all`, `ECO2_REROUTE=all`; with `changed` only the changed nets, with retries on a pin without an access point). The first starts from `6_final` and writes `7_eco`, the second writes `8_eco`. The third swaps Vt flavours alone on `8_eco`'s extraction (drivers of clock nets over the slew target at TT and of data nets over it at SS, then cells on paths under 10 ps of setup), checks the list in both modes and clock slew at TT, and replays it without routing into `9_eco`, the final layout that `make signoff`, the own checks and the hand-off take (`FINAL_STEM` names an earlier one). A routed replay loads the whole layout (26 GB), so run it alone |
+| `make eco` | the scripted timing ECO in three rounds. The first two each plan a change list on the extracted layout (slew, clock leaves and gates, data net splits, Vt swaps, hold repair including the scan inputs, and in the second round port registers far from the mean clock arrival), apply it to a fresh load where only the changed nets are estimated and repair slew, setup and hold again there, repair shift-mode hold, check the whole list in both modes, and replay it with every net routed again (`ECO_REROUTE=all`, `ECO2_REROUTE=all`; with `changed` only the changed nets, with retries on a pin without an access point). The first starts from `6_final` and writes `7_eco`, the second writes `8_eco`. The third swaps Vt flavours alone on `8_eco`'s extraction (drivers of clock nets over the slew target at TT and of data nets over it at SS, then cells on paths under 10 ps of setup), checks the list in both modes, and replays it without routing into `9_eco`, the final layout that `make signoff`, the own checks and the hand-off take (`FINAL_STEM` names an earlier one). A routed replay loads the whole layout (26 GB), so run it alone |
 | `make eco-check` | the ECO rounds up to the third round's check, without its replay |
 | `make handoff` | the hand-off views from the finished layout: abstract, Liberty model and SPEF at SS, TT and FF, netlist, GDS and SDC copies, with the model compared against the block and linked in an empty top |
 | `make flow-release` | the flow's first version from one run: technology set-up, cell lists, layer RC and margin table, in `build/flow_v1` |
 | `make signoff` | the layout to GDS and the ECO, then `signoff run` with every check and, beside it, every own script below; the command's output is kept in `build/zws_top/logs/signoff_run.log` and printed once both end, and the last line names the own scripts that failed. `SIGNOFF_FLAGS=--record` records the run's figures in `runs/signoff.csv` |
-| `make backend-checks` | the own scripts: scan shift simulation, RC correlation, margin table, SLVT share, SRAM hold cells, four-state reset run, latency proof and the floorplan check; `make scan-hold` counts the hold cells on scan-only paths |
+| `make backend-checks` | the own scripts: scan shift simulation, RC correlation, margin table, clock slew at TT on every pin of every clock net of the final layout (`make clock-slew`), SLVT share, SRAM hold cells, four-state reset run, latency proof and the floorplan check; `make scan-hold` counts the hold cells on scan-only paths |
 | `make picture` | the layout picture for this page |
 | `make model` | the Murphi protocol models (needs the Debian package rumur; not part of CI) |
 | `make -C tb all` | the testbench runs with a local Verilator build |
