@@ -103,7 +103,7 @@ clean:
 	rm -rf $(OUT)
 
 # Function checks of sign-off: lock, design, testbench, coverage and mutants
-SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
+SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants,faults
 function:
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_FUNCTION) --out build/signoff/function
 

@@ -82,7 +82,7 @@
       "+test=registers",
       "+test=descriptor",
       "+test=ecc",
-      "+test=capacity",
+      "+test=capacity,capacity_carry",
       "+test=spill",
       "+test=pool,pool_retire",
       "+test=early_release",

@@ -84,6 +84,12 @@ what = "unread_input"
 names = ["m_axi_rdata[128]", "m_axi_rdata[129]", "m_axi_rdata[130]", "m_axi_rdata[131]", "m_axi_rdata[132]", "m_axi_rdata[133]", "m_axi_rdata[134]", "m_axi_rdata[135]", "m_axi_rdata[136]", "m_axi_rdata[137]", "m_axi_rdata[138]", "m_axi_rdata[139]", "m_axi_rdata[140]", "m_axi_rdata[141]", "m_axi_rdata[142]", "m_axi_rdata[143]", "m_axi_rdata[144]", "m_axi_rdata[145]", "m_axi_rdata[146]", "m_axi_rdata[147]", "m_axi_rdata[148]", "m_axi_rdata[149]", "m_axi_rdata[150]", "m_axi_rdata[151]", "m_axi_rdata[152]", "m_axi_rdata[153]", "m_axi_rdata[154]", "m_axi_rdata[155]", "m_axi_rdata[156]", "m_axi_rdata[157]", "m_axi_rdata[158]", "m_axi_rdata[159]", "m_axi_rdata[160]", "m_axi_rdata[161]", "m_axi_rdata[162]", "m_axi_rdata[163]", "m_axi_rdata[164]", "m_axi_rdata[165]", "m_axi_rdata[166]", "m_axi_rdata[167]", "m_axi_rdata[168]", "m_axi_rdata[169]", "m_axi_rdata[170]", "m_axi_rdata[171]", "m_axi_rdata[172]", "m_axi_rdata[173]", "m_axi_rdata[174]", "m_axi_rdata[175]", "m_axi_rdata[176]", "m_axi_rdata[177]", "m_axi_rdata[178]", "m_axi_rdata[179]", "m_axi_rdata[180]", "m_axi_rdata[181]", "m_axi_rdata[182]", "m_axi_rdata[183]", "m_axi_rdata[184]", "m_axi_rdata[185]", "m_axi_rdata[186]", "m_axi_rdata[187]", "m_axi_rdata[188]", "m_axi_rdata[189]", "m_axi_rdata[190]", "m_axi_rdata[191]", "m_axi_rdata[192]", "m_axi_rdata[193]", "m_axi_rdata[194]", "m_axi_rdata[195]", "m_axi_rdata[196]", "m_axi_rdata[197]", "m_axi_rdata[198]", "m_axi_rdata[199]", "m_axi_rdata[200]", "m_axi_rdata[201]", "m_axi_rdata[202]", "m_axi_rdata[203]", "m_axi_rdata[204]", "m_axi_rdata[205]", "m_axi_rdata[206]", "m_axi_rdata[207]", "m_axi_rdata[208]", "m_axi_rdata[209]", "m_axi_rdata[210]", "m_axi_rdata[211]", "m_axi_rdata[212]", "m_axi_rdata[213]", "m_axi_rdata[214]", "m_axi_rdata[215]", "m_axi_rdata[216]", "m_axi_rdata[217]", "m_axi_rdata[218]", "m_axi_rdata[219]", "m_axi_rdata[220]", "m_axi_rdata[221]", "m_axi_rdata[222]", "m_axi_rdata[223]", "m_axi_rdata[224]", "m_axi_rdata[225]", "m_axi_rdata[226]", "m_axi_rdata[227]", "m_axi_rdata[228]", "m_axi_rdata[229]", "m_axi_rdata[230]", "m_axi_rdata[231]", "m_axi_rdata[232]", "m_axi_rdata[233]", "m_axi_rdata[234]", "m_axi_rdata[235]", "m_axi_rdata[236]", "m_axi_rdata[237]", "m_axi_rdata[238]", "m_axi_rdata[239]", "m_axi_rdata[240]", "m_axi_rdata[241]", "m_axi_rdata[242]", "m_axi_rdata[243]", "m_axi_rdata[244]", "m_axi_rdata[245]", "m_axi_rdata[246]", "m_axi_rdata[247]", "m_axi_rdata[248]", "m_axi_rdata[249]", "m_axi_rdata[250]", "m_axi_rdata[251]", "m_axi_rdata[252]", "m_axi_rdata[253]", "m_axi_rdata[254]", "m_axi_rdata[255]"]
 reason = "a descriptor read uses bytes 0 to 15 of its 32-byte beat, and bytes 16 to 31 are ignored"
 
+# Assigner adder block that loses its top bit when it takes a carry from the block below
+[[fault]]
+name = "assigner_select_bit7"
+patch = "tests/cases/assigner_select_bit7.patch"
+fails = "bench"
+
 # Register port handshake
 [[crossing]]
 scheme = "synchroniser"

@@ -8,8 +8,8 @@ PERIOD ?= 1.176
 
 # test=wrap takes about 4.3 million core cycles, far beyond the bench's time allowance,
 # so it is left out of TESTS and design.json and is run alone with make run TEST=wrap.
-TESTS := workload registers descriptor ecc capacity spill pool,pool_retire early_release \
-         spill_names,spill_reset rrb reset_beats resets
+TESTS := workload registers descriptor ecc capacity,capacity_carry spill pool,pool_retire \
+         early_release spill_names,spill_reset rrb reset_beats resets
 SEEDS ?= 1 2 3 4 5 6 7 8
 
 BENCH := tb/zws_tb_pkg.sv tb/zws_tb_model.sv tb/zws_tb_dram.sv tb/zws_tb_flash.sv \

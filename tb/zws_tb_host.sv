@@ -33,6 +33,7 @@ module zws_tb_host (
     longint last_cmd_cycle = 0;
     longint transfer_cycles [$];
     longint last_status [0:255];
+    longint last_offset [0:255];
     int tags_busy = 0;
 
     Command commands [$];
@@ -151,6 +152,7 @@ module zws_tb_host (
             if (cpl_valid && cpl_ready) begin
                 automatic int tag = cpl_data[7:0];
                 last_status[tag] = cpl_data[15:8];
+                last_offset[tag] = cpl_data[39:16];
                 completion_taken(cpl_data);
                 if (tag_busy[tag]) begin
                     tag_busy[tag] = 0;

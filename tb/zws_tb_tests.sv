@@ -1,4 +1,4 @@
-// Test sequences: shared steps, workload, registers, capacity
+// Test sequences: shared steps, workload, registers, capacity, capacity carries
 `timescale 1ns/1ps
 
 module zws_tb_tests;
@@ -350,6 +350,172 @@ module zws_tb_tests;
         flush();
     endtask
 
+    // Expected completions of the appends queued by carry_append, by tag
+    int carry_status [int];
+    longint carry_offset [int];
+    int carry_next_tag = 0;
+
+    // Queue an append under its own tag, with the status and offset that it must complete with
+    task automatic carry_append(int unsigned zone, int length, int status, int unsigned offset = 0);
+        int tag = carry_next_tag;
+        carry_next_tag++;
+        zws_tb.host.last_status[tag] = -1;
+        zws_tb.host.last_offset[tag] = -1;
+        carry_status[tag] = status;
+        carry_offset[tag] = offset;
+        zws_tb.host.append(zone, length, 0, -1, tag);
+    endtask
+
+    // Wait for the queued appends and compare each completion
+    task automatic check_carry_completions();
+        zws_tb.host.wait_idle();
+        foreach (carry_status[tag]) begin
+            expect_status(tag, carry_status[tag]);
+            if (zws_tb.host.last_offset[tag] != carry_offset[tag])
+                fail($sformatf("tag %0d completed with offset %06h, expected %06h",
+                               tag, zws_tb.host.last_offset[tag], carry_offset[tag]));
+        end
+        carry_status.delete();
+        carry_offset.delete();
+    endtask
+
+    // Compare the pointer and full state of a descriptor in DRAM
+    function automatic void check_descriptor(int unsigned zone, int unsigned wp, bit full);
+        desc_t desc;
+        bit clean;
+        void'(desc_decode(desc_mem[zone], desc, clean));
+        if (desc.wp != wp || (desc.state >= ZS_FULL) != full)
+            fail($sformatf("zone %0h descriptor holds pointer %06h state %0d, expected pointer %06h %s",
+                           zone, desc.wp, desc.state, wp, full ? "full" : "not full"));
+    endfunction
+
+    // Pointers and space left whose bytes take a carry and hold bit 7, at 0x80, 0x8000 and 0x800000
+    task automatic capacity_carry();
+        zws_tb.host.cmd_percent = 100;
+        zws_tb.host.data_percent = 100;
+        zws_tb.host.cpl_percent = 70;
+        carry_next_tag = 0;
+        start();
+
+        phase("pointer carries into bits 15 and 23");
+
+        // Cross 0x80FF to 0x8100, space left 0x808080
+        init_zone(32'h400, 24'h00_80FF, 24'h81_0180);
+        carry_append(32'h400, 1, ST_OK, 24'h00_80FF);
+        carry_append(32'h400, 1, ST_OK, 24'h00_8100);
+
+        // Cross 0x7FFF to 0x8000, space left 0x808080
+        init_zone(32'h401, 24'h00_7FFF, 24'h81_0080);
+        carry_append(32'h401, 1, ST_OK, 24'h00_7FFF);
+        carry_append(32'h401, 1, ST_OK, 24'h00_8000);
+
+        // Cross 0x80FFFF to 0x810000, space left 0x8080
+        init_zone(32'h402, 24'h80_FFFF, 24'h81_8080);
+        carry_append(32'h402, 1, ST_OK, 24'h80_FFFF);
+        carry_append(32'h402, 1, ST_OK, 24'h81_0000);
+
+        // Cross 0x7FFFFF to 0x800000, space left 0x80
+        init_zone(32'h403, 24'h7F_FFFF, 24'h80_0080);
+        carry_append(32'h403, 1, ST_OK, 24'h7F_FFFF);
+        carry_append(32'h403, 1, ST_OK, 24'h80_0000);
+
+        // Cross 0xFF to 0x100, space left 0x808080
+        init_zone(32'h404, 24'h00_00FF, 24'h80_8180);
+        carry_append(32'h404, 1, ST_OK, 24'h00_00FF);
+        carry_append(32'h404, 2, ST_OK, 24'h00_0100);
+        check_carry_completions();
+
+        // An append that leaves such space must not make the zone full
+        phase("space left 0x80, 0x8000, 0x800000 and 0x808080");
+
+        // Leave 0x80 units
+        init_zone(32'h405, 24'h00_0010, 24'h00_0092);
+        carry_append(32'h405, 2, ST_OK, 24'h00_0010);
+        carry_append(32'h405, 1, ST_OK, 24'h00_0012);
+
+        // Leave 0x8000 units with the pointer at 0x80
+        init_zone(32'h406, 24'h00_007F, 24'h00_8080);
+        carry_append(32'h406, 1, ST_OK, 24'h00_007F);
+        carry_append(32'h406, 1, ST_OK, 24'h00_0080);
+
+        // Leave 0x800000 units
+        init_zone(32'h407, 24'h00_0200, 24'h80_0202);
+        carry_append(32'h407, 2, ST_OK, 24'h00_0200);
+        carry_append(32'h407, 1, ST_OK, 24'h00_0202);
+
+        // Leave 0x808080 units with the pointer at 0xFF80
+        init_zone(32'h408, 24'h00_FF7F, 24'h81_8000);
+        carry_append(32'h408, 1, ST_OK, 24'h00_FF7F);
+        carry_append(32'h408, 1, ST_OK, 24'h00_FF80);
+        check_carry_completions();
+
+        phase("appends that reach the capacity exactly");
+
+        // Fill to 0x8000, then one more
+        init_zone(32'h410, 24'h00_7FFE, 24'h00_8000);
+        carry_append(32'h410, 2, ST_OK, 24'h00_7FFE);
+        carry_append(32'h410, 1, ST_ZONE_FULL);
+
+        // Fill to 0x810000, then one more
+        init_zone(32'h411, 24'h80_FFFF, 24'h81_0000);
+        carry_append(32'h411, 1, ST_OK, 24'h80_FFFF);
+        carry_append(32'h411, 1, ST_ZONE_FULL);
+
+        // Fill to 0x800001, then one more
+        init_zone(32'h412, 24'h7F_FFFF, 24'h80_0001);
+        carry_append(32'h412, 2, ST_OK, 24'h7F_FFFF);
+        carry_append(32'h412, 1, ST_ZONE_FULL);
+        check_carry_completions();
+
+        phase("appends one unit over the capacity");
+
+        // Overrun 0x8000 by one, then fill and one more
+        init_zone(32'h418, 24'h00_7FFF, 24'h00_8000);
+        carry_append(32'h418, 2, ST_CAPACITY);
+        carry_append(32'h418, 1, ST_OK, 24'h00_7FFF);
+        carry_append(32'h418, 1, ST_ZONE_FULL);
+
+        // Overrun 0x810000 by one, then fill and one more
+        init_zone(32'h419, 24'h80_FFFF, 24'h81_0000);
+        carry_append(32'h419, 2, ST_CAPACITY);
+        carry_append(32'h419, 1, ST_OK, 24'h80_FFFF);
+        carry_append(32'h419, 1, ST_ZONE_FULL);
+
+        // Overrun 0x800000 by one, then fill and one more
+        init_zone(32'h41A, 24'h7F_FFFE, 24'h80_0000);
+        carry_append(32'h41A, 3, ST_CAPACITY);
+        carry_append(32'h41A, 2, ST_OK, 24'h7F_FFFE);
+        carry_append(32'h41A, 1, ST_ZONE_FULL);
+
+        // Cross 0x8000 first, then overrun 0x8001 by one
+        init_zone(32'h41B, 24'h00_7FFF, 24'h00_8001);
+        carry_append(32'h41B, 1, ST_OK, 24'h00_7FFF);
+        carry_append(32'h41B, 2, ST_CAPACITY);
+        carry_append(32'h41B, 1, ST_OK, 24'h00_8000);
+        carry_append(32'h41B, 1, ST_ZONE_FULL);
+        check_carry_completions();
+
+        flush();
+
+        phase("descriptors after flush");
+        check_descriptor(32'h400, 24'h00_8101, 0);
+        check_descriptor(32'h401, 24'h00_8001, 0);
+        check_descriptor(32'h402, 24'h81_0001, 0);
+        check_descriptor(32'h403, 24'h80_0001, 0);
+        check_descriptor(32'h404, 24'h00_0102, 0);
+        check_descriptor(32'h405, 24'h00_0013, 0);
+        check_descriptor(32'h406, 24'h00_0081, 0);
+        check_descriptor(32'h407, 24'h00_0203, 0);
+        check_descriptor(32'h408, 24'h00_FF81, 0);
+        check_descriptor(32'h410, 24'h00_8000, 1);
+        check_descriptor(32'h411, 24'h81_0000, 1);
+        check_descriptor(32'h412, 24'h80_0001, 1);
+        check_descriptor(32'h418, 24'h00_8000, 1);
+        check_descriptor(32'h419, 24'h81_0000, 1);
+        check_descriptor(32'h41A, 24'h80_0000, 1);
+        check_descriptor(32'h41B, 24'h00_8001, 1);
+    endtask
+
     // Run a comma-separated list of tests, with a core reset after FLUSH_DONE between them.
     // The sign-off bench allows twelve runs, so related tests share one.
     task automatic run_list(string names);
@@ -373,6 +539,7 @@ module zws_tb_tests;
             "workload":      workload();
             "registers":     registers();
             "capacity":      capacity();
+            "capacity_carry": capacity_carry();
             "descriptor":    cases.descriptor();
             "ecc":           cases.ecc();
             "spill":         cases.spill();

@@ -54,7 +54,7 @@ The test command, which continuous integration runs through `.ci/run`, is:
 make ci
 ```
 
-It runs `signoff run signoff/zws_top.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement and chain stitching (`4_1_global`), then the floorplan and scan target check and `signoff run --early` on that database. Its global placement runs without timing weights (`GLOBAL_TIMING_DRIVEN=0`), because its checks judge constraints, taps, supplies, keep-outs and chains, which the weights do not change; `make global` and the rest of the flow place timing-driven. On a global placement the check judges the keep-outs by the rows, which legalization keeps to, and `make check` judges cell positions after legalization. Continuous integration on commit d6a3db9 took 829 s. Other targets:
+It runs `signoff run signoff/zws_top.toml --only lock,design,bench,coverage,mutants,faults` beside the flow through global placement and chain stitching (`4_1_global`), then the floorplan and scan target check and `signoff run --early` on that database. Its global placement runs without timing weights (`GLOBAL_TIMING_DRIVEN=0`), because its checks judge constraints, taps, supplies, keep-outs and chains, which the weights do not change; `make global` and the rest of the flow place timing-driven. On a global placement the check judges the keep-outs by the rows, which legalization keeps to, and `make check` judges cell positions after legalization. Continuous integration on commit d6a3db9 took 829 s. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -62,7 +62,7 @@ It runs `signoff run signoff/zws_top.toml --only lock,design,bench,coverage,muta
 | `make synth`, `floorplan`, `pdn`, `global`, `place` | runs the flow one stage at a time into `build/zws_top`; `global` places globally and stitches the scan chains, `place` buffers the ports, repairs and legalizes |
 | `make check` | holds the placed database to the floorplan and scan targets (`CHECK_STEM=4_1_global CHECK_GLOBAL=1` for the global placement) |
 | `make early` | `signoff run --early` on the placed database |
-| `make function` | the sign-off function checks (lock, design, bench, coverage, mutants) |
+| `make function` | the sign-off function checks (lock, design, bench, coverage, mutants) and the planted faults of `signoff/zws_top.toml`, each of which must fail the bench |
 | `make cts`, `groute`, `droute`, `finish` | the back-end stages, to `6_final.odb`, its DEF, netlist, abstract and GDS; the tree and global-route stages are each followed by a shift-mode hold repair in a session of its own |
 | `make views` | extraction, a timing report and a Liberty model of the finished layout at SS, TT and FF, each in a session of its own |
 | `make eco` | the scripted timing ECO in three rounds. The first two each plan a change list on the extracted layout (slew, clock leaves and gates, data net splits, Vt swaps, hold repair including the scan inputs, and in the second round port registers far from the mean clock arrival), apply it to a fresh load where only the changed nets are estimated and repair slew, setup and hold again there, repair shift-mode hold, check the whole list in both modes, and replay it with every net routed again (`ECO_REROUTE=all`, `ECO2_REROUTE=all`; with `changed` only the changed nets, with retries on a pin without an access point). The first starts from `6_final` and writes `7_eco`, the second writes `8_eco`. The third swaps Vt flavours alone on `8_eco`'s extraction (drivers of clock nets over the slew target at TT and of data nets over it at SS, then cells on paths under 10 ps of setup), checks the list in both modes, and replays it without routing into `9_eco`, the final layout that `make signoff`, the own checks and the hand-off take (`FINAL_STEM` names an earlier one). A routed replay loads the whole layout (26 GB), so run it alone |
