@@ -430,13 +430,13 @@ Each run below was made from the commit that its record names, with the project'
      - 0 (router)
      - 53.7% after placement
    * - r19
-     - clean clone of 3425226 with an empty build folder (``make final THREADS=8``); placement, tree and global route equal to r17 and r18; clock slew at TT on every clock net pin of its tree (placement estimate): 113 pins over 60 ps, worst 154.6 ps, 112 of them leaf buffer inputs
-     - -
-     - +95.5 after placement, +52.7 after the tree, +11.4 after global route
+     - clean clone of 3425226 with an empty build folder (``make final THREADS=8``); placement, tree and global route equal to r17 and r18; ``make clock-slew`` on ``6_final`` with its TT extraction: 232 clock net pins over 60 ps on 41 nets, worst 160.7 ps at a leaf buffer input, 109 of them leaf buffer inputs; stopped in the first ECO round
+     - 118,648 finished
+     - +95.5 after placement, +52.7 after the tree, +11.4 after global route, -46.1 extracted
      - -
      - +7.6 at FF after global route
      - 0
-     - -
+     - 0 (router)
      - -
 
 Records: :doc:`r01-r03-synthesis`, :doc:`r04-r05-placement`, :doc:`r06-placement`, :doc:`r07-placement`, :doc:`r08-clock-tree`, :doc:`r09-global-route`, :doc:`r10-first-full-run`, :doc:`rc11-density-estimate`, :doc:`e10-eco-on-r10`, :doc:`r11-closure-run`, :doc:`r12-closure-run`, :doc:`r13-margin-attempt`, :doc:`r14-margin-run`, :doc:`r15-r16-spill-repair`, :doc:`r17-spill-layout`, :doc:`r18-rebuild`, :doc:`r19-clock-slew`, :doc:`tb17-mutant-survivors`.

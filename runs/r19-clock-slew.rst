@@ -1,7 +1,7 @@
 Run r19: clock slew on every pin of the tree
 ============================================
 
-r19 builds the current RTL from a clean clone of 3425226 with an empty build folder (``make final THREADS=8``, from 21:09), on a machine that held no earlier build. Its stages repeat r17 and r18, and it is the layout on which the own script ``make clock-slew`` (``scripts/clock_slew.tcl``) was first read on this design.
+r19 builds the current RTL from a clean clone of 3425226 with an empty build folder (``make final THREADS=8``, from 21:09), on a machine that held no earlier build. It was stopped when the session ended, in the first ECO round. Its stages repeat r17 and r18, and it is the layout on which the own script ``make clock-slew`` (``scripts/clock_slew.tcl``) was first read on this design.
 
 .. list-table::
    :header-rows: 1
@@ -27,6 +27,15 @@ A copy of the script with the placement estimate in place of the extraction was 
 
    clock_slew: 5_cts, 29179 clock net pins read at TT, worst 154.6 ps at clkbuf_leaf_21_u_rrb_pipe.second_clk/A
    clock_slew: 113 pins over 60 ps on 22 nets, 1 of them register, gate or macro clock pins and 112 tree buffer inputs
+
+Detailed routing ended with 0 violations after 7,394 s at a peak of 23.7 GB, and the finish stage wrote ``6_final`` (118,648 cells), whose extraction reads setup -46.1 ps at SS on ``clk_core``, as in r17 and r18. The committed script, read on ``6_final`` with its own TT extraction (written by ``flow/views.tcl`` into a scratch folder), failed:
+
+.. code-block:: text
+
+   clock_slew: 6_final, 29179 clock net pins read at TT, worst 160.7 ps at clkbuf_leaf_205_clk_core_regs/A
+   clock_slew: 232 pins over 60 ps on 41 nets, 123 of them register, gate or macro clock pins and 109 tree buffer inputs
+
+Of the 109 tree pins, 108 are BUFx16f leaf buffer inputs and one a BUFx12f input. The 123 register clock pins (SDFHx1) are those that the two routed ECO rounds split and move, as on r17, whose sign-off read 91.5 ps on ``7_eco`` and 72.0 ps on 9 pins of ``8_eco`` at such pins.
 
 The tree stage aims at 40 ps on register clock pins and sets no target on the tree's own buffer inputs, so a trunk net that feeds many leaf buffers reaches more than twice the limit at their inputs. A Vt swap of the trunk driver cannot remove that, and the third round leaves these pins over. They need a slew target for the tree's own pins at the tree stage, which has not been tried.
 
