@@ -10,7 +10,7 @@ The picture is the routed layout of release 1.0 (346.0 x 177.1 um), with the SRA
 
 **The last signed-off layout is release 1.0, commit c63eb00 (SIGNOFF PASS, run r12-release), and it contains three faults of the group buffer manager.** A spill reference can repeat the name of a pSLC part that still waits for its merge, a GROUP_BUFFERS written before a later RESUME is never applied, and a release transferred before its program request frees the buffer while the flash scheduler still reads it. The RTL on main repairs all three (commit 2786552). The testbench's `pool`, `early_release`, `spill_names` and `spill_reset` tests fail on the earlier RTL, and they and `pool_retire` pass on the repaired one. `make signoff SIGNOFF_FLAGS=--record THREADS=8` on a clean clone of c63eb00 gives SIGNOFF PASS with 28 checks passed, and the project's own scripts pass there except the layer RC correlation and the setup margin table, which `signoff/pending` lists.
 
-No layout of the repaired RTL is signed off. Its newest layout is `8_eco` of run r17 (119,807 cells, 0 router violations), after two scripted ECO rounds. A sign-off run on it was stopped before its verdict, and three of its checks had failed by small amounts: setup -0.3 ps at SS on one endpoint, one pin at 324.0 ps of slew against 320 ps, and 9 clock pins at 72.0 ps of slew at TT against 60 ps. `signoff/pending` lists each with its cause. Hold, port skew, DRC, LVS, equivalence, gate simulation and mutants had passed. The flow now adds a third ECO round on `8_eco` that swaps threshold-voltage flavours alone and keeps every wire, and writes `9_eco`, the final layout; it has not yet run on `8_eco` here, because runs r18 and r19, which rebuild r17 from an empty folder, had not reached that layout (`runs/r18-rebuild.rst`, `runs/r19-clock-slew.rst`). The own script `make clock-slew` reads clock slew at TT on every pin of every clock net of the final layout, On run r19's `6_final` it reads up to 160.7 ps against its 60 ps at the inputs of leaf buffers on the trunk nets, which no Vt swap mends, a miss that `signoff/pending` lists.
+No layout of the repaired RTL is signed off. Its newest layout is `8_eco` of run r17 (119,807 cells, 0 router violations), after two scripted ECO rounds. A sign-off run on it was stopped before its verdict, and three of its checks had failed by small amounts: setup -0.3 ps at SS on one endpoint, one pin at 324.0 ps of slew against 320 ps, and 9 clock pins at 72.0 ps of slew at TT against 60 ps. `signoff/pending` lists each with its cause. Hold, port skew, DRC, LVS, equivalence, gate simulation and mutants had passed. The flow now adds a third ECO round on `8_eco` that swaps threshold-voltage flavours alone and keeps every wire, and writes `9_eco`, the final layout; it has not yet run on `8_eco` here, because runs r18 and r19, which rebuild r17 from an empty folder, had not reached that layout (`runs/r18-rebuild.rst`, `runs/r19-clock-slew.rst`). The own script `make clock-slew` reads clock slew at TT on every pin of every clock net of the final layout. On run r19's `6_final` it reads up to 160.7 ps against its 60 ps at the inputs of leaf buffers on the trunk nets, which no Vt swap mends, a miss that `signoff/pending` lists.
 
 The hand-off views of release 1.0 are built by `make handoff` at commit c63eb00, from its signed-off layout. On main, `make handoff` builds them from the final layout (`FINAL_STEM`), which is not signed off.
 
